@@ -1,0 +1,475 @@
+Tobago-LDPC specification
+=========================
+
+Tobago-LDPC is the upstream OFDMA LDPC decoder of the DOCSIS 3.1 node chip. The chip carries two instances, one per
+OFDMA channel. Each decodes the three upstream codes with a layered offset min-sum schedule at 125 MHz in IHP SG13G2:
+long (16200, 14400) with Z = 360, medium (5940, 5040) with Z = 180 and short (1120, 840) with Z = 56. The parity-check
+matrices are those of the DOCSIS 3.1 Physical Layer Specification, section 7.4.3.2: five block rows of circulants,
+where an entry s is the Z x Z identity with its columns shifted right by s, so row i of the block has its one in
+column (i + s) mod Z.
+
+The block holds about 112,000 cells and 26 SRAMs. A top level of about 36,000 cells holds the posterior banks, the
+rotators, the scheduler, ingest, release, registers, TAP and BIST. Four copies of one hardened check-node slice
+(cn_slice, about 19,000 cells each) do the check-node arithmetic. What the block shows at its ports and registers is
+in the interface description; this page says how it works inside.
+
+Sizing
+------
+
+The sizing parameter is ROWS_PER_SLICE, a package constant (15; 9 and 5 are legal). The four slices together
+process P = 4 x ROWS_PER_SLICE = 60 check rows at a time, which we call lanes. Every memory is sized from P in the
+package. The 26-macro count and the 18,000-cycle limit hold at 15 rows only.
+
+Decoding algorithm
+------------------
+
+Words and layers
+~~~~~~~~~~~~~~~~
+
+A block column of Z variables is stored as Zc = Z / P words of P lanes, strided: variable v of the column sits in word
+v mod Zc, lane v div Zc. The long code has Zc = 6 and the medium code Zc = 3. The short code uses 56 of the 60 lanes
+with Zc = 1; lanes 56 to 59 are masked, and its rotations are modulo 56.
+
+A layer is one chunk c (0 to Zc - 1) of one block row b, and holds rows c + Zc x k for k = 0 to P - 1. Layers run
+block-row major, so layer L = b x Zc + c, and an iteration has 30 layers (long), 15 (medium) or 5 (short). For a
+circulant with shift s in block column j, every row of the chunk meets the same word w = (c + s) mod Zc of column j,
+and row k reads lane (k + rho) mod P of it, with rho = floor((c + s) / Zc) mod P. One posterior read and one rotation
+therefore serve a whole chunk: we call it an edge of the layer. A layer has as many edges as its block row has
+circulants, 15 to 34. Edges per iteration are 1014 (long), 393 (medium) and 79 (short).
+
+Example: the long code, block row 0, block column 1 has s = 271. For chunk c = 2, w = 273 mod 6 = 3 and
+rho = 45, so row k of the layer reads lane (k + 45) mod 60 of word 3.
+
+Arithmetic
+~~~~~~~~~~
+
+Channel LLRs and posteriors are 6-bit two's complement and saturate at +-31. A positive value stands for a 0 bit, and
+the hard decision of a posterior p is 1 when p < 0. Shortened information positions K' to K - 1 start at +31.
+
+Check-to-variable messages are kept compressed. For each row the previous iteration left a record of min1 and min2
+(5-bit magnitudes), idx (the edge of min1 within the layer) and sgn (the product of the signs of Q). For each edge and
+row the sign of Q is kept. The message of edge j of a row is then
+
+* magnitude: m = min2 if j = idx, else min1; |R| = min(max(m - beta, 0), R_LIMIT)
+* sign: sgn XOR the stored sign of Q for edge j
+
+with beta from the CONTROL register (default 1) and R_LIMIT = 6. In the first iteration every old message is 0.
+
+Each edge of a layer is read in the layer's edge order j = 0, 1, ...:
+
+* Q = sat(p - R_old), where sat limits to +-31
+* the running minima take |Q| with strict compares: if |Q| < min1 then min2 = min1, min1 = |Q|, idx = j; else if
+  |Q| < min2 then min2 = |Q|. They start at min1 = min2 = 31, idx = 0, sgn = 0, and sgn takes the XOR of each sign of Q
+* the row's syndrome parity takes the XOR of the hard decision of p as read
+
+After the layer's last read, each edge is written in the same order: R_new is formed from the new record and the
+stored sign of Q_j as above, and p_new = sat(Q_j + R_new). A hard decision has changed when the sign of p_new differs
+from the sign of p as read. Masked lanes take part in nothing and write back 0.
+
+R_LIMIT keeps a saturated posterior meaningful. Without it, an all-zero codeword with every LLR at +31 but one drives
+correct bits negative in the second iteration: in iteration 1 every posterior saturates at 31 while R reaches 30, so
+in iteration 2 the first block row leaves Q = 1, and the second gives Q = 1 - 30 = -29. With |R| at most 6 and a
+column degree of at most 5, a saturated +31 can lose at most 30, so its sign never flips on saturation alone.
+
+Stopping
+~~~~~~~~
+
+An iteration meets the stop condition when every row of every layer had syndrome parity 0 as read, and no hard
+decision changed in any write of that iteration. Decoding ends at the first iteration that meets it, or after
+max_iterations (CONTROL, 1 to 8). out_status reports the iterations run, and fail = 1 when the limit was reached
+without meeting the condition. The output is the hard decisions of information bits 0 to K' - 1 as last written.
+
+The reference model in model/ implements exactly this, in the generated edge order, and the testbench compares the
+decoder's output with it bit for bit.
+
+Datapath
+--------
+
+Posterior banks
+~~~~~~~~~~~~~~~
+
+The posteriors are held in two banks of six 512x64 macros each: the even bank holds the even block columns and the
+odd bank the odd ones. A bank's six macros side by side give a 384-bit row, of which 360 bits hold one word, lane i
+in bits 6i + 5 to 6i. Each bank has two halves of 256 words: one holds the codeword in decode and the other is filled
+by the ingest with the next one. Word w of block column j lies in bank j mod 2 at address
+half x 256 + (j div 2) x Zc + w. The long code uses 138 words of a half in the even bank and 132 in the odd bank.
+
+Slots
+~~~~~
+
+Each edge costs two cycles per iteration: a read slot and a write slot. Read slots fall on even cycles and write slots
+on odd cycles, so a macro never sees a read and a write in one cycle. In each cycle the decoder uses at most one bank,
+and the ingest may write the other one.
+
+Pipeline and turnaround
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The turnaround, from a layer's last posterior read to the next layer's first read, is 8 cycles, within the 9-cycle
+limit. The edges below count from the SRAM sampling the last read address (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - where
+   * - -2
+     - scheduler issues the read (bank, address, rotation)
+     - scheduler
+   * - -1
+     - address port register at the macro pins; slice control leaves the scheduler
+     - banks
+   * - 0
+     - SRAM read (6.43 ns access at the slow corner); slice control register samples the layer control
+     - banks, slice
+   * - 1
+     - read port register at the macro pins; sign memory read of the old message signs
+     - banks, slice
+   * - 2
+     - bank select, rotate and wire to the slice: slice input register
+     - slice
+   * - 3
+     - Q, saturation and running minima; after the last read the record is final
+     - slice
+   * - 4
+     - R_new and p_new: slice output register
+     - slice
+   * - 5
+     - wire back to the centre: inverse-rotation register
+     - banks
+   * - 6
+     - inverse rotation: write port register at the macro pins
+     - banks
+   * - 7
+     - SRAM write of the layer's first word; decoded-bit buffer write
+     - banks, release
+   * - 8
+     - next layer's first read
+     - banks
+
+The read-to-write latency is odd (7), so writes stay in write slots. Write k of layer L lands before read m of layer
+L + 1 exactly when k <= m. Chunks of one block row never touch the same word, so hazards arise only at block-row
+boundaries for Z = 360 and 180, and at every layer for Z = 56. The edge order of each layer is chosen offline by a
+generator (model/schedule_gen.py, output in rtl/ldpc_sched_rom.sv), so that no read overtakes its word's write. The
+generator prints the stalls that it leaves (model/schedule_report.txt). The scheduler also keeps a scoreboard of the
+words still to be written; a read that would overtake one stalls by whole read and write slot pairs and fires an
+assertion in simulation.
+
+At a change of code between codewords the write streams of the two codewords would meet when the new code's layers
+are four or more edges shorter. The new codeword's first read then waits 2 x (d_old - d_new) + 2 cycles after the old
+codeword's last read when that exceeds 8, which is 40 cycles from long to short. Here d is the number of edges in the
+old codeword's last layer and in the new codeword's first layer.
+
+One long codeword at eight iterations takes 8 x (2 x 1014 + 30 x 6) = 17,664 cycles without stalls. The limit is
+18,000 cycles.
+
+Early stop timing
+~~~~~~~~~~~~~~~~~
+
+The stop flags of an iteration's last layer are complete only after its last write (72 cycles after its last read
+for the long code), so the next iteration starts at the normal turnaround, before the decision. The decision comes
+before that layer's first write (79 cycles after the old layer's last read for the long code, 65 medium, 43 short)
+and squashes it: nothing is written, the slices drop their Q buffers and minima, and the next codeword starts. A
+bank half goes back to the ingest only after its codeword's last posterior write and hard-decision capture.
+
+Check-node slice
+----------------
+
+The slice (cn_slice, instances u_slice0 to u_slice3) handles lanes 15s to 15s + 14 in u_slice<s>. It is instantiated
+without parameter overrides. Its ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - clk
+     - in
+     - 1
+     - clk_core, or the slice's shift clock in scan shift
+   * - rst_n
+     - in
+     - 1
+     - asynchronous reset, active low, already synchronized to clk
+   * - test_mode, scan_en
+     - in
+     - 1 each
+     - test controls
+   * - scan_in, scan_out
+     - in, out
+     - 3 each
+     - the slice's scan chains
+   * - post_in_valid
+     - in
+     - 1
+     - a read slot; qualifies post_in_data
+   * - post_in_data
+     - in
+     - 90
+     - rotated posteriors, lane i in bits 6i + 5 to 6i
+   * - ctl_valid
+     - in
+     - 1
+     - a read slot's control, two cycles ahead of its post_in_valid
+   * - ctl_layer
+     - in
+     - 5
+     - layer index in the iteration (record address)
+   * - ctl_next_layer
+     - in
+     - 5
+     - index of the layer after this one (record prefetch)
+   * - ctl_edge
+     - in
+     - 10
+     - edge index in the iteration (sign memory address)
+   * - ctl_slot
+     - in
+     - 6
+     - edge index in the layer (Q buffer entry, idx)
+   * - ctl_first, ctl_last
+     - in
+     - 1 each
+     - first and last edge of the layer
+   * - ctl_first_iteration
+     - in
+     - 1
+     - first iteration of a codeword: old messages are 0
+   * - ctl_lane_mask
+     - in
+     - 15
+     - 1 for a lane in use
+   * - ctl_beta
+     - in
+     - 2
+     - offset beta
+   * - ctl_squash
+     - in
+     - 1
+     - one-cycle pulse: drop the layer in progress
+   * - post_out_valid
+     - out
+     - 1
+     - a write slot; qualifies post_out_data
+   * - post_out_data
+     - out
+     - 90
+     - new posteriors, lane i in bits 6i + 5 to 6i
+   * - stat_valid
+     - out
+     - 1
+     - one-cycle pulse after a layer's last write
+   * - stat_unsat
+     - out
+     - 1
+     - some unmasked row of the layer had syndrome parity 1
+   * - stat_changed
+     - out
+     - 1
+     - some unmasked hard decision of the layer changed
+   * - bist_start
+     - in
+     - 1
+     - one-cycle pulse: run the slice's memory test
+   * - bist_done
+     - out
+     - 1
+     - level, from the end of the test to the next start or reset
+   * - bist_fail
+     - out
+     - 4
+     - sign macro 0, sign macro 1, record macro, Q buffer
+
+Timing at the slice ports, in clk cycles:
+
+* ctl_* with ctl_valid are sampled at edge t - 2 for a read slot whose post_in_data is sampled at edge t (the slice
+  input register). ctl_valid is high in exactly the cycles two before post_in_valid. Read slots come at least two
+  cycles apart.
+* The edges of a layer arrive in slot order 0 to d - 1, the first with ctl_first and the last with ctl_last.
+  ctl_next_layer is valid with ctl_first.
+* If the layer's last read slot is sampled at edge t, the slice drives write j (p_new of slot j) on post_out_data with
+  post_out_valid from edge t + 2 + 2j, for j = 0 to d - 1, each for one cycle. stat_valid follows at edge
+  t + 2d + 1, one cycle after the last write.
+* The next layer's first read slot may be sampled at edge t + 8 or later, while the writes of the layer before still
+  leave. A codeword's first read slot may follow the previous codeword's last one at the same distance.
+* ctl_squash is sampled like ctl_valid but in a cycle of its own. It drops every read slot sampled since the last
+  ctl_last whose writes have not started, and clears the running minima; those slots give no writes and no stat. The
+  scheduler squashes only when no write of an earlier layer is still to come.
+* In the first iteration (ctl_first_iteration) the sign and record memories are not read.
+
+Top-level units and their interfaces
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - clock and test control
+     - ldpc_clock_test (u_clock)
+     - reset synchronizers, capture pulse controllers, stagger sequencer, group clock muxes
+   * - registers
+     - ldpc_regs (u_regs)
+     - AHB-Lite subordinate, the register loop to the core
+   * - TAP
+     - ldpc_tap (u_tap)
+     - IEEE 1149.1 controller, IDCODE, BYPASS, BIST_CONTROL, BIST_STATUS
+   * - BIST
+     - ldpc_bist (u_bist)
+     - March C- sequencer for the 14 top macros, starts of the slices' engines, results
+   * - ingest
+     - ldpc_ingest (u_ingest)
+     - LLR port, burst lookup, shortening fill, word assembly, bank writes
+   * - banks and rotators
+     - ldpc_banks (u_banks)
+     - 12 posterior macros with port registers, read rotator, inverse rotator, decoder and ingest arbitration
+   * - layer scheduler
+     - ldpc_sched (u_sched)
+     - generated edge table, slot timing, scoreboard, code change spacing, iteration and early-stop control
+   * - release
+     - ldpc_release (u_release)
+     - descriptor queue, open-burst table, decoded-bit buffer, natural-order output
+
+Ingest to banks: ing_wr_valid, ing_wr_bank, ing_wr_address[8:0], ing_wr_data[359:0], ing_wr_mask[359:0] (1 writes the
+bit); ing_wr_ready from the banks is high in a cycle when the decoder does not use that bank, and a write is taken when
+valid and ready are both high.
+
+Ingest to scheduler: a filled half is handed over by cw_valid and cw_ready, with cw_half and cw_code. The scheduler
+holds half_busy[1:0]; the ingest fills half h only while half_busy[h] is 0, and takes the halves in turn 0, 1, 0, ...
+
+Ingest to release: at the same handshake, the codeword's tag, K', code and burst_last go to the release's
+codeword queue (meta_valid and the fields). The open-burst table and the descriptor queue sit in the release, and the
+ingest looks a tag up in them at a codeword's first beat (lookup_valid, lookup_tag; lookup_done, lookup_hit,
+lookup_code, lookup_info_length, lookup_burst_last, lookup_error).
+
+Scheduler to release: decoded-bit writes dbuf_wr_valid, dbuf_wr_address[8:0] (half x 256 + information column x Zc +
+word), dbuf_wr_data[59:0] (hard decisions by lane); at the end of a codeword dec_done with dec_fail and
+dec_iterations[3:0]. The release holds dbuf_half_busy[1:0]; the scheduler starts a codeword in half h only when
+dbuf_half_busy[h] is 0. Release reads the decoded-bit buffer only in cycles without a write.
+
+Configuration from the register loop: cfg_enable, cfg_max_iterations[3:0], cfg_beta[1:0], all in the clk_core domain.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - wrapper
+   * - posterior banks
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 12
+     - sram_1p
+   * - edge signs
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 8 (2 per slice)
+     - sram_2p
+   * - min-sum records
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 4 (1 per slice)
+     - sram_1p
+   * - decoded-bit buffer
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1
+     - sram_1p
+   * - descriptor queue
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - sram_1p
+
+Every SRAM output is registered at the macro's pins with nothing else in that cycle, because the access time is 5.1
+to 6.4 ns of the 8 ns period; the wrapper holds that register. A_DLY is tied to 1. A_BIST_EN changes only with the
+macro idle for a cycle on each side.
+
+Memory BIST
+-----------
+
+The top's BIST controller broadcasts one March C- sequence to the 14 top macros over a registered bus (bist_enable,
+bist_write, bist_read, bist_address[8:0], bist_data, bist_clear). Each wrapper registers the bus at its macro, takes
+only the addresses it has, and compares every read bit with bist_data two cycles later; a mismatch sets its sticky
+bist_fail. The controller walks addresses 0 to 511 up and down, so each macro sees its own March. The slices run the
+same test on their own three macros and a write and read pattern on their Q buffer latches, started by bist_start.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - clk_core
+     - port
+     - 8.0 ns
+     - decoder, BIST
+   * - hclk
+     - port, asynchronous
+     - 16.0 ns
+     - AHB-Lite registers
+   * - tck
+     - port, asynchronous
+     - 50.0 ns
+     - TAP, shift stagger
+   * - shift_clk_g0 to shift_clk_g4
+     - generated from tck, shift only
+     - 150 ns
+     - g0 top, g1 to g4 slices 0 to 3
+
+In shift (test_mode = 1, scan_en = 1) a phase sequencer on both edges of tck gives each group a clock of period
+3 x tck, high for 50 ns, with rising edges 25 ns apart in the order g0, g1, g2, g3, g4. Counted in tck edges from a
+rising edge, group k rises on edge k + 1 and falls on edge k + 3, and repeats every 6 edges. The sequencer restarts at
+phase 0 whenever scan_en is low. In capture (test_mode = 1, scan_en = 0) and in functional mode every flop runs on
+its functional clock.
+
+In test mode clk_core and hclk reach the flops only through a capture gate per clock, which a small controller opens
+for exactly two pulses (launch and capture) after a synchronized capture request (scan_en falling). The pulse count
+never depends on the phase of scan_en. Each group's clock mux switches only while the capture gate is closed and the
+sequencer is stopped at phase 0.
+
+Clock points that constraints name (each is a kit cell in a wrapper):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - function
+   * - u_clock/u_gate_core/u_cell
+     - sg13g2_slgcp_1
+     - clk_core capture gate (always open in functional mode)
+   * - u_clock/u_gate_hclk/u_cell
+     - sg13g2_slgcp_1
+     - hclk capture gate
+   * - u_clock/u_stagger/u_shift_buf0 .. u_shift_buf4 (cell u_cell)
+     - sg13g2_buf_1
+     - shift_clk_g0 to g4, on the output pin X
+   * - u_clock/u_mux_core/u_cell
+     - sg13g2_mux2_1
+     - top clk_core flops: gated clk_core (A0) or shift_clk_g0 (A1)
+   * - u_clock/u_mux_hclk/u_cell
+     - sg13g2_mux2_1
+     - top hclk flops: gated hclk (A0) or shift_clk_g0 (A1)
+   * - u_clock/u_mux_slice0 .. u_mux_slice3 (cell u_cell)
+     - sg13g2_mux2_1
+     - slice clocks: gated clk_core (A0) or shift_clk_g1 to g4 (A1)
+
+Resets are rst_core_n, hresetn and trst_n, each asserted asynchronously and released through a synchronizer in its
+own domain (reset_sync), which test_mode bypasses so that scan controls the resets from the pins. The slices take
+rst_n from the top's synchronized core reset. What each reset does alone, and its minimum length, is in the interface
+description.
+
+Scan
+----
+
+There are 20 chains of at most 1,500 flops: three in each slice (scan_in[3s+2:3s] for slice s) and eight in the top
+(scan_in[19:12]). The TAP, the stagger sequencer and the capture controllers run on tck or free clocks and are not on
+the chains. A chain crosses groups only from g_k into g_k+1, through a lockup latch (sg13g2_dllrq_1) that is
+transparent while the launching clock is low. No chain ends on a synchronizer's first stage.

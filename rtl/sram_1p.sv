@@ -1,0 +1,166 @@
+// Single-port SRAM wrapper with read register, BIST port and comparator
+`default_nettype none
+
+module sram_1p #(
+    parameter int DEPTH = 512,
+    parameter int WIDTH = 64
+) (
+    input  wire                     clk,
+    input  wire                     rst_n,
+
+    input  wire                     enable,
+    input  wire                     write,
+    input  wire [$clog2(DEPTH)-1:0] address,
+    input  wire [WIDTH-1:0]         write_data,
+    input  wire [WIDTH-1:0]         write_mask,
+    output reg  [WIDTH-1:0]         read_data,
+
+    input  wire                     bist_enable,
+    input  wire                     bist_write,
+    input  wire                     bist_read,
+    input  wire [8:0]               bist_address,
+    input  wire                     bist_data,
+    input  wire                     bist_clear,
+    output reg                      bist_fail
+);
+
+    localparam int ABITS = $clog2(DEPTH);
+
+    wire [WIDTH-1:0] macro_dout;
+
+    // BIST port registers at the macro
+    reg             bist_men_q;
+    reg             bist_wen_q;
+    reg             bist_ren_q;
+    reg [ABITS-1:0] bist_addr_q;
+    reg             bist_data_q;
+    reg             bist_in_range;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_men_q  <= 1'b0;
+            bist_wen_q  <= 1'b0;
+            bist_ren_q  <= 1'b0;
+            bist_addr_q <= '0;
+            bist_data_q <= 1'b0;
+        end else begin
+            bist_men_q  <= (bist_write | bist_read) & bist_in_range;
+            bist_wen_q  <= bist_write & bist_in_range;
+            bist_ren_q  <= bist_read & bist_in_range;
+            bist_addr_q <= bist_address[ABITS-1:0];
+            bist_data_q <= bist_data;
+        end
+    end
+
+    // A macro shallower than 512 words takes only the addresses it has, so a broadcast March never aliases.
+    always @(*) begin
+        if (DEPTH >= 512) begin
+            bist_in_range = 1'b1;
+        end else begin
+            bist_in_range = (bist_address >> ABITS) == 9'd0;
+        end
+    end
+
+    // Macro
+    generate
+        if (DEPTH == 512 && WIDTH == 64) begin : g_512x64
+            RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+                .A_CLK       (clk),
+                .A_MEN       (enable),
+                .A_WEN       (write),
+                .A_REN       (enable & ~write),
+                .A_ADDR      (address),
+                .A_DIN       (write_data),
+                .A_DLY       (1'b1),
+                .A_DOUT      (macro_dout),
+                .A_BM        (write_mask),
+                .A_BIST_CLK  (clk),
+                .A_BIST_EN   (bist_enable),
+                .A_BIST_MEN  (bist_men_q),
+                .A_BIST_WEN  (bist_wen_q),
+                .A_BIST_REN  (bist_ren_q),
+                .A_BIST_ADDR (bist_addr_q),
+                .A_BIST_DIN  ({WIDTH{bist_data_q}}),
+                .A_BIST_BM   ({WIDTH{1'b1}})
+            );
+        end else if (DEPTH == 256 && WIDTH == 32) begin : g_256x32
+            RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+                .A_CLK       (clk),
+                .A_MEN       (enable),
+                .A_WEN       (write),
+                .A_REN       (enable & ~write),
+                .A_ADDR      (address),
+                .A_DIN       (write_data),
+                .A_DLY       (1'b1),
+                .A_DOUT      (macro_dout),
+                .A_BM        (write_mask),
+                .A_BIST_CLK  (clk),
+                .A_BIST_EN   (bist_enable),
+                .A_BIST_MEN  (bist_men_q),
+                .A_BIST_WEN  (bist_wen_q),
+                .A_BIST_REN  (bist_ren_q),
+                .A_BIST_ADDR (bist_addr_q),
+                .A_BIST_DIN  ({WIDTH{bist_data_q}}),
+                .A_BIST_BM   ({WIDTH{1'b1}})
+            );
+        end else if (DEPTH == 64 && WIDTH == 64) begin : g_64x64
+            RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+                .A_CLK       (clk),
+                .A_MEN       (enable),
+                .A_WEN       (write),
+                .A_REN       (enable & ~write),
+                .A_ADDR      (address),
+                .A_DIN       (write_data),
+                .A_DLY       (1'b1),
+                .A_DOUT      (macro_dout),
+                .A_BM        (write_mask),
+                .A_BIST_CLK  (clk),
+                .A_BIST_EN   (bist_enable),
+                .A_BIST_MEN  (bist_men_q),
+                .A_BIST_WEN  (bist_wen_q),
+                .A_BIST_REN  (bist_ren_q),
+                .A_BIST_ADDR (bist_addr_q),
+                .A_BIST_DIN  ({WIDTH{bist_data_q}}),
+                .A_BIST_BM   ({WIDTH{1'b1}})
+            );
+        end else begin : g_unsupported
+            // Elaboration stops here: no kit macro of this shape is planned.
+            unsupported_sram_shape u_missing ();
+        end
+    endgenerate
+
+    // Read register at the macro pins
+    always @(posedge clk) begin
+        read_data <= macro_dout;
+    end
+
+    // Comparator, two cycles behind the BIST read
+    reg       compare_stage1;
+    reg       compare_stage2;
+    reg       expect_stage1;
+    reg       expect_stage2;
+    wire      mismatch = |(read_data ^ {WIDTH{expect_stage2}});
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            compare_stage1 <= 1'b0;
+            compare_stage2 <= 1'b0;
+            expect_stage1  <= 1'b0;
+            expect_stage2  <= 1'b0;
+            bist_fail      <= 1'b0;
+        end else begin
+            compare_stage1 <= bist_ren_q;
+            compare_stage2 <= compare_stage1;
+            expect_stage1  <= bist_data_q;
+            expect_stage2  <= expect_stage1;
+            if (bist_clear) begin
+                bist_fail <= 1'b0;
+            end else if (compare_stage2 && mismatch) begin
+                bist_fail <= 1'b1;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
