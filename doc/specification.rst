@@ -50,10 +50,12 @@ Check-to-variable messages are kept compressed. For each row the previous iterat
 (5-bit magnitudes), idx (the edge of min1 within the layer) and sgn (the product of the signs of Q). For each edge and
 row the sign of Q is kept. The message of edge j of a row is then
 
-* magnitude: m = min2 if j = idx, else min1; |R| = min(max(m - beta, 0), R_LIMIT)
+* magnitude: m = min2 if j = idx, else min1; |R| = min(max(m - beta, 0), limit_j)
 * sign: sgn XOR the stored sign of Q for edge j
 
-with beta from the CONTROL register (default 1) and R_LIMIT = 6. In the first iteration every old message is 0.
+with beta from the CONTROL register (default 1). The limit of an edge is floor(30 / d), where d is the degree of its
+block column (the number of circulants in that column of the base matrix), so 30, 15, 10, 7 and 6 for degrees 1 to 5.
+The edge table carries it. In the first iteration every old message is 0.
 
 Each edge of a layer is read in the layer's edge order j = 0, 1, ...:
 
@@ -66,10 +68,17 @@ After the layer's last read, each edge is written in the same order: R_new is fo
 stored sign of Q_j as above, and p_new = sat(Q_j + R_new). A hard decision has changed when the sign of p_new differs
 from the sign of p as read. Masked lanes take part in nothing and write back 0.
 
-R_LIMIT keeps a saturated posterior meaningful. Without it, an all-zero codeword with every LLR at +31 but one drives
-correct bits negative in the second iteration: in iteration 1 every posterior saturates at 31 while R reaches 30, so
-in iteration 2 the first block row leaves Q = 1, and the second gives Q = 1 - 30 = -29. With |R| at most 6 and a
-column degree of at most 5, a saturated +31 can lose at most 30, so its sign never flips on saturation alone.
+The limit keeps a saturated posterior meaningful. Without it, an all-zero codeword with every LLR at +31 but one
+drives correct bits negative in the second iteration: in iteration 1 every posterior saturates at 31 while R reaches
+30, so in iteration 2 the first block row leaves Q = 1, and the second gives Q = 1 - 30 = -29. With the messages of a
+column limited to 30 in all, a saturated +31 can lose at most 30 in an iteration, so its sign never flips on
+saturation alone.
+
+A flat limit of 6 for every edge gives the same guarantee, but costs decoding performance. In the model, 15% of short
+codewords at 3.5 dB and 26% of medium ones at 4.0 dB decoded their information bits correctly and still ended with
+fail = 1, against 0.2% and 0% without saturation, because a strong wrong LLR on a parity bit of degree 1 or 2 can
+never be overturned by messages of 6. The medium code also showed an error floor. The limit per column removes both
+(tests/model/ compares it with an unsaturated decoder).
 
 Stopping
 ~~~~~~~~
@@ -245,6 +254,10 @@ without parameter overrides. Its ports:
      - in
      - 2
      - offset beta
+   * - ctl_limit
+     - in
+     - 5
+     - the edge's message limit, floor(30 / column degree)
    * - ctl_squash
      - in
      - 1

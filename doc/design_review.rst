@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked
+concrete cases through it and reported only faults that they could show. A second round of cases came later from a
+reading of the plan and the requirements, and one more finding came from the reference model's error-rate test. Each
+row gives the failing case, its severity, the fix that the specification now carries (or the reason for none), and
+the test or run that covers it. "Planned" marks a run of the first full pass, which does not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A long codeword's last layer writes up to 73 cycles after its last read; a short codeword following at the
+       8-cycle turnaround writes on the same slots. The scoreboard misses it because the words lie in different halves.
+     - high
+     - At a code change the new codeword's first read waits 2 x (d_old - d_new) + 2 cycles when that exceeds 8.
+     - bench run limit (long, short, medium, short at the iteration limit, against the model)
+   * - R2
+     - The early-stop decision of a long iteration comes 64 cycles after the next iteration must start; waiting
+       costs 448 cycles a codeword and breaks the 18,000-cycle limit.
+     - medium
+     - The next iteration starts at once; a stop squashes its first layer before that layer's first write.
+     - bench run early_stop (a stop in each code, another codeword at once); bench run workload figure
+   * - R3
+     - At write time the old hard decision is gone, so "no hard decision changed" cannot be formed.
+     - medium
+     - Each Q-buffer entry also holds the sign of each lane's posterior as read (105 bits an entry).
+     - bench run early_stop (a decision flips in the last iteration before convergence; iteration count checked)
+   * - R4
+     - scan_en falls asynchronously to clk_core, so a plain mux gives runt edges and a varying pulse count in capture.
+     - high
+     - A capture gate per functional clock opens for exactly two pulses after a synchronized request; the group clock
+       muxes switch only while the gate is closed and the sequencer is at phase 0.
+     - RTL assertions on the pulse count, exercised by bench run capture; planned: netlist shift, capture and shift
+       again from several scan_en phases
+   * - R5
+     - Ingest could overwrite a freed half while the old codeword still writes it.
+     - medium
+     - A half returns to the ingest only after its codeword's last posterior write and hard-decision capture.
+     - bench run backpressure (LLR stream always valid across codeword ends, each code)
+   * - R6
+     - Scan and TDO budgets against the rising edge of tck fail for groups that launch on the falling edge.
+     - medium
+     - Scan ports are constrained against their group's shift clock, TDO against the falling edge of tck.
+     - shift-mode constraints, early sign-off check at both levels
+   * - R7
+     - Smaller sizing values break the cycle limit and several memories.
+     - medium
+     - Every memory is sized from P in the package; only 15 rows per slice meets the limits.
+     - first synthesis record in runs/
+   * - R8
+     - The Q buffer in scan flops does not fit the slice outline.
+     - high
+     - The Q buffer is a latch array with a clock gate per entry, off the chains, tested by the slice's BIST.
+     - first synthesis record (slice area); bench run registers (BIST pass)
+   * - R9
+     - The 125 west ports barely fit the channel between the west slices.
+     - medium
+     - The channels carry no supply on Metal1 to Metal5; west pins go one per track on Metal3 and Metal5, and the
+       channel is 40 um wide.
+     - floorplan check (pin sides); planned: global route without channel overflow
+   * - R10
+     - SRAM input hold (0.8 to 1.05 ns) would take most of the 2% hold-buffer target.
+     - medium
+     - SRAM clock pins are tapped about 0.5 ns ahead of their port registers.
+     - planned: skew and hold-buffer scripts after the clock tree
+   * - R11
+     - Tap landings over the slices would put top-level Metal5 inside a slice.
+     - medium
+     - All ten taps land on the central region's north and south edges; slices are fed at their inner edge.
+     - grid script; planned: sign-off grid, routing and IR at both levels
+   * - R12
+     - One tap per rail cannot hold the top's share of the IR drop.
+     - medium
+     - Five VDD and five VSS taps with an edge bus per net.
+     - planned: sign-off IR at both levels, functional and shift workloads
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - Saturated 6-bit posteriors turn correct bits wrong in the second iteration (all-zero codeword, all LLRs +31 but
+       one at -1): Q = 1 - 30 = -29 in the second block row.
+     - high
+     - Each message is limited to floor(30 / column degree), so a column loses at most 30 in an iteration.
+     - model test of the case with and without the limit; model error-rate comparison with an unsaturated decoder
+   * - S2
+     - The decoded output does not say which burst a codeword belongs to, so bursts open together cannot be told
+       apart.
+     - high
+     - New port out_tag[7:0], the codeword's tag, stable over its beats.
+     - bench run bursts (four bursts open, tags checked)
+   * - S3
+     - A burst change inside a codeword would hang the input or mix two modems' LLRs.
+     - medium
+     - A codeword's beats are contiguous under one tag, bursts start in descriptor order; each breach has a stated
+       outcome and sets an ERROR bit.
+     - bench run bursts (TAG, OPEN, LENGTH and DESCRIPTOR cases)
+   * - S4
+     - Port budgets have no stated clock reference, while insertion may reach 5.1 ns.
+     - medium
+     - Budgets count from the mean clock arrival at the port registers (the constraints use that reference at every
+       corner); the integration notes ask the chip to balance neighbours to it.
+     - early sign-off check of the constraints; planned: the latency figure in the integration notes after the tree
+   * - S5
+     - The plan put clk_core 810 um east of the block's south-west corner.
+     - medium
+     - Slices are 1,040 um tall, leaving a 40 um south strip; clk_core enters at the true corner and its trunk runs
+       east through the strip, inside the 5.1 ns budget.
+     - floorplan check (pin sides); planned: insertion delay script
+
+Model finding
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - A flat message limit of 6 leaves 15% of short codewords at 3.5 dB and 26% of medium ones at 4.0 dB with
+       correct information bits but fail = 1, and a floor on the medium code.
+     - medium
+     - The limit per column of S1 replaces the flat limit; the edge table carries it to the slices.
+     - model error-rate and fail-flag comparison with the unsaturated decoder
