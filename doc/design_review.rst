@@ -34,7 +34,7 @@ First review
    * - R3
      - At write time the old hard decision is gone, so "no hard decision changed" cannot be formed.
      - medium
-     - Each Q-buffer entry also holds the sign of each lane's posterior as read (105 bits an entry).
+     - Each Q-buffer entry also holds the sign of each lane's posterior as read (110 bits an entry with the edge's message limit).
      - bench run early_stop (a decision flips in the last iteration before convergence; iteration count checked)
    * - R4
      - scan_en falls asynchronously to clk_core, so a plain mux gives runt edges and a varying pulse count in capture.

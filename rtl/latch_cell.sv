@@ -7,10 +7,12 @@ module latch_cell (
     output wire data_out
 );
 
-    sg13g2_dlhq_1 u_cell (
-        .GATE (gate),
-        .D    (data_in),
-        .Q    (data_out)
+    // The latch with a reset pin is smaller than the plain one in this library, so its reset is tied off.
+    sg13g2_dlhrq_1 u_cell (
+        .GATE    (gate),
+        .D       (data_in),
+        .RESET_B (1'b1),
+        .Q       (data_out)
     );
 
 endmodule

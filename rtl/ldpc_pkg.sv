@@ -9,7 +9,6 @@ package ldpc_pkg;
     // Arithmetic
     localparam int LLR_BITS  = 6;
     localparam int MAG_BITS  = 5;
-    localparam int R_LIMIT   = 6;
     localparam int BETA_BITS = 2;
 
     // Words and buses

@@ -39,7 +39,7 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[allow]]
 what = "latch"
 names = ["u_qbuf.*"]
-reason = "the Q buffer is a latch array of 34 entries of 105 bits, tested by the slice's BIST engine"
+reason = "the Q buffer is a latch array of 34 entries of 110 bits (posteriors, read signs and the edge's message limit), tested by the slice's BIST engine"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
