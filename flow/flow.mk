@@ -1,0 +1,110 @@
+# Layout of the slice and the top: one script a stage, each leaving its checkpoint (.odb and .def) in
+# build/flow/LEVEL. The slice's abstract and timing model feed the top's floorplan.
+
+FLOW_DIR := $(BUILD)/flow
+FLOW_LEVELS := cn_slice ldpc_dec
+FLOW_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail
+FLOW_THREADS ?= 8
+FLOW_TOOL_VERSION := $(or $(PNR_VERSION),$(shell $(PNR) -version 2>/dev/null | head -1))
+OPENROAD ?= openroad
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null | head -1)
+
+# FLOW_STUB lists the levels laid out from the stand-in netlists of flow/stub_netlist.py instead of synthesis
+FLOW_STUB ?=
+flow_netlist = $(if $(filter $(1),$(FLOW_STUB)),$(FLOW_DIR)/stub/$(1).v,$(SYNTH_DIR)/$(1)/synth.v)
+
+flow_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
+flow_common := flow/common.tcl flow/scan.tcl flow/settings/kit.tcl $(TOOL_FILES)
+flow_blocks = $(if $(filter ldpc_dec,$(1)),$(FLOW_DIR)/cn_slice/cn_slice.lef $(FLOW_DIR)/cn_slice/cn_slice_slow.lib)
+
+# Each stage after the floorplan reads the checkpoint of the one before
+flow_previous = $(lastword $(filter-out $(1),$(wordlist 1,$(firstword $(subst _, ,$(1))),$(FLOW_STAGES))))
+
+# $(call flow_run,LEVEL,SCRIPT,LOG)
+define flow_run
+@mkdir -p $(FLOW_DIR)/$(1)/logs
+env FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_DIR)/$(1) FLOW_NETLIST=$(call flow_netlist,$(1)) FLOW_BLOCKS=$(FLOW_DIR) \
+    FLOW_THREADS=$(FLOW_THREADS) $(PNR) -no_init -exit $(2) > $(FLOW_DIR)/$(1)/logs/$(3).log 2>&1 \
+    || { tail -30 $(FLOW_DIR)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# A step of the tool, redone when the content of its inputs, script or settings changes
+# $(call flow_step,LEVEL,NAME,SCRIPT,INPUTS,TARGET)
+define flow_step
+$(FLOW_DIR)/$(1)/$(2).inputs: $(4) FORCE
+	$$(call stamp,$$@,$(4) $(3) $(flow_common) flow/settings/$(1).tcl $(wildcard constraints/$(1)/*.sdc),\
+		$(FLOW_TOOL_VERSION) $(1) $(2) $(call flow_netlist,$(1)))
+
+$(5): $(FLOW_DIR)/$(1)/$(2).inputs
+	$$(call flow_run,$(1),$(3),$(2))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),1_floorplan,flow/floorplan.tcl,\
+	$(call flow_netlist,$(level)) $(call flow_blocks,$(level)),$(FLOW_DIR)/$(level)/1_floorplan.odb)))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 1_floorplan,$(FLOW_STAGES)),\
+	$(eval $(call flow_step,$(level),$(stage),$(call flow_script,$(stage)),\
+	$(FLOW_DIR)/$(level)/$(call flow_previous,$(stage)).odb,$(FLOW_DIR)/$(level)/$(stage).odb))))
+
+# Timing after placement
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),7_report_place,flow/report_place.tcl,\
+	$(FLOW_DIR)/$(level)/6_place_detail.odb,$(FLOW_DIR)/$(level)/reports/place_timing.rpt)))
+
+# The slice's views for the top
+$(eval $(call flow_step,cn_slice,8_abstract,flow/abstract.tcl,$(FLOW_DIR)/cn_slice/6_place_detail.odb,\
+	$(FLOW_DIR)/cn_slice/cn_slice_slow.lib))
+$(FLOW_DIR)/cn_slice/cn_slice.lef: $(FLOW_DIR)/cn_slice/cn_slice_slow.lib
+
+# Pictures, drawn by OpenROAD from the DEF
+define flow_image
+$(FLOW_DIR)/$(1)/placed.inputs: $(FLOW_DIR)/$(1)/6_place_detail.odb FORCE
+	$$(call stamp,$$@,$(FLOW_DIR)/$(1)/6_place_detail.def flow/image.tcl flow/common.tcl flow/settings/$(1).tcl,\
+		$(OPENROAD_VERSION))
+
+$(FLOW_DIR)/$(1)/placed.png: $(FLOW_DIR)/$(1)/placed.inputs
+	env FLOW_LEVEL=$(1) FLOW_DEF=$(FLOW_DIR)/$(1)/6_place_detail.def FLOW_IMAGE=$$@ FLOW_BLOCKS=$(FLOW_DIR) \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/$(1)/logs/image.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/$(1)/logs/image.log; exit 1; }
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_image,$(level))))
+
+# Stand-in netlists
+$(FLOW_DIR)/stub/%.v: flow/stub_netlist.py
+	python3 flow/stub_netlist.py $* $@
+
+.PHONY: flow flow-cn_slice flow-ldpc_dec flow-images flow-check flow-check-turned
+flow: flow-cn_slice flow-ldpc_dec
+
+flow-cn_slice: $(FLOW_DIR)/cn_slice/reports/place_timing.rpt $(FLOW_DIR)/cn_slice/cn_slice_slow.lib
+	@grep -E '^(tns|wns|worst slack)' $(FLOW_DIR)/cn_slice/logs/7_report_place.log
+
+flow-ldpc_dec: $(FLOW_DIR)/ldpc_dec/reports/place_timing.rpt
+	@grep -E '^(tns|wns|worst slack)' $(FLOW_DIR)/ldpc_dec/logs/7_report_place.log
+
+flow-images: $(FLOW_DIR)/cn_slice/placed.png $(FLOW_DIR)/ldpc_dec/placed.png
+
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),\
+	$(eval .PHONY: flow-$(level)-$(stage))$(eval flow-$(level)-$(stage): $(FLOW_DIR)/$(level)/$(stage).odb)))
+
+# Floorplan and scan targets, held against the placed design and the settings
+flow-check: flow-check-cn_slice flow-check-ldpc_dec
+
+define flow_check
+.PHONY: flow-check-$(1)
+flow-check-$(1): $(FLOW_DIR)/$(1)/6_place_detail.odb
+	env FLOW_LEVEL=$(1) FLOW_BLOCKS=$(FLOW_DIR) FLOW_FLOORPLAN_DEF=$(FLOW_DIR)/$(1)/1_floorplan.def \
+		FLOW_DEF=$(FLOW_DIR)/$(1)/6_place_detail.def $(OPENROAD) -no_init -exit flow/check_floorplan.tcl \
+		2>&1 | grep -E '^(PASS|FAIL|    | *[0-9]+ passed)'; exit $$$${PIPESTATUS[0]}
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_check,$(level))))
+
+# The check must catch a macro turned by a quarter: one sign macro of the placed slice stands at R90 in a copy
+flow-check-turned: $(FLOW_DIR)/cn_slice/6_place_detail.odb
+	@mkdir -p $(FLOW_DIR)/turned
+	sed -E '0,/u_sign.*RM_IHPSG13_2P_512x16/s/(u_sign.*RM_IHPSG13_2P_512x16.*)\) FS ;/\1) W ;/' \
+		$(FLOW_DIR)/cn_slice/6_place_detail.def > $(FLOW_DIR)/turned/6_place_detail.def
+	@if env FLOW_LEVEL=cn_slice FLOW_BLOCKS=$(FLOW_DIR) FLOW_FLOORPLAN_DEF=$(FLOW_DIR)/cn_slice/1_floorplan.def \
+		FLOW_DEF=$(FLOW_DIR)/turned/6_place_detail.def $(OPENROAD) -no_init -exit flow/check_floorplan.tcl \
+		> $(FLOW_DIR)/turned/check.log 2>&1; then \
+		echo "the check passed a turned macro"; exit 1; \
+	fi
+	@grep -E '^FAIL|passed' $(FLOW_DIR)/turned/check.log

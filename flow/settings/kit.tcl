@@ -1,0 +1,47 @@
+# IHP SG13G2 views shared by both levels
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set site CoreSite
+set row_height 3.78
+
+# Slow corner
+set corner slow
+set cell_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set macro_lib_suffix _slow_1p08V_125C.lib
+set rc_setup $platform_dir/setRC.tcl
+
+# Tracks
+# The platform's own tracks miss the cells' grid, so Metal1 to Metal5 take the site width across and a third of the
+# row height upright. Each level gives the offsets that line its tracks up with those of the other level.
+set track_pitch {0.48 0.42}
+set top_tracks {
+    TopMetal1 {2.28 2.28 1.46 1.46}
+    TopMetal2 {4.0 4.0 2.0 2.0}
+}
+
+# Supply
+set power_net VDD
+set ground_net VSS
+set supply_pins {
+    VDD {^VDD$ ^VDD!$ ^VDDARRAY!$}
+    VSS {^VSS$ ^VSS!$}
+}
+set followpin_width 0.44
+
+# Cells that the flow adds or avoids
+set tie_high_cell sg13g2_tiehi
+set buffer_cell sg13g2_buf_2
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Scan twins of the flops, and the lockup latch (a low-transparent latch whose reset is tied off)
+set scan_swap {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_lockup_cell sg13g2_dllrq_1

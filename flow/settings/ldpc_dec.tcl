@@ -1,0 +1,107 @@
+# Decoder top level with the four slices as hardened blocks
+
+set design ldpc_dec
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set blocks {cn_slice}
+set signal_layers {Metal2 TopMetal1}
+set supply_top_layer TopMetal1
+
+# Floorplan
+# The slices own x 0 to 810 and 2430 to 3240, so rows and the grid cover the central region only, and the 40 um
+# channels between the north and south slices stay free of cells and supply.
+set die_area {0 0 3240 2160}
+set core_area {810 0 2430 2160}
+
+# Tracks through the cells' pins at x = 810 + 0.48k, and upright at 0.23 mod 0.42, where the slices' pin tracks
+# land in every orientation
+set track_offset {0.24 0.23}
+
+# Slices at the four corners, each turned so that its pins sit on its inner edge
+set block_placement {
+    {cn_slice {^u_slice0$} {{0 1120 R180}}}
+    {cn_slice {^u_slice1$} {{0 40 MY}}}
+    {cn_slice {^u_slice2$} {{2430 1120 MX}}}
+    {cn_slice {^u_slice3$} {{2430 40 R0}}}
+}
+
+# Banks as two columns of six, even west and odd east, paired face to face across pin channels; the pair at
+# mid-height faces the spine. The descriptor queue and the decoded-bit buffer stand in the spine's lower part, pins
+# up, at a Metal5 VDD stripe over their array supply.
+set column_west 810
+set column_east 1645.52
+set bank_rows {{50 MX} {301.34 R0} {500.68 MX} {1477.98 R0} {1677.32 MX} {1928.66 R0}}
+set macro_placement {}
+foreach {bank x} [list even $column_west odd $column_east] {
+    set slots {}
+    foreach row $bank_rows {
+        lappend slots [list $x {*}$row]
+    }
+    lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist "^u_banks\[./\]u_$bank\[0-9\]" $slots]
+}
+lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_release[./].*dbuf} [list [list $column_east 740 MX]]]
+lappend macro_placement [list RM_IHPSG13_1P_64x64_c2_bm_bist {^u_release[./].*desc} [list [list $column_west 760 MX]]]
+set macro_halo {4 4}
+
+# Pins by side. LLR and descriptor pins take one track each on Metal3 and Metal5 in the west channel, output pins
+# the same in the east channel. The clock and core reset enter at the south-west corner.
+set pin_sides {
+    {{clk_core rst_core_n} bottom 2 38 {Metal2 Metal4}}
+    {{llr_* desc_*} left 1081 1119 {Metal3 Metal5}}
+    {{out_*} right 1081 1119 {Metal3 Metal5}}
+    {{h* irq t* test_mode scan_*} bottom 812 2428 {Metal2 Metal4}}
+}
+
+# Power grid
+# Metal5 stripes meet the slices' power pins, those of the south slices at y = 49.14 + 37.8k (VDD) and
+# 68.04 + 37.8k (VSS), those of the mirrored north slices at 2150.86 - 37.8k and 2131.96 - 37.8k, each centred on
+# a rail of its own net. Each slice pin is bridged to its stripe's end. The south edge bus of each net is a comb of
+# 3 um fingers, one over each of its rails in the strip, and the outermost stripes serve as the north buses, since
+# the north slices reach the die's edge. Narrow Metal4 straps under the TopMetal1 straps take the rails up past
+# Metal5. Ten taps, five per net, stand on the north and south edges where the chip's TopMetal2 straps land.
+# Each row is: layer, net, width, centre of the first from the core's corner, pitch, count (0 for as many as fit),
+# extension.
+set stripes {
+    {Metal5 VDD 3 3.78 7.56 5 core}
+    {Metal5 VSS 3 7.56 7.56 5 core}
+    {Metal5 VDD 6 49.14 37.8 28 core}
+    {Metal5 VSS 6 68.04 37.8 27 core}
+    {Metal5 VDD 6 1130.26 37.8 28 core}
+    {Metal5 VSS 6 1149.16 37.8 27 core}
+    {Metal4 VDD 2.2 50 100 0 core}
+    {Metal4 VSS 2.2 100 100 0 core}
+    {TopMetal1 VDD 16 50 100 0 boundary}
+    {TopMetal1 VSS 16 100 100 0 boundary}
+}
+set grid_connects {{Metal1 Metal4} {Metal4 Metal5} {Metal5 TopMetal1}}
+set macro_connects {{Metal4 Metal5}}
+set power_pins {}
+set tap_length 10
+set taps {
+    {bottom 972 VDD} {bottom 1296 VSS} {bottom 1620 VDD} {bottom 1944 VSS} {bottom 2268 VDD}
+    {top 972 VSS} {top 1296 VDD} {top 1620 VSS} {top 1944 VDD} {top 2268 VSS}
+}
+
+# Scan
+# Top flops shift on g0, through the core and the host clock muxes. A chain that passes from one mux's tree to the
+# other gets a lockup latch.
+set scan_groups {
+    {core {^u_clock[./]u_mux_core[./]u_cell/X$}}
+    {host {^u_clock[./]u_mux_hclk[./]u_cell/X$}}
+}
+set scan_chains 8
+set scan_chain_length 1500
+set scan_in {}
+set scan_out {}
+for {set chain 12} {$chain < 20} {incr chain} {
+    lappend scan_in "scan_in\[$chain\]"
+    lappend scan_out "scan_out\[$chain\]"
+}
+set scan_enable scan_en
+set scan_first_stage {(^|[./])stage1($|[$\[_])}
+
+# Placement
+set place_density 0.60
+set scan_enable_fanout 8
+
+# Clocks of the stand-in constraints, used while constraints/ has none for this level
+set stand_in_clocks {clk_core 8.0 hclk 16.0 tck 50.0}
