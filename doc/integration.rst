@@ -45,5 +45,6 @@ Test
 The chain and stagger definition for the test team is written by the flow after scan stitching
 (build/handoff/scan_chains.txt). The mode pins are test_mode and scan_en. In shift, the stagger sequencer makes five
 shift clocks from tck with rising edges 25 ns apart; it restarts at phase 0 whenever scan_en is low, so the first
-shift edge of group g0 is the first rising edge of tck after scan_en rises. In capture, each functional clock gives
-exactly two pulses after scan_en falls.
+rising edge of group g0 comes on the seventh rising edge of tck after scan_en rises, in every pattern. In capture,
+each functional clock gives exactly two pulses after scan_en falls; the last pulse comes at most 312 ns after the fall,
+so scan_en must stay low for at least eight tck periods (400 ns).

@@ -381,8 +381,8 @@ The instruction register captures 0b0101. TDO changes on the falling edge of tck
      - a 1 shifted in and updated starts the memory BIST
    * - BIST_STATUS
      - 0b1001
-     - 32 bits
-     - 33 bits: captures bit 0 running, bit 1 done, bit 2 fail, bits 32:3 BIST_FAIL bits 29:0
+     - 33 bits
+     - captures bit 0 running, bit 1 done, bit 2 fail, bits 32:3 BIST_FAIL bits 29:0
    * - BYPASS
      - 0b1111
      - 1 bit
@@ -427,8 +427,8 @@ domain. The table gives what each one clears alone, and its minimum length.
 
 No port accepts a transfer while the logic behind it is in reset. llr_ready, desc_ready and out_valid are 0 from the
 assertion of rst_core_n until its synchronized release, which comes on the second or third rising clk_core edge after
-rst_core_n rises. hreadyout stays 1 during hresetn, and a transfer in
-that time has no effect. After a core reset the core reloads CONTROL from the hclk side within 24 hclk cycles, and
+rst_core_n rises. hreadyout stays 1 during hresetn, and a transfer has no
+effect until the synchronized release of hresetn, on the second or third rising hclk edge after hresetn rises. After a core reset the core reloads CONTROL from the hclk side within 24 hclk cycles, and
 until then uses the reset values (enable 1, max_iterations 8, beta 1).
 
 Test modes
