@@ -52,6 +52,18 @@ module cn_slice
     wire scan_unused = scan_en ^ (^scan_in);
     // verilator lint_on UNUSEDSIGNAL
 
+    // Local reset synchronizer
+    // The top's synchronized reset arrives over a long wire, so the slice releases its own tree from a local
+    // synchronizer; rst_n is then asynchronous at the slice boundary.
+    wire reset_n;
+
+    reset_sync u_reset_sync (
+        .clk       (clk),
+        .rst_in_n  (rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (reset_n)
+    );
+
     wire bist_busy;
 
     // Posterior input register, fed straight from the port
@@ -76,8 +88,8 @@ module cn_slice
     reg  [BETA_BITS-1:0]  beta_q;
     reg  [MAG_BITS-1:0]   limit_q;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             post_valid_q <= 1'b0;
             ctl_valid_q  <= 1'b0;
             squash_q     <= 1'b0;
@@ -117,8 +129,8 @@ module cn_slice
     wire read_valid = read_valid_q && post_valid_q && !squash_q;
     wire layer_done = read_valid && read_last;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             rebuild_valid <= 1'b0;
             read_valid_q  <= 1'b0;
             queue_valid   <= 1'b0;
@@ -159,7 +171,7 @@ module cn_slice
 
     cn_slice_sign u_sign (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .read          (ctl_valid_q && !first_iteration_q && !bist_busy),
         .read_address  (edge_q),
         .read_bank     (read_edge[EDGE_BITS-1]),
@@ -200,7 +212,7 @@ module cn_slice
 
     cn_slice_record u_record (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .flush        (bist_busy),
         .fetch_start  (layer_start && !fetch_skip),
         .fetch_layer  (next_layer_q),
@@ -231,8 +243,8 @@ module cn_slice
     wire write_valid = read_register_valid && !write_kill;
     wire write_last  = read_register_slot == last_entry;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             write_busy          <= 1'b0;
             read_register_valid <= 1'b0;
             read_register_slot  <= '0;
@@ -348,8 +360,8 @@ module cn_slice
     reg  write_last_q;
     reg  changed_any;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             post_out_valid <= 1'b0;
             post_out_data  <= '0;
             write_last_q   <= 1'b0;
@@ -375,7 +387,7 @@ module cn_slice
         .QBUF_WIDTH (QUEUE_BITS)
     ) u_bist (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (reset_n),
         .start          (bist_start),
         .busy           (bist_busy),
         .done           (bist_done),
