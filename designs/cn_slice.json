@@ -80,7 +80,9 @@
   "model": "model/ldpc_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

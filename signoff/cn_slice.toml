@@ -30,11 +30,62 @@ sdc = ["constraints/cn_slice/capture.sdc"]
 name = "bist"
 sdc = ["constraints/cn_slice/bist.sdc"]
 
+# Port budgets of the slice, in shares of clk, derived in constraints/cn_slice/ports.sdc
+[[timing.port]]
+name = "post_in_*"
+modes = ["func", "capture", "bist"]
+input_pct = [0, 70]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func", "capture", "bist"]
+input_pct = [0, 60]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["post_out_*", "stat_*"]
+modes = ["func", "capture", "bist"]
+output_pct = [0, 70]
+load_ff = 20
+
+[[timing.port]]
+name = ["bist_*", "scan_in*", "scan_out*"]
+modes = ["func", "capture", "bist"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0, 25.0]
+output_ns = [0, 25.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# The top's macros, which the top's bench around the slice needs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[allow]]
 what = "latch"

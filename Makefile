@@ -1,0 +1,160 @@
+# Tobago-LDPC build: synthesis, equivalence, lint and the testbench; the layout's rules come from flow/flow.mk
+#
+# Every stage depends on a stamp that holds the sha256 of its inputs and settings. The stamp is rewritten only when
+# that text changes, so a stage is redone when the content of its inputs changes and never for a date alone.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+BUILD := build
+
+include tools/tools.mk
+
+# Levels, with the design descriptions whose file lists they share with sign-off
+LEVELS := cn_slice ldpc_dec
+cn_slice_DESIGN := designs/cn_slice.json
+ldpc_dec_DESIGN := design.json
+
+design_field = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv[1])).get(sys.argv[2]) or ""; \
+	print(" ".join(v) if isinstance(v, list) else v)' $(1) $(2) 2>/dev/null)
+cn_slice_FILES = $(call design_field,$(cn_slice_DESIGN),files)
+ldpc_dec_FILES = $(call design_field,$(ldpc_dec_DESIGN),files)
+
+# The slice is a hardened block of the top, which is synthesized against the slow view of the slice's layout, so the
+# slice's flow runs first. SLICE_VIEW= synthesizes the top against the slice's RTL ports instead.
+cn_slice_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+ldpc_dec_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+ldpc_dec_BLOCKS := cn_slice
+SLICE_VIEW := $(BUILD)/flow/cn_slice/cn_slice_slow.lib
+ldpc_dec_BLOCK_LIBS = $(SLICE_VIEW)
+
+# Content stamp: $(call stamp,FILE,INPUT_FILES,SETTINGS)
+define stamp
+@mkdir -p $(dir $(1))
+@{ echo '$(strip $(3))'; sha256sum $(2); } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis, functional constraints
+
+SYNTH_DIR := $(BUILD)/synth
+
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: $(SYNTH_DIR)/%/synth.v
+
+$(SYNTH_DIR)/%/inputs.sha256: FORCE
+	$(call stamp,$@,$($*_DESIGN) $($*_FILES) $(wildcard constraints/$*/*.sdc) $($*_BLOCK_LIBS) $(SYNTH_SCRIPTS),\
+		$(SYNTH_VERSION) $* $($*_MACROS) $($*_BLOCKS))
+
+$(SYNTH_DIR)/ldpc_dec/inputs.sha256: $(ldpc_dec_BLOCK_LIBS)
+
+$(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha256
+	@test -n "$($*_FILES)" || { echo "$($*_DESIGN) lists no sources"; exit 1; }
+	$(call synthesize,$*,$(@D),constraints/$*/func.sdc,$($*_FILES),$($*_MACROS),$($*_BLOCKS),$($*_BLOCK_LIBS))
+	@cat $(@D)/results.txt
+
+# Trial synthesis at another ROWS_PER_SLICE (make synth-rows-9), from a copy of the package in the build folder.
+# The top takes the slice by its RTL ports here.
+ROWS_DIR = $(SYNTH_DIR)/rows$*
+rows_files = $(patsubst rtl/ldpc_pkg.sv,$(ROWS_DIR)/ldpc_pkg.sv,$(1))
+
+.PHONY: synth-rows-%
+synth-rows-%:
+	@mkdir -p $(ROWS_DIR)
+	sed -E 's/(ROWS_PER_SLICE *= *)[0-9]+/\1$*/' rtl/ldpc_pkg.sv > $(ROWS_DIR)/ldpc_pkg.sv
+	$(call synthesize,cn_slice,$(ROWS_DIR)/cn_slice,constraints/cn_slice/func.sdc,\
+		$(call rows_files,$(cn_slice_FILES)),$(cn_slice_MACROS),,)
+	@cat $(ROWS_DIR)/cn_slice/results.txt
+	$(call synthesize,ldpc_dec,$(ROWS_DIR)/ldpc_dec,constraints/ldpc_dec/func.sdc,\
+		$(call rows_files,$(ldpc_dec_FILES)),$(ldpc_dec_MACROS),$(ldpc_dec_BLOCKS),)
+	@cat $(ROWS_DIR)/ldpc_dec/results.txt
+
+# Equivalence of each level's netlist with its RTL
+
+EQUIV_DIR := $(BUILD)/equivalence
+
+.PHONY: equivalence $(addprefix equivalence-,$(LEVELS))
+equivalence: $(addprefix equivalence-,$(LEVELS))
+$(addprefix equivalence-,$(LEVELS)): equivalence-%: $(EQUIV_DIR)/%/passed
+
+$(EQUIV_DIR)/%/inputs.sha256: $(SYNTH_DIR)/%/synth.v FORCE
+	$(call stamp,$@,$($*_DESIGN) $($*_FILES) $< $(call equivalence_job,$*) $(TOOL_FILES),\
+		$(SYNTH_VERSION) $(EQUIV_VERSION) $($*_MACROS) $($*_BLOCKS))
+
+$(EQUIV_DIR)/%/passed: $(EQUIV_DIR)/%/inputs.sha256
+	@rm -f $@
+	@rm -rf $(@D)/inputs && mkdir -p $(@D)/inputs
+	$(call reference,$*,$(@D)/inputs/reference.v,$($*_FILES),$($*_MACROS),$($*_BLOCKS))
+	cp $(SYNTH_DIR)/$*/synth.v $(@D)/inputs/synth.v
+	cp -r $(SYNTH_DIR)/$*/stages $(@D)/inputs/stages
+	$(call equivalence,$(@D),$(call equivalence_job,$*),$($*_MACROS))
+	@touch $@
+
+# RTL lint of both levels
+
+LINT_DIR := $(BUILD)/lint
+
+.PHONY: lint
+lint: $(addprefix $(LINT_DIR)/,$(addsuffix .passed,$(LEVELS)))
+
+$(LINT_DIR)/%.passed: FORCE
+	@rm -f $@
+	@mkdir -p $(LINT_DIR)/$*
+	$(call lint,$*,$($*_FILES),$(sort $(cn_slice_MACROS) $($*_MACROS)),$(LINT_DIR)/$*)
+	@touch $@
+
+# Testbench: every run that the top's design description lists
+
+BENCH_DIR := $(BUILD)/bench
+bench_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d.get("bench") or {}; \
+	print({"top": b.get("top", ""), "files": " ".join(b.get("files", [])), \
+	"runs": " ".join(p.replace(" ", ",") for p in b.get("plusargs", [])), \
+	"period": d["clocks"][0]["period_ns"]}[sys.argv[2]])' $(ldpc_dec_DESIGN) $(1) 2>/dev/null)
+
+.PHONY: bench
+bench:
+	@test -n "$(call bench_field,top)" || { echo "$(ldpc_dec_DESIGN) names no testbench"; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	@status=0; for run in $(call bench_field,runs); do \
+		echo "bench $$run"; \
+		( $(call simulate,$(call bench_field,top),$(ldpc_dec_FILES) $(call bench_field,files),\
+			$${run//,/ } +period_ns=$(call bench_field,period),$(BENCH_DIR)/$$run.log) ) || status=1; \
+	done; exit $$status
+
+# Constraints of every mode held to the specification's limits on each synthesized netlist
+
+SIGNOFF := signoff
+
+.PHONY: early
+early: $(SYNTH_DIR)/cn_slice/synth.v $(SYNTH_DIR)/ldpc_dec/synth.v
+	$(SIGNOFF) run signoff/cn_slice.toml --early $(SYNTH_DIR)/cn_slice/synth.v
+	$(SIGNOFF) run signoff/ldpc_dec.toml --early $(SYNTH_DIR)/ldpc_dec/synth.v
+
+# Layout
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+
+# Continuous integration, the README's test command
+
+SIGNOFF_OUT := $(BUILD)/signoff/ci
+
+.PHONY: ci model-test signoff-function signoff-early
+model-test:
+	python3 tests/model/run_all.py
+	python3 model/schedule_gen.py --check
+
+signoff-function:
+	signoff run signoff/cn_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/cn_slice-function
+	signoff run signoff/ldpc_dec.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ldpc_dec-function
+
+signoff-early: flow
+	signoff run signoff/cn_slice.toml --early $(FLOW_DIR)/cn_slice/6_place_detail.def --out $(SIGNOFF_OUT)/cn_slice-early
+	signoff run signoff/ldpc_dec.toml --early $(FLOW_DIR)/ldpc_dec/6_place_detail.def --out $(SIGNOFF_OUT)/ldpc_dec-early
+
+ci: tool-check model-test lint signoff-function synth equivalence flow flow-check flow-check-turned signoff-early
