@@ -91,7 +91,7 @@
       "+test=backpressure +seed=5",
       "+test=limit +seed=6",
       "+test=early_stop +seed=7",
-      "+test=resets +seed=8",
+      "+test=resets +seed=8 +verilator+rand+reset+2",
       "+test=registers +seed=9",
       "+test=capture +seed=10"
     ],
@@ -103,7 +103,8 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "cn_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -70,7 +70,7 @@
       "+test=backpressure +seed=5",
       "+test=limit +seed=6",
       "+test=early_stop +seed=7",
-      "+test=resets +seed=8",
+      "+test=resets +seed=8 +verilator+rand+reset+2",
       "+test=registers +seed=9",
       "+test=capture +seed=10"
     ],

@@ -7,7 +7,7 @@ design = "designs/cn_slice.json"
 [vars]
 workload = "func"
 power_mode = "func"
-power_run = "test=workload"
+power_run = "test=workload,seed=1"
 
 [files]
 synth = "build/synth/cn_slice/synth.v"

@@ -8,7 +8,7 @@ patience = 3
 [vars]
 workload = "func"
 power_mode = "func"
-power_run = "test=workload"
+power_run = "test=workload,seed=1"
 
 [files]
 synth = "build/synth/ldpc_dec/synth.v"

@@ -38,8 +38,8 @@ foreach {bank x} [list even $column_west odd $column_east] {
     }
     lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist "^u_banks\[./\]u_$bank\[0-9\]" $slots]
 }
-lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_release[./].*dbuf} [list [list $column_east 740 MX]]]
-lappend macro_placement [list RM_IHPSG13_1P_64x64_c2_bm_bist {^u_release[./].*desc} [list [list $column_west 760 MX]]]
+lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_release[./]u_output[./]u_buffer} [list [list $column_east 740 MX]]]
+lappend macro_placement [list RM_IHPSG13_1P_64x64_c2_bm_bist {^u_release[./]u_bursts[./]u_queue} [list [list $column_west 760 MX]]]
 set macro_halo {4 4}
 
 # Pins by side. LLR and descriptor pins take one track each on Metal3 and Metal5 in the west channel, output pins
