@@ -61,7 +61,7 @@ $(FLOW_DIR)/$(1)/placed.inputs: $(FLOW_DIR)/$(1)/6_place_detail.odb FORCE
 		$(OPENROAD_VERSION))
 
 $(FLOW_DIR)/$(1)/placed.png: $(FLOW_DIR)/$(1)/placed.inputs
-	env FLOW_LEVEL=$(1) FLOW_DEF=$(FLOW_DIR)/$(1)/6_place_detail.def FLOW_IMAGE=$$@ FLOW_BLOCKS=$(FLOW_DIR) \
+	env FLOW_LEVEL=$(1) FLOW_DEF=$(FLOW_DIR)/$(1)/6_place_detail.def FLOW_IMAGE=$$@ FLOW_BLOCKS=$(FLOW_DIR) FLOW_IMAGE_WIDTH=600 \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/$(1)/logs/image.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/$(1)/logs/image.log; exit 1; }
 endef
