@@ -226,7 +226,9 @@ A beat that breaks these rules is handled as follows, and sets a bit of the ERRO
      - the descriptor is dropped
      - DESCRIPTOR
 
-While no descriptor has arrived for a new tag, llr_ready stays low. desc_ready is low while the descriptor queue holds
+While no descriptor has arrived for a new tag, llr_ready stays low; once one is queued, the first beat's tag is
+compared with it. A codeword dropped for OPEN leaves its burst's descriptor at the head of the queue, so the burst
+can open later when an open burst closes. desc_ready is low while the descriptor queue holds
 64 descriptors that have not opened.
 
 Burst descriptor
@@ -413,7 +415,8 @@ domain. The table gives what each one clears alone, and its minimum length.
      - keeps
      - minimum length
    * - rst_core_n
-     - decoder, ingest, release, descriptor queue, BIST results, the core side of the register loop
+     - decoder, ingest, release, descriptor queue, BIST results, the core side of the register loop, which holds
+       ERROR, CODEWORDS and FAILURES
      - AHB registers, TAP
      - 4 clk_core cycles (32 ns)
    * - hresetn
