@@ -1,4 +1,4 @@
-# A block's views for the level above: abstract LEF and a timing model at the slow corner
+# A block's views for the level above: abstract LEF, and a timing model at the corner of this session
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 6_place_detail
@@ -15,5 +15,7 @@ source $rc_setup
 set_routing_layers -signal [join $signal_layers -]
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}
 write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib

@@ -54,6 +54,17 @@ $(eval $(call flow_step,cn_slice,8_abstract,flow/abstract.tcl,$(FLOW_DIR)/cn_sli
 	$(FLOW_DIR)/cn_slice/cn_slice_slow.lib))
 $(FLOW_DIR)/cn_slice/cn_slice.lef: $(FLOW_DIR)/cn_slice/cn_slice_slow.lib
 
+# Typical and fast views, each written in a session with only its own corner loaded, so that the fast view keeps the
+# fast clock-to-output times
+define flow_corner_view
+$(FLOW_DIR)/cn_slice/cn_slice_$(1).lib: $(FLOW_DIR)/cn_slice/cn_slice_slow.lib
+	@mkdir -p $(FLOW_DIR)/cn_slice/logs
+	env FLOW_LEVEL=cn_slice FLOW_BUILD=$(FLOW_DIR)/cn_slice FLOW_NETLIST=$(call flow_netlist,cn_slice) \
+	    FLOW_BLOCKS=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$(1) $(PNR) -no_init -exit flow/abstract.tcl \
+	    > $(FLOW_DIR)/cn_slice/logs/8_abstract_$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/cn_slice/logs/8_abstract_$(1).log; exit 1; }
+endef
+$(foreach corner,typ fast,$(eval $(call flow_corner_view,$(corner))))
+
 # Pictures, drawn by OpenROAD from the DEF
 define flow_image
 $(FLOW_DIR)/$(1)/placed.inputs: $(FLOW_DIR)/$(1)/6_place_detail.odb FORCE
@@ -74,7 +85,8 @@ $(FLOW_DIR)/stub/%.v: flow/stub_netlist.py
 .PHONY: flow flow-cn_slice flow-ldpc_dec flow-images flow-check flow-check-turned
 flow: flow-cn_slice flow-ldpc_dec
 
-flow-cn_slice: $(FLOW_DIR)/cn_slice/reports/place_timing.rpt $(FLOW_DIR)/cn_slice/cn_slice_slow.lib
+flow-cn_slice: $(FLOW_DIR)/cn_slice/reports/place_timing.rpt $(FLOW_DIR)/cn_slice/cn_slice_slow.lib \
+	$(FLOW_DIR)/cn_slice/cn_slice_typ.lib $(FLOW_DIR)/cn_slice/cn_slice_fast.lib
 	@grep -E '^(tns|wns|worst slack)' $(FLOW_DIR)/cn_slice/logs/7_report_place.log
 
 flow-ldpc_dec: $(FLOW_DIR)/ldpc_dec/reports/place_timing.rpt

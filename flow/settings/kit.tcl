@@ -8,10 +8,14 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set site CoreSite
 set row_height 3.78
 
-# Slow corner
+# Corner: slow for every stage; the slice's typical and fast timing views are written in sessions of their own
 set corner slow
-set cell_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set macro_lib_suffix _slow_1p08V_125C.lib
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corner $::env(FLOW_CORNER)
+}
+set cell_lib_suffix [dict get {slow _slow_1p08V_125C typ _typ_1p20V_25C fast _fast_1p32V_m40C} $corner]
+set cell_libs [list $platform_dir/lib/sg13g2_stdcell$cell_lib_suffix.lib]
+set macro_lib_suffix [dict get {slow _slow_1p08V_125C.lib typ _typ_1p20V_25C.lib fast _fast_1p32V_m55C.lib} $corner]
 set rc_setup $platform_dir/setRC.tcl
 
 # Tracks
