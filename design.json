@@ -22,6 +22,7 @@
     "rtl/ldpc_sched.sv",
     "rtl/ldpc_rotator.sv",
     "rtl/ldpc_banks.sv",
+    "rtl/ldpc_ingest_ring.sv",
     "rtl/ldpc_ingest.sv",
     "rtl/ldpc_release_bursts.sv",
     "rtl/ldpc_release_output.sv",

@@ -1,4 +1,4 @@
-// Release: burst bookkeeping for the ingest and the decoded-bit output
+// Release: descriptor queue, open bursts and lookups for the ingest, decoded-bit buffer and the output port
 `default_nettype none
 
 module ldpc_release
@@ -56,7 +56,7 @@ module ldpc_release
     output wire [1:0]       bist_fail
 );
 
-    // Descriptors, open bursts and lookups
+    // Descriptor queue, open bursts and lookups
     ldpc_release_bursts u_bursts (
         .clk                (clk),
         .rst_n              (rst_n),
@@ -82,7 +82,7 @@ module ldpc_release
         .bist_fail          (bist_fail[1])
     );
 
-    // Codeword records and decoded bits
+    // Records, decoded-bit buffer and output
     ldpc_release_output u_output (
         .clk              (clk),
         .rst_n            (rst_n),

@@ -1,8 +1,10 @@
 // Codeword records, decoded-bit buffer and the natural-order output
 //
-// A record is queued at each handover and completed by the decoder's dec_done. For the oldest complete record we
-// read the Zc words of one information column into a column register, stored in natural bit order, and shift it
-// out four bits a cycle into the output beat. Buffer reads use only the cycles that the scheduler leaves free.
+// Each bank half has one record, written at the handover and completed by dec_done. For a decoded half we read the
+// Zc words of a window (half a long column, a whole medium or short column) into a 180-bit register in natural bit
+// order, and move it out in chunks of up to 64 bits through a gearbox that packs the chunks into output beats. Buffer
+// reads use the cycles without a decoder write. The beats leave through a two-entry skid buffer, so out_ready only
+// steers the two output registers.
 `default_nettype none
 
 module ldpc_release_output
@@ -18,7 +20,7 @@ module ldpc_release_output
     input  wire [1:0]       meta_code,
     input  wire             meta_burst_last,
 
-    output reg  [1:0]       dbuf_half_busy,
+    output wire [1:0]       dbuf_half_busy,
     input  wire             dbuf_wr_valid,
     input  wire [8:0]       dbuf_wr_address,
     input  wire [LANES-1:0] dbuf_wr_data,
@@ -46,13 +48,12 @@ module ldpc_release_output
     output wire             bist_fail
 );
 
-    localparam int RECORDS     = 4;
-    localparam int COLUMN_BITS = 360;
+    localparam int WINDOW_BITS = 180;
 
-    localparam logic [1:0] IDLE  = 2'd0;
-    localparam logic [1:0] LOAD  = 2'd1;
-    localparam logic [1:0] SHIFT = 2'd2;
-    localparam logic [1:0] DRAIN = 2'd3;
+    localparam logic [1:0] E_IDLE  = 2'd0;
+    localparam logic [1:0] E_READ  = 2'd1;
+    localparam logic [1:0] E_CHUNK = 2'd2;
+    localparam logic [1:0] E_FLUSH = 2'd3;
 
     function automatic [2:0] words_per_column(input [1:0] code);
         case (code)
@@ -62,57 +63,63 @@ module ldpc_release_output
         endcase
     endfunction
 
-    function automatic [6:0] last_nibble(input [1:0] code);
-        case (code)
-            CODE_LONG:   last_nibble = 7'd89;
-            CODE_MEDIUM: last_nibble = 7'd44;
-            default:     last_nibble = 7'd13;
-        endcase
-    endfunction
-
-    // Codeword records: pushed at handover, completed at dec_done, removed after the last beat
-    reg [7:0]  record_tag [RECORDS];
-    reg [13:0] record_length [RECORDS];
-    reg [1:0]  record_code [RECORDS];
-    reg        record_burst_last [RECORDS];
-    reg        record_fail [RECORDS];
-    reg [3:0]  record_iterations [RECORDS];
-    reg [2:0]  push_pointer;
-    reg [2:0]  done_pointer;
-    reg [2:0]  pop_pointer;
+    // Records, one per half
+    reg [7:0]  record_tag [2];
+    reg [13:0] record_length [2];
+    reg [1:0]  record_code [2];
+    reg        record_burst_last [2];
+    reg        record_fail [2];
+    reg [3:0]  record_iterations [2];
+    reg [1:0]  record_valid;
+    reg [1:0]  decoded;
+    reg [1:0]  sent;
+    reg        push_half;
     reg        done_half;
-    reg        send_half;
+    reg        engine_half;
+    reg        finish_half;
 
-    // Output engine
+    // Engine
     reg [1:0]             state;
     reg [1:0]             code;
     reg [5:0]             column;
-    reg [6:0]             nibble;
+    reg                   window;
     reg [13:0]            bits_left;
-    reg [3:0]             slot;
+    reg [7:0]             window_left;
     reg [2:0]             issue_word;
     reg                   read_stage1;
     reg                   read_stage2;
     reg [2:0]             word_stage1;
     reg [2:0]             word_stage2;
-    reg [COLUMN_BITS-1:0] column_bits;
+    reg [WINDOW_BITS-1:0] window_bits;
+    reg [63:0]            gear;
+    reg [6:0]             gear_fill;
+    reg [7:0]             beat_tag;
+    reg [7:0]             beat_status;
 
-    wire [2:0]  zc        = words_per_column(code);
-    wire [1:0]  pop_index = pop_pointer[1:0];
-    wire        ready     = done_pointer != pop_pointer;
-    wire        start     = (state == IDLE) && ready;
-    wire        take      = out_valid && out_ready;
-    wire        finish    = take && out_last;
-    wire        advance   = (state == SHIFT) && (!out_valid || out_ready);
-    wire        final_nibble = bits_left <= 14'd4;
-    wire        read_issue = (state == LOAD) && (issue_word != zc) && !dbuf_wr_valid;
+    // Skid buffer behind out_*
+    reg        skid_valid;
+    reg [63:0] skid_data;
+    reg        skid_last;
+    reg [7:0]  skid_tag;
+    reg [7:0]  skid_status;
+
+    reg  [7:0] chunk_length;
+    reg  [7:0] gear_total;
+    reg        engine_done;
+
+    wire [2:0] zc         = words_per_column(code);
+    wire       room       = !skid_valid;
+    wire       take       = out_valid && out_ready;
+    wire       finish     = take && out_last;
+    wire       read_issue = (state == E_READ) && (issue_word != zc) && !dbuf_wr_valid;
+    wire       start      = (state == E_IDLE) && decoded[engine_half] && !sent[engine_half];
     wire [63:0] buffer_read_data;
 
-    // Buffer address: half, then column x Zc + word
+    // Buffer address: half, then information column x Zc + word
     wire [7:0] column_offset = (code == CODE_LONG)   ? {column, 2'b00} + {1'b0, column, 1'b0} :
                                (code == CODE_MEDIUM) ? {1'b0, column, 1'b0} + {2'b00, column} :
                                                        {2'b00, column};
-    wire [8:0] read_address  = {send_half, column_offset + {5'd0, issue_word}};
+    wire [8:0] read_address  = {engine_half, column_offset + {5'd0, issue_word}};
 
     sram_1p #(
         .DEPTH (512),
@@ -138,190 +145,292 @@ module ldpc_release_output
     // Records
     always @(posedge clk) begin
         if (meta_valid) begin
-            record_tag[push_pointer[1:0]]        <= meta_tag;
-            record_length[push_pointer[1:0]]     <= meta_info_length;
-            record_code[push_pointer[1:0]]       <= meta_code;
-            record_burst_last[push_pointer[1:0]] <= meta_burst_last;
+            record_tag[push_half]        <= meta_tag;
+            record_length[push_half]     <= meta_info_length;
+            record_code[push_half]       <= meta_code;
+            record_burst_last[push_half] <= meta_burst_last;
         end
         if (dec_done) begin
-            record_fail[done_pointer[1:0]]       <= dec_fail;
-            record_iterations[done_pointer[1:0]] <= dec_iterations;
+            record_fail[done_half]       <= dec_fail;
+            record_iterations[done_half] <= dec_iterations;
         end
     end
 
+    // A half stays busy from its dec_done until the last beat of its codeword is taken.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            push_pointer   <= 3'd0;
-            done_pointer   <= 3'd0;
-            pop_pointer    <= 3'd0;
-            done_half      <= 1'b0;
-            send_half      <= 1'b0;
-            dbuf_half_busy <= 2'b00;
+            record_valid <= 2'b00;
+            decoded      <= 2'b00;
+            sent         <= 2'b00;
+            push_half    <= 1'b0;
+            done_half    <= 1'b0;
+            finish_half  <= 1'b0;
         end else if (flush) begin
-            push_pointer   <= 3'd0;
-            done_pointer   <= 3'd0;
-            pop_pointer    <= 3'd0;
-            done_half      <= 1'b0;
-            send_half      <= 1'b0;
-            dbuf_half_busy <= 2'b00;
+            record_valid <= 2'b00;
+            decoded      <= 2'b00;
+            sent         <= 2'b00;
+            push_half    <= 1'b0;
+            done_half    <= 1'b0;
+            finish_half  <= 1'b0;
         end else begin
             if (meta_valid) begin
-                push_pointer <= push_pointer + 3'd1;
+                record_valid[push_half] <= 1'b1;
+                push_half               <= !push_half;
             end
             if (dec_done) begin
-                done_pointer              <= done_pointer + 3'd1;
-                done_half                 <= !done_half;
-                dbuf_half_busy[done_half] <= 1'b1;
+                decoded[done_half] <= 1'b1;
+                done_half          <= !done_half;
+            end
+            if (engine_done) begin
+                sent[engine_half] <= 1'b1;
             end
             if (finish) begin
-                pop_pointer               <= pop_pointer + 3'd1;
-                send_half                 <= !send_half;
-                dbuf_half_busy[send_half] <= 1'b0;
+                record_valid[finish_half] <= 1'b0;
+                decoded[finish_half]      <= 1'b0;
+                sent[finish_half]         <= 1'b0;
+                finish_half               <= !finish_half;
             end
         end
     end
 
-    // Column register in natural order: bit v of the column is lane v div Zc of word v mod Zc
+    assign dbuf_half_busy = decoded;
+
+    // Window register in natural order: bit i of a long window is lane i div 6 (+30) of word i mod 6
+
     always @(posedge clk) begin
         if (read_stage2) begin
-            for (int v = 0; v < COLUMN_BITS; v++) begin
+            for (int i = 0; i < WINDOW_BITS; i++) begin
                 case (code)
                     CODE_LONG: begin
-                        if (v % 6 == int'(word_stage2)) begin
-                            column_bits[v] <= buffer_read_data[v / 6];
+                        if (i % 6 == int'(word_stage2)) begin
+                            window_bits[i] <= buffer_read_data[i / 6 + (window ? 30 : 0)];
                         end
                     end
                     CODE_MEDIUM: begin
-                        if (v < 180 && v % 3 == int'(word_stage2)) begin
-                            column_bits[v] <= buffer_read_data[v / 3];
+                        if (i % 3 == int'(word_stage2)) begin
+                            window_bits[i] <= buffer_read_data[i / 3];
                         end
                     end
                     default: begin
-                        if (v < SHORT_LANES) begin
-                            column_bits[v] <= buffer_read_data[v];
+                        if (i < SHORT_LANES) begin
+                            window_bits[i] <= buffer_read_data[i];
                         end
                     end
                 endcase
             end
-        end else if (advance) begin
-            column_bits <= {4'd0, column_bits[COLUMN_BITS-1:4]};
+        end else if (state == E_CHUNK && room) begin
+            window_bits <= {64'd0, window_bits[WINDOW_BITS-1:64]};
         end
     end
 
-    // Output engine
-    wire [3:0] nibble_mask = final_nibble ? 4'((5'd1 << bits_left[2:0]) - 5'd1) : 4'hF;
-    wire [3:0] nibble_bits = column_bits[3:0] & nibble_mask;
-    wire       beat_end    = (slot == 4'd15) || final_nibble;
+    // Gearbox: a chunk is rotated up by the fill level and merged with the bits held from earlier chunks
+    wire [63:0]  chunk = window_bits[63:0];
+    wire [5:0]   turn  = gear_fill[5:0];
+    wire [63:0]  rotated = (chunk << turn) | (chunk >> (7'd64 - {1'b0, turn}));
+    reg  [63:0]  merged;
+
+    always @(*) begin
+        chunk_length = (window_left < 8'd64) ? window_left : 8'd64;
+        gear_total   = {1'b0, gear_fill} + chunk_length;
+        for (int i = 0; i < 64; i++) begin
+            merged[i] = (7'(i) >= gear_fill) ? rotated[i] : gear[i];
+        end
+    end
+
+    // Bits of the codeword's last beat beyond K' leave as 0.
+    function automatic [63:0] keep_low(input [63:0] bits, input [6:0] count);
+        for (int i = 0; i < 64; i++) begin
+            keep_low[i] = bits[i] && (7'(i) < count);
+        end
+    endfunction
+
+    reg        push;
+    reg [63:0] push_data;
+    reg        push_last;
+
+    always @(*) begin
+        push      = 1'b0;
+        push_data = merged;
+        push_last = 1'b0;
+        if (state == E_CHUNK && room) begin
+            if (bits_left == {6'd0, chunk_length}) begin
+                push      = 1'b1;
+                push_last = gear_total <= 8'd64;
+                if (gear_total < 8'd64) begin
+                    push_data = keep_low(merged, gear_total[6:0]);
+                end
+            end else begin
+                push = gear_total >= 8'd64;
+            end
+        end else if (state == E_FLUSH && room) begin
+            push      = 1'b1;
+            push_last = 1'b1;
+            push_data = keep_low(gear, gear_fill);
+        end
+        engine_done = push && push_last;
+    end
+
+    // Engine
+    function automatic [13:0] window_of(input [1:0] code_of);
+        window_of = (code_of == CODE_SHORT) ? 14'(SHORT_LANES) : 14'(WINDOW_BITS);
+    endfunction
+
+    wire [13:0] window_size  = window_of(code);
+    wire [13:0] first_length = record_length[engine_half];
+    wire [13:0] first_window = window_of(record_code[engine_half]);
+    wire [13:0] next_bits   = bits_left - {6'd0, chunk_length};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state        <= IDLE;
-            code         <= CODE_LONG;
-            column       <= 6'd0;
-            nibble       <= 7'd0;
-            bits_left    <= 14'd0;
-            slot         <= 4'd0;
-            issue_word   <= 3'd0;
-            read_stage1  <= 1'b0;
-            read_stage2  <= 1'b0;
-            word_stage1  <= 3'd0;
-            word_stage2  <= 3'd0;
-            out_valid    <= 1'b0;
-            out_data     <= 64'd0;
-            out_last     <= 1'b0;
-            out_tag      <= 8'd0;
-            out_status   <= 8'd0;
-            cnt_codeword <= 1'b0;
-            cnt_failure  <= 1'b0;
+            state       <= E_IDLE;
+            code        <= CODE_LONG;
+            column      <= 6'd0;
+            window      <= 1'b0;
+            bits_left   <= 14'd0;
+            window_left <= 8'd0;
+            issue_word  <= 3'd0;
+            read_stage1 <= 1'b0;
+            read_stage2 <= 1'b0;
+            word_stage1 <= 3'd0;
+            word_stage2 <= 3'd0;
+            gear_fill   <= 7'd0;
+            engine_half <= 1'b0;
+            beat_tag    <= 8'd0;
+            beat_status <= 8'd0;
         end else if (flush) begin
-            state        <= IDLE;
-            slot         <= 4'd0;
-            issue_word   <= 3'd0;
-            read_stage1  <= 1'b0;
-            read_stage2  <= 1'b0;
-            out_valid    <= 1'b0;
-            out_data     <= 64'd0;
-            out_last     <= 1'b0;
-            cnt_codeword <= 1'b0;
-            cnt_failure  <= 1'b0;
+            state       <= E_IDLE;
+            issue_word  <= 3'd0;
+            read_stage1 <= 1'b0;
+            read_stage2 <= 1'b0;
+            gear_fill   <= 7'd0;
+            engine_half <= 1'b0;
         end else begin
-            read_stage1  <= read_issue;
-            read_stage2  <= read_stage1;
-            word_stage1  <= issue_word;
-            word_stage2  <= word_stage1;
-            cnt_codeword <= finish;
-            cnt_failure  <= finish && out_status[0];
-
-            if (take) begin
-                out_valid <= 1'b0;
-                out_last  <= 1'b0;
-                out_data  <= 64'd0;
-            end
-
+            read_stage1 <= read_issue;
+            read_stage2 <= read_stage1;
+            word_stage1 <= issue_word;
+            word_stage2 <= word_stage1;
             if (read_issue) begin
                 issue_word <= issue_word + 3'd1;
             end
 
             case (state)
-                IDLE: begin
+                E_IDLE: begin
                     if (start) begin
-                        code       <= record_code[pop_index];
-                        bits_left  <= record_length[pop_index];
-                        column     <= 6'd0;
-                        nibble     <= 7'd0;
-                        slot       <= 4'd0;
-                        issue_word <= 3'd0;
-                        out_tag    <= record_tag[pop_index];
-                        out_status <= {record_code[pop_index], record_burst_last[pop_index],
-                                       record_iterations[pop_index], record_fail[pop_index]};
-                        state      <= LOAD;
+                        code        <= record_code[engine_half];
+                        bits_left   <= record_length[engine_half];
+                        window_left <= 8'(first_length < first_window ? first_length : first_window);
+                        column      <= 6'd0;
+                        window      <= 1'b0;
+                        issue_word  <= 3'd0;
+                        gear_fill   <= 7'd0;
+                        beat_tag    <= record_tag[engine_half];
+                        beat_status <= {record_code[engine_half], record_burst_last[engine_half],
+                                        record_iterations[engine_half], record_fail[engine_half]};
+                        state       <= E_READ;
                     end
                 end
-                LOAD: begin
+                E_READ: begin
                     if (read_stage2 && word_stage2 == zc - 3'd1) begin
-                        state <= SHIFT;
+                        state <= E_CHUNK;
                     end
                 end
-                SHIFT: begin
-                    if (advance) begin
-                        out_data[4*slot +: 4] <= nibble_bits;
-                        slot      <= slot + 4'd1;
-                        bits_left <= bits_left - 14'd4;
-                        nibble    <= nibble + 7'd1;
-                        if (beat_end) begin
-                            out_valid <= 1'b1;
-                            out_last  <= final_nibble;
+                E_CHUNK: begin
+                    if (room) begin
+                        bits_left   <= next_bits;
+                        window_left <= window_left - chunk_length;
+                        gear_fill   <= (gear_total >= 8'd64) ? 7'(gear_total - 8'd64) : gear_total[6:0];
+                        if (gear_total >= 8'd64) begin
+                            gear <= rotated;
+                        end else begin
+                            gear <= merged;
                         end
-                        if (final_nibble) begin
-                            state <= DRAIN;
-                        end else if (nibble == last_nibble(code)) begin
-                            column     <= column + 6'd1;
-                            nibble     <= 7'd0;
-                            issue_word <= 3'd0;
-                            state      <= LOAD;
+                        if (next_bits == 14'd0) begin
+                            if (gear_total > 8'd64) begin
+                                state <= E_FLUSH;
+                            end else begin
+                                engine_half <= !engine_half;
+                                state       <= E_IDLE;
+                            end
+                        end else if (window_left == chunk_length) begin
+                            window_left <= 8'(next_bits < window_size ? next_bits : window_size);
+                            issue_word  <= 3'd0;
+                            state       <= E_READ;
+                            if (code == CODE_LONG && !window) begin
+                                window <= 1'b1;
+                            end else begin
+                                window <= 1'b0;
+                                column <= column + 6'd1;
+                            end
                         end
-                    end
-                end
-                DRAIN: begin
-                    if (finish) begin
-                        state <= IDLE;
                     end
                 end
                 default: begin
-                    state <= IDLE;
+                    if (room) begin
+                        engine_half <= !engine_half;
+                        state       <= E_IDLE;
+                    end
                 end
             endcase
         end
     end
 
-    assign busy = push_pointer != pop_pointer;
+    // Skid buffer: the engine sees only the registered room, out_ready steers the two registers
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid    <= 1'b0;
+            skid_valid   <= 1'b0;
+            cnt_codeword <= 1'b0;
+            cnt_failure  <= 1'b0;
+        end else if (flush) begin
+            out_valid    <= 1'b0;
+            skid_valid   <= 1'b0;
+            cnt_codeword <= 1'b0;
+            cnt_failure  <= 1'b0;
+        end else begin
+            cnt_codeword <= finish;
+            cnt_failure  <= finish && out_status[0];
+            if (!out_valid || out_ready) begin
+                out_valid  <= skid_valid || push;
+                skid_valid <= 1'b0;
+            end else if (push) begin
+                skid_valid <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!out_valid || out_ready) begin
+            if (skid_valid) begin
+                out_data   <= skid_data;
+                out_last   <= skid_last;
+                out_tag    <= skid_tag;
+                out_status <= skid_status;
+            end else begin
+                out_data   <= push_data;
+                out_last   <= push_last;
+                out_tag    <= beat_tag;
+                out_status <= beat_status;
+            end
+        end
+        if (push) begin
+            skid_data   <= push_data;
+            skid_last   <= push_last;
+            skid_tag    <= beat_tag;
+            skid_status <= beat_status;
+        end
+    end
+
+    assign busy = (record_valid != 2'b00) || out_valid || skid_valid;
 
 `ifndef SYNTHESIS
+    // Immediate checks on the sampled values
     // verilator lint_off SYNCASYNCNET
-    assert property (@(posedge clk) disable iff (!rst_n) !(meta_valid && push_pointer == (pop_pointer ^ 3'b100)))
-        else $error("ldpc_release_output: record queue overflow");
-    assert property (@(posedge clk) disable iff (!rst_n) !(dec_done && done_pointer == push_pointer))
-        else $error("ldpc_release_output: dec_done without a record");
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(meta_valid && record_valid[push_half])) else $error("ldpc_release_output: record of a half still in use");
+            assert (!(dec_done && !record_valid[done_half])) else $error("ldpc_release_output: dec_done without a record");
+        end
+    end
     // verilator lint_on SYNCASYNCNET
 `endif
 
