@@ -465,10 +465,13 @@ module ldpc_ingest
             in_data <= llr_data;
             in_last <= llr_last;
         end
-        if (llr_valid && (llr_ready || in_state == IN_FIRST)) begin
+        if (llr_valid && in_state == IN_FIRST) begin
             in_tag <= llr_tag;
         end
     end
+
+    // A later beat of a codeword under another tag is kept in the codeword and reported
+    wire tag_changed = llr_valid && llr_ready && (in_state == IN_START || in_state == IN_BODY) && (llr_tag != in_tag);
 
     // Control state
     always @(posedge clk or negedge rst_n) begin
@@ -513,7 +516,7 @@ module ldpc_ingest
             writing       <= writing_next;
             lookup_valid  <= lookup_valid_next;
             cw_valid      <= cw_valid_next;
-            err_tag       <= err_tag_next;
+            err_tag       <= err_tag_next | tag_changed;
             err_open      <= err_open_next;
             err_length    <= err_length_next;
             ing_wr_valid  <= write_valid_next;
