@@ -158,7 +158,7 @@ signoff-early: flow
 	signoff run signoff/ldpc_dec.toml --early $(FLOW_DIR)/ldpc_dec/6_place_detail.def --out $(SIGNOFF_OUT)/ldpc_dec-early
 
 # A step whose miss signoff/pending lists (own key, no colon) is reported and does not stop CI
-listed_miss = grep -q '^$(1) ' signoff/pending && echo "listed miss: $(1): $$(grep '^$(1) ' signoff/pending | cut -c26-)"
+listed_miss = { grep -q '^$(1) ' signoff/pending && echo "listed miss: $$(grep '^$(1) ' signoff/pending)"; }
 
 .PHONY: ci-equivalence
 ci-equivalence:
