@@ -38,4 +38,31 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - not routed
      - 6,254,543 um2 design area with macros and slices
 
+   * - r002
+     - 99adb2f
+     - cn_slice
+     - detailed placement
+     - -0.956
+     - -117.6
+     - not judged
+     - 0.099 (placement)
+     - not routed
+     - 581,073 um2 design area, 70% of rows
+   * - r002
+     - 99adb2f
+     - ldpc_dec
+     - detailed placement
+     - -1.944
+     - -291.7
+     - not judged
+     - 0.099 (placement)
+     - not routed
+     - 6,276,156 um2 design area with macros and slices
+
+r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
+cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
+step passed: model tests, lint, the sign-off function checks at both levels (bench 15 of 15 items at the top),
+synthesis, equivalence of both levels (the top proved EQUIVALENT with the resets named), placement, the floorplan
+check (33 and 101 items) with its deliberate failure, and the early sign-off checks of both placed levels.
+
 Records: r001-first-placement.rst.
