@@ -486,3 +486,61 @@ There are 20 chains of at most 1,500 flops: three in each slice (scan_in[3s+2:3s
 (scan_in[19:12]). The TAP, the stagger sequencer and the capture controllers run on tck or free clocks and are not on
 the chains. A chain crosses groups only from g_k into g_k+1, through a lockup latch (sg13g2_dllrq_1) that is
 transparent while the launching clock is low. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The block is 3,240 x 2,160 um (1.5:1, 6.998 mm2). The four slices fill the corners, each 810 x 1,040 um:
+u_slice0 north-west (R180), u_slice1 south-west (MY), u_slice2 north-east (MX) and u_slice3 south-east (R0, the
+orientation the slice is drawn in). Their bus and clock pins therefore all sit on the inner edge, next to the die's
+horizontal centre line. Between the north and south slice of each side runs a 40 um channel (y 1,080 to 1,120 um),
+and under the south slices a 40 um strip (y 0 to 40 um) crosses the whole width.
+
+The slice height follows from the clock entry. clk_core must arrive at the block's south-west corner, and the top
+cannot route east-west over a slice, so the slices give up 25 um each against the first plan (1,065 um) to leave the
+south strip for the clock trunk. The trunk runs from the corner pin east through the strip to the central region,
+then north to the spine, and its length counts in the 5.1 ns insertion budget.
+
+The central region (x 810 to 2,430 um) holds the twelve posterior macros in two columns of six, the even bank west
+(x 810 um) and the odd bank east (x 1,645.52 um). Each 512x64 macro is 784.48 x 191.34 um with its pins on one long
+edge, so the macros stand in face-to-face pairs across 60 um pin channels where the port registers sit. Between the
+three pairs north and the three south lies the spine (y 692 to 1,478 um), which carries the rotators, the scheduler,
+the slice buses and, in its lower part, the decoded-bit buffer (east) and the descriptor queue (west). AHB, TAP,
+BIST control and the stagger sequencer lie in the south band under the banks.
+
+Pins: the 125 LLR and descriptor nets use the west channel, one pin per track on Metal3 and Metal5 (192 tracks in
+40 um); the 83 output nets use the east channel; AHB, test and clock pins other than clk_core lie on the south edge of
+the central region. The channels carry no supply on Metal1 to Metal5.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - one slice outline
+     - 0.842 mm2
+   * - slice SRAMs (2 x 512x16 two-port, 1 x 256x32)
+     - 0.226 mm2
+   * - slice cells at 62% of the rest
+     - 0.38 mm2 at most; 0.33 mm2 synthesized (run r002), 0.35 mm2 placed with scan flops
+   * - central region
+     - 3.50 mm2
+   * - central SRAMs (13 x 512x64, 1 x 64x64)
+     - 2.00 mm2
+
+The Q buffer is a latch array (34 entries of 110 bits, 3,740 latches of 27.2 um2), because scan flops of 63.5 um2
+would take 0.24 mm2 of the slice's 0.38. Clock tree, repair and hold cells are expected to add 15 to 20% to the placed
+area, which leaves the slice little margin (see signoff/pending).
+
+Power
+~~~~~
+
+Supply enters at five VDD and five VSS taps on TopMetal1 along the north and south edges of the central region, where
+the chip's TopMetal2 straps land. The top's grid is TopMetal1 straps over the central region, Metal5 stripes (6 um at
+a 37.8 um pitch a net) that also cross the SRAMs' Metal4 supply pins, and an edge bus per net in the south strip. The
+slices have their grid on Metal5 and TopMetal1 and their power pins at the ends of the Metal5 stripes on their inner
+edge, which the top's stripes abut. The IR-drop limit of 2% at 1.25 times the heavier load is 1.6% at the workload's
+own power; it is shared as 1.0% for the top and 0.6% for a slice, since the two drops add.
