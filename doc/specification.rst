@@ -525,7 +525,7 @@ Area
    * - slice SRAMs (2 x 512x16 two-port, 1 x 256x32)
      - 0.226 mm2
    * - slice cells at 62% of the rest
-     - 0.38 mm2 at most; 0.33 mm2 synthesized (run r002), 0.35 mm2 placed with scan flops
+     - 0.38 mm2 at most; 0.33 mm2 synthesized, about 0.35 to 0.37 mm2 placed with scan flops
    * - central region
      - 3.50 mm2
    * - central SRAMs (13 x 512x64, 1 x 64x64)
