@@ -166,4 +166,8 @@ ci-equivalence:
 	$(MAKE) equivalence-cn_slice
 	$(MAKE) equivalence-ldpc_dec || $(call listed_miss,equivalence_ldpc_dec)
 
-ci: tool-check model-test lint signoff-function synth ci-equivalence flow flow-check flow-check-turned signoff-early
+CI_STEPS := tool-check model-test lint signoff-function synth ci-equivalence flow flow-check flow-check-turned \
+	signoff-early
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

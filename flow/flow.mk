@@ -119,4 +119,5 @@ flow-check-turned: $(FLOW_DIR)/cn_slice/6_place_detail.odb
 		> $(FLOW_DIR)/turned/check.log 2>&1; then \
 		echo "the check passed a turned macro"; exit 1; \
 	fi
-	@grep -E '^FAIL|passed' $(FLOW_DIR)/turned/check.log
+	@grep -E '^FAIL' $(FLOW_DIR)/turned/check.log
+	@echo "the check failed on the turned macro, as it must"
