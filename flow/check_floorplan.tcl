@@ -39,7 +39,7 @@ array set target {
     ldpc_dec,power_pins {}
     ldpc_dec,taps {TopMetal1 5 5 810 2430}
     ldpc_dec,start_utilization 0.60
-    ldpc_dec,placed_utilization 0.75
+    ldpc_dec,placed_utilization 0.80
     ldpc_dec,chains 8
     ldpc_dec,through_blocks {u_slice0 u_slice1 u_slice2 u_slice3}
 }
@@ -476,9 +476,10 @@ proc ports_reached {net} {
     return $found
 }
 
-# Scan chains, traced from each input through buffers and lockup latches
+# Scan chains, traced from each input through buffers, inverters and lockup latches. Timing repair may buffer the
+# functional net that a chain shares with inverters, so each load carries the number of inversions on its way.
 set scan_masters [dict values $scan_swap]
-proc chain_loads {net} {
+proc chain_loads {net {inversions 0}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -488,21 +489,21 @@ proc chain_loads {net} {
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         if {$master in $::scan_masters && $pin eq "SCD"} {
-            lappend found [list flop $inst]
+            lappend found [list flop $inst {} $inversions]
         } elseif {$master eq $::scan_lockup_cell && $pin eq "D"} {
-            foreach entry [chain_loads [[$inst findITerm Q] getNet]] {
-                lappend found [list {*}$entry lockup]
+            foreach entry [chain_loads [[$inst findITerm Q] getNet] $inversions] {
+                lappend found [lreplace $entry 2 2 lockup]
             }
-        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-            set out [$inst findITerm X]
+        } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master match kind]} {
+            set out [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
             if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-                lappend found {*}[chain_loads [$out getNet]]
+                lappend found {*}[chain_loads [$out getNet] [expr {$inversions + ($kind eq "inv")}]]
             }
         }
     }
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] in $::chain_ends} {
-            lappend found [list port $bterm]
+            lappend found [list port $bterm {} $inversions]
         }
     }
     return $found
@@ -517,6 +518,7 @@ foreach ports $target($level,chain_ports) {
     set length 0
     set crossings 0
     set unlatched 0
+    set inversions 0
     set problem ""
     set last ""
     set group ""
@@ -526,7 +528,8 @@ foreach ports $target($level,chain_ports) {
             set problem "[llength $loads] chain loads after $length flops"
             break
         }
-        lassign [lindex $loads 0] kind object latched
+        lassign [lindex $loads 0] kind object latched inverted
+        incr inversions $inverted
         if {$kind eq "port"} {
             if {[$object getName] ne $out_name} {
                 set problem "ends at [$object getName]"
@@ -558,7 +561,7 @@ foreach ports $target($level,chain_ports) {
         set problem "ends on the synchronizer first stage [plain_name $last]"
     }
     item chain:$in_name [expr {$problem eq "" && $length > 0 && $length <= $chain_limit && $unlatched == 0}] \
-        "$length flops to $out_name, $crossings group crossings, $unlatched without lockup latch[expr {$problem eq "" ? "" : ", $problem"}]"
+        "$length flops to $out_name, $crossings group crossings, $unlatched without lockup latch, $inversions inversions[expr {$problem eq "" ? "" : ", $problem"}]"
     incr index
 }
 

@@ -1,4 +1,4 @@
-# Repair of slew, load and fanout, then detailed placement
+# Repair of slew, load and fanout, detailed placement, then setup repair at the slow corner
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 5_scan_stitch
@@ -10,6 +10,9 @@ set_routing_layers -signal [join $signal_layers -]
 estimate_parasitics -placement
 repair_design
 
+detailed_placement
+
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,6 +5,68 @@ load_stage 3_scan_swap
 read_constraints
 source $rc_setup
 
+# Registers at the SRAM pins
+# A read leaves 0.6 ns after the 6.4 ns access at the slow corner, so the registers that take each SRAM's outputs are
+# held in a band along its pin edge. Without it the placer pulls the read registers towards their fanout in the spine and the
+# read path needs a long buffered wire.
+proc sequential {inst} {
+    return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+proc macro_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set block [block_of]
+set held {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" || [lsearch $macros [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "OUTPUT"
+            || [macro_count $net] != 1} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell ne $inst && [sequential $cell] && ![dict exists $held $cell]} {
+                lappend registers $cell
+                dict set held $cell 1
+            }
+        }
+    }
+    if {$registers eq {}} {
+        continue
+    }
+
+    # The band lies outside the macro on the edge that its pins face
+    set box [$inst getBBox]
+    set depth [dbu $port_register_depth]
+    set halo [dbu [lindex $macro_halo 1]]
+    if {[$inst getOrient] in {MX R180}} {
+        set band [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $halo + $depth}]]
+    } else {
+        set band [list [$box xMin] [expr {[$box yMin] - $halo - $depth}] [$box xMax] [expr {[$box yMin] - $halo}]]
+    }
+    set name "pins_[string map {/ _ . _} [plain_name $inst]]"
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}$band
+    set group [odb::dbGroup_create $region $name]
+    foreach cell $registers {
+        $group addInst $cell
+    }
+    puts "place: [llength $registers] registers of [plain_name $inst] held in [lmap value $band {microns $value}]"
+}
+
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 global_placement -density $place_density

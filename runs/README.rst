@@ -59,10 +59,31 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - not routed
      - 6,276,156 um2 design area with macros and slices
 
+   * - r003
+     - (this commit)
+     - cn_slice
+     - detailed placement with setup repair
+     - 0.000
+     - 0.000
+     - not judged
+     - 0.098 (placement)
+     - not routed
+     - 578,777 um2 design area, 69% of rows
+   * - r003
+     - (this commit)
+     - ldpc_dec
+     - detailed placement with setup repair
+     - -0.015
+     - -0.015
+     - not judged
+     - 0.096 (placement)
+     - not routed
+     - 6,413,652 um2 design area with macros and slices, 76.5% of rows
+
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
 step passed: model tests, lint, the sign-off function checks at both levels (bench 15 of 15 items at the top),
 synthesis, equivalence of both levels (the top proved EQUIVALENT with the resets named), placement, the floorplan
 check (33 and 101 items) with its deliberate failure, and the early sign-off checks of both placed levels.
 
-Records: r001-first-placement.rst.
+Records: r001-first-placement.rst, r003-placement-repair.rst.

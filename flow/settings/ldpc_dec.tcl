@@ -101,6 +101,7 @@ set scan_first_stage {(^|[./])stage1($|[$\[_])}
 
 # Placement
 set place_density 0.60
+set port_register_depth 20
 set scan_enable_fanout 8
 
 # Clocks of the stand-in constraints, used while constraints/ has none for this level
