@@ -35,11 +35,13 @@ env SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_FILES='$(4)' SYNTH_
 grep -E '^Note: \[FLOW-04[0-9]\]|^Warning' $(2)/synth.log | head -40
 endef
 
-# Reference of the RTL for the equivalence check, with the macros and blocks as boxes
-# $(call reference,TOP,OUT_FILE,FILES,MACROS,BLACKBOXES)
+# Reference of the RTL for the equivalence check, with the macros and blocks as boxes, less the outputs that a
+# laid-out netlist drives differently (the scan outputs)
+# $(call reference,TOP,OUT_FILE,FILES,MACROS,BLACKBOXES[,REMOVED_PORTS])
 define reference
 $(SYNTH) ref --top $(1) --lib $(CELL_LIB) $(foreach macro,$(4),--lib $(call macro_lib,$(macro))) \
-    $(foreach box,$(5),--blackbox $(box)) --findings $(2).found -o $(2) $(3) > $(2).log 2>&1 \
+    $(foreach box,$(5),--blackbox $(box)) $(foreach port,$(6),--remove-port $(port)) \
+    --findings $(2).found -o $(2) $(3) > $(2).log 2>&1 \
     || { tail -20 $(2).log; exit 1; }
 endef
 
