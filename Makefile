@@ -96,6 +96,27 @@ $(EQUIV_DIR)/%/passed: $(EQUIV_DIR)/%/inputs.sha256
 	$(call equivalence,$(@D),$(call equivalence_job,$*),$($*_MACROS))
 	@touch $@
 
+# Equivalence of each level's laid-out netlist with its RTL. Scan shifts through the outputs, which the RTL ties
+# low, so both sides lose them; scan_en is held low by the job.
+LAYOUT_NETLIST ?= final
+layout_netlist = $(FLOW_DIR)/$(1)/$(LAYOUT_NETLIST).v
+
+.PHONY: $(addprefix equivalence-layout-,$(LEVELS))
+$(addprefix equivalence-layout-,$(LEVELS)): equivalence-layout-%: $(EQUIV_DIR)/layout-%/passed
+
+$(EQUIV_DIR)/layout-%/inputs.sha256: $(SYNTH_DIR)/%/synth.v FORCE
+	$(call stamp,$@,$($*_DESIGN) $($*_FILES) $(call layout_netlist,$*) tools/eqcheck_layout_$*.yaml flow/drop_ports.py \
+		$(TOOL_FILES),$(SYNTH_VERSION) $(EQUIV_VERSION) $($*_MACROS) $($*_BLOCKS))
+
+$(EQUIV_DIR)/layout-%/passed: $(EQUIV_DIR)/layout-%/inputs.sha256
+	@rm -f $@
+	@rm -rf $(@D)/inputs && mkdir -p $(@D)/inputs
+	$(call reference,$*,$(@D)/inputs/reference.v,$($*_FILES),$($*_MACROS),$($*_BLOCKS),scan_out)
+	python3 flow/drop_ports.py $(call layout_netlist,$*) $* scan_out > $(@D)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/$*/stages $(@D)/inputs/stages
+	$(call equivalence,$(@D),tools/eqcheck_layout_$*.yaml,$($*_MACROS))
+	@touch $@
+
 # RTL lint of both levels
 
 LINT_DIR := $(BUILD)/lint

@@ -487,6 +487,10 @@ There are 20 chains of at most 1,500 flops: three in each slice (scan_in[3s+2:3s
 the chains. A chain crosses groups only from g_k into g_k+1, through a lockup latch (sg13g2_dllrq_1) that is
 transparent while the launching clock is low. No chain ends on a synchronizer's first stage.
 
+A chain's link from a flop's output to the next flop's scan input shares the functional net, which timing repair may
+buffer with inverter pairs. A link can therefore invert the shifted bit, and the test team's chain table gives the
+inversions of each chain.
+
 Floorplan
 ---------
 
@@ -507,6 +511,10 @@ edge, so the macros stand in face-to-face pairs across 60 um pin channels where 
 three pairs north and the three south lies the spine (y 692 to 1,478 um), which carries the rotators, the scheduler,
 the slice buses and, in its lower part, the decoded-bit buffer (east) and the descriptor queue (west). AHB, TAP,
 BIST control and the stagger sequencer lie in the south band under the banks.
+
+The registers that take an SRAM's outputs are held in a 20 um band along its pin edge, at both levels. A read at the
+slow corner takes 6.75 ns with the 5% derate, which leaves about 0.6 ns for the wire and the register's setup, so the
+register cannot follow its fanout towards the spine. The rotator stage after it has the whole cycle for that wire.
 
 Pins: the 125 LLR and descriptor nets use the west channel, one pin per track on Metal3 and Metal5 (192 tracks in
 40 um); the 83 output nets use the east channel; AHB, test and clock pins other than clk_core lie on the south edge of
