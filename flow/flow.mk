@@ -1,10 +1,12 @@
 # Layout of the slice and the top: one script a stage, each leaving its checkpoint (.odb and .def) in
-# build/flow/LEVEL. The slice's abstract and timing model feed the top's floorplan.
+# build/flow/LEVEL. The routed slice's abstract and timing models feed the top's synthesis and floorplan.
 
 FLOW_DIR := $(BUILD)/flow
 FLOW_LEVELS := cn_slice ldpc_dec
-FLOW_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail
-FLOW_THREADS ?= 8
+FLOW_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail 7_clock_tree \
+	8_repair_timing 9_route_global 10_route_detail
+FLOW_THREADS ?= 6
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 FLOW_TOOL_VERSION := $(or $(PNR_VERSION),$(shell $(PNR) -version 2>/dev/null | head -1))
 OPENROAD ?= openroad
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null | head -1)
@@ -16,6 +18,8 @@ flow_netlist = $(if $(filter $(1),$(FLOW_STUB)),$(FLOW_DIR)/stub/$(1).v,$(SYNTH_
 flow_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 flow_common := flow/common.tcl flow/scan.tcl flow/settings/kit.tcl $(TOOL_FILES)
 flow_blocks = $(if $(filter ldpc_dec,$(1)),$(FLOW_DIR)/cn_slice/cn_slice.lef $(FLOW_DIR)/cn_slice/cn_slice_slow.lib)
+flow_block_corners = $(if $(filter ldpc_dec,$(1)),$(FLOW_DIR)/cn_slice/cn_slice_fast.lib)
+flow_block_layouts = $(if $(filter ldpc_dec,$(1)),$(FLOW_DIR)/cn_slice/final.gds)
 
 # Each stage after the floorplan reads the checkpoint of the one before
 flow_previous = $(lastword $(filter-out $(1),$(wordlist 1,$(firstword $(subst _, ,$(1))),$(FLOW_STAGES))))
@@ -43,25 +47,47 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),1_floorplan,flow
 	$(call flow_netlist,$(level)) $(call flow_blocks,$(level)),$(FLOW_DIR)/$(level)/1_floorplan.odb)))
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 1_floorplan,$(FLOW_STAGES)),\
 	$(eval $(call flow_step,$(level),$(stage),$(call flow_script,$(stage)),\
-	$(FLOW_DIR)/$(level)/$(call flow_previous,$(stage)).odb,$(FLOW_DIR)/$(level)/$(stage).odb))))
+	$(FLOW_DIR)/$(level)/$(call flow_previous,$(stage)).odb $(if $(filter 7_% 8_% 9_% 10_%,$(stage)),\
+	flow/corners.tcl $(call flow_block_corners,$(level))),$(FLOW_DIR)/$(level)/$(stage).odb))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_DIR)/$(level)/10_route_detail.def: $(FLOW_DIR)/$(level)/10_route_detail.odb))
+
+# Final database, netlist, SPEF of each corner and the hand-off SDC
+flow_final := final.def final.v final_slow.spef final_typ.spef final_fast.spef final.sdc final.stream
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),11_finish,flow/finish.tcl,\
+	$(FLOW_DIR)/$(level)/10_route_detail.odb flow/corners.tcl $(call flow_block_corners,$(level)),\
+	$(FLOW_DIR)/$(level)/final.odb)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(addprefix $(FLOW_DIR)/$(level)/,$(flow_final)): $(FLOW_DIR)/$(level)/final.odb))
+
+# GDS, merged by KLayout from the DEF with the kit's cell and SRAM layouts and the blocks' own
+define flow_gds
+$(FLOW_DIR)/$(1)/12_gds.inputs: $(FLOW_DIR)/$(1)/final.odb FORCE
+	$$(call stamp,$$@,$(FLOW_DIR)/$(1)/final.def $(FLOW_DIR)/$(1)/final.stream flow/gds_merge.py \
+		$(call flow_block_layouts,$(1)),$(shell $(PYTHON_KLAYOUT) -c 'import klayout; print(klayout.__version__)' 2>/dev/null))
+
+$(FLOW_DIR)/$(1)/final.gds: $(FLOW_DIR)/$(1)/12_gds.inputs
+	$(PYTHON_KLAYOUT) flow/gds_merge.py @$(FLOW_DIR)/$(1)/final.stream --out $$@ > $(FLOW_DIR)/$(1)/logs/12_gds.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/$(1)/logs/12_gds.log; exit 1; }
+	@cat $(FLOW_DIR)/$(1)/logs/12_gds.log
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
 
 # Timing after placement
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),7_report_place,flow/report_place.tcl,\
 	$(FLOW_DIR)/$(level)/6_place_detail.odb,$(FLOW_DIR)/$(level)/reports/place_timing.rpt)))
 
-# The slice's views for the top
-$(eval $(call flow_step,cn_slice,8_abstract,flow/abstract.tcl,$(FLOW_DIR)/cn_slice/6_place_detail.odb,\
-	$(FLOW_DIR)/cn_slice/cn_slice_slow.lib))
+# The routed slice's views for the top, the slow one with the abstract LEF
+$(eval $(call flow_step,cn_slice,13_abstract,flow/abstract.tcl,$(FLOW_DIR)/cn_slice/final.odb \
+	$(FLOW_DIR)/cn_slice/final_slow.spef,$(FLOW_DIR)/cn_slice/cn_slice_slow.lib))
 $(FLOW_DIR)/cn_slice/cn_slice.lef: $(FLOW_DIR)/cn_slice/cn_slice_slow.lib
 
 # Typical and fast views, each written in a session with only its own corner loaded, so that the fast view keeps the
 # fast clock-to-output times
 define flow_corner_view
-$(FLOW_DIR)/cn_slice/cn_slice_$(1).lib: $(FLOW_DIR)/cn_slice/cn_slice_slow.lib
+$(FLOW_DIR)/cn_slice/cn_slice_$(1).lib: $(FLOW_DIR)/cn_slice/cn_slice_slow.lib $(FLOW_DIR)/cn_slice/final_$(1).spef
 	@mkdir -p $(FLOW_DIR)/cn_slice/logs
 	env FLOW_LEVEL=cn_slice FLOW_BUILD=$(FLOW_DIR)/cn_slice FLOW_NETLIST=$(call flow_netlist,cn_slice) \
 	    FLOW_BLOCKS=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$(1) $(PNR) -no_init -exit flow/abstract.tcl \
-	    > $(FLOW_DIR)/cn_slice/logs/8_abstract_$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/cn_slice/logs/8_abstract_$(1).log; exit 1; }
+	    > $(FLOW_DIR)/cn_slice/logs/13_abstract_$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/cn_slice/logs/13_abstract_$(1).log; exit 1; }
 endef
 $(foreach corner,typ fast,$(eval $(call flow_corner_view,$(corner))))
 
@@ -78,21 +104,55 @@ $(FLOW_DIR)/$(1)/placed.png: $(FLOW_DIR)/$(1)/placed.inputs
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_image,$(level))))
 
+# Pictures of the routed levels, the top with the slices in place
+define flow_routed_image
+$(FLOW_DIR)/$(1)/routed.inputs: $(FLOW_DIR)/$(1)/final.odb FORCE
+	$$(call stamp,$$@,$(FLOW_DIR)/$(1)/final.def flow/image.tcl flow/common.tcl flow/settings/$(1).tcl \
+		$(if $(filter ldpc_dec,$(1)),$(FLOW_DIR)/cn_slice/final.def),$(OPENROAD_VERSION))
+
+$(FLOW_DIR)/$(1)/routed.png: $(FLOW_DIR)/$(1)/routed.inputs
+	env FLOW_LEVEL=$(1) FLOW_DEF=$(FLOW_DIR)/$(1)/final.def FLOW_IMAGE=$$@ FLOW_BLOCKS=$(FLOW_DIR) FLOW_IMAGE_WIDTH=1200 \
+		FLOW_BLOCK_DEFS=$(if $(filter ldpc_dec,$(1)),$(FLOW_DIR)/cn_slice/final.def) \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/$(1)/logs/routed_image.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/$(1)/logs/routed_image.log; exit 1; }
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_routed_image,$(level))))
+
 # Stand-in netlists
 $(FLOW_DIR)/stub/%.v: flow/stub_netlist.py
 	python3 flow/stub_netlist.py $* $@
 
-.PHONY: flow flow-cn_slice flow-ldpc_dec flow-images flow-check flow-check-turned
+.PHONY: flow flow-cn_slice flow-ldpc_dec flow-images flow-check flow-check-turned handoff
 flow: flow-cn_slice flow-ldpc_dec
 
-flow-cn_slice: $(FLOW_DIR)/cn_slice/reports/place_timing.rpt $(FLOW_DIR)/cn_slice/cn_slice_slow.lib \
-	$(FLOW_DIR)/cn_slice/cn_slice_typ.lib $(FLOW_DIR)/cn_slice/cn_slice_fast.lib
-	@grep -E '^(tns|wns|worst slack)' $(FLOW_DIR)/cn_slice/logs/7_report_place.log
+# Each level's summary: slack after placement with ideal clocks, and the clock and slack figures of the routed layout
+flow_summary = grep -hE '^(tns|wns|worst slack)' $(FLOW_DIR)/$(1)/logs/7_report_place.log; \
+	grep -hE '^repair:' $(FLOW_DIR)/$(1)/logs/8_repair_timing.log; grep -hE '^(clock|slack) [a-z]+:' $(FLOW_DIR)/$(1)/logs/11_finish.log
 
-flow-ldpc_dec: $(FLOW_DIR)/ldpc_dec/reports/place_timing.rpt
-	@grep -E '^(tns|wns|worst slack)' $(FLOW_DIR)/ldpc_dec/logs/7_report_place.log
+flow-cn_slice: $(FLOW_DIR)/cn_slice/reports/place_timing.rpt $(FLOW_DIR)/cn_slice/final.gds \
+	$(FLOW_DIR)/cn_slice/cn_slice_slow.lib $(FLOW_DIR)/cn_slice/cn_slice_typ.lib $(FLOW_DIR)/cn_slice/cn_slice_fast.lib
+	@$(call flow_summary,cn_slice)
 
-flow-images: $(FLOW_DIR)/cn_slice/placed.png $(FLOW_DIR)/ldpc_dec/placed.png
+flow-ldpc_dec: $(FLOW_DIR)/ldpc_dec/reports/place_timing.rpt $(FLOW_DIR)/ldpc_dec/final.gds
+	@$(call flow_summary,ldpc_dec)
+
+flow-images: $(FLOW_DIR)/cn_slice/placed.png $(FLOW_DIR)/ldpc_dec/placed.png $(FLOW_DIR)/cn_slice/routed.png \
+	$(FLOW_DIR)/ldpc_dec/routed.png
+
+# Hand-off views of both levels: GDS, netlist, SPEF and SDC, and the slice's abstract and timing models
+HANDOFF_DIR := $(BUILD)/handoff
+handoff_files = $(addprefix $(FLOW_DIR)/$(1)/,final.gds final.v final_slow.spef final_typ.spef final_fast.spef final.sdc)
+handoff_views := $(addprefix $(FLOW_DIR)/cn_slice/,cn_slice.lef cn_slice_slow.lib cn_slice_typ.lib cn_slice_fast.lib)
+
+handoff: $(foreach level,$(FLOW_LEVELS),$(call handoff_files,$(level))) $(handoff_views)
+	@for level in $(FLOW_LEVELS); do \
+		mkdir -p $(HANDOFF_DIR)/$$level; \
+		for file in final.gds final.v final_slow.spef final_typ.spef final_fast.spef final.sdc; do \
+			cp $(FLOW_DIR)/$$level/$$file $(HANDOFF_DIR)/$$level/$${file/final/$$level}; \
+		done; \
+	done
+	cp $(handoff_views) $(HANDOFF_DIR)/cn_slice/
+	@ls -l $(HANDOFF_DIR)/*
 
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),\
 	$(eval .PHONY: flow-$(level)-$(stage))$(eval flow-$(level)-$(stage): $(FLOW_DIR)/$(level)/$(stage).odb)))

@@ -66,3 +66,16 @@ set scan_enable_fanout 8
 
 # Clocks of the stand-in constraints, used while constraints/ has none for this level
 set stand_in_clocks {clk 8.0}
+
+# Clock tree
+set clock_max_skew 0.35
+set sram_clock_lead 0.5
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.05
+set sram_hold_margin 0.1
+
+# Routing
+# Metal2 carries most pin access, so it keeps the most room free at global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

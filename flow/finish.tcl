@@ -1,0 +1,77 @@
+# Final database, netlist, parasitics at the slow and fast corners, and timing on them
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+
+load_corner_stage 10_route_detail $repair_corners
+source $rc_setup
+
+# The database and DEF are written ahead of extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final_nominal.spef
+
+# The rules are nominal, so each corner's SPEF takes its capacitance unit scaled
+set in [open $build_dir/final_nominal.spef]
+set nominal [read $in]
+close $in
+dict for {corner scale} $extraction_scale {
+    set out [open $build_dir/final_$corner.spef w]
+    puts -nonewline $out [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    close $out
+}
+foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/final_$corner.spef
+}
+file delete $build_dir/final_nominal.spef
+
+read_constraints
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+write_sdc $build_dir/final.sdc
+
+set report $build_dir/reports/final_timing.rpt
+file delete $report
+foreach corner $repair_corners {
+    report_checks -path_delay max -scene $corner -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+    report_checks -path_delay min -scene $corner -group_path_count 5 -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+report_clock_arrivals slow
+report_clock_arrivals fast
+report_corner_slacks $repair_corners
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
+
+# Arguments of the stream-out, one a line, for the GDS merge
+proc macro_gds {name} {
+    foreach folder [list $::platform_dir $::sram_dir] {
+        if {[file exists $folder/gds/$name.gds]} {
+            return $folder/gds/$name.gds
+        }
+    }
+    error "no layout $name.gds in the kit"
+}
+
+set lefs [list $tech_lef $cell_lef]
+set layouts [list $cell_gds]
+foreach macro $macros {
+    lappend lefs [macro_view $macro .lef]
+    lappend layouts [macro_gds $macro]
+}
+foreach block $blocks {
+    lappend lefs $::env(FLOW_BLOCKS)/$block/$block.lef
+    lappend layouts $::env(FLOW_BLOCKS)/$block/final.gds
+}
+set out [open $build_dir/final.stream w]
+puts $out [join [list --def $build_dir/final.def --design $design --tech $klayout_tech --map $klayout_map \
+    --allow-empty $gds_allow_empty --lef {*}$lefs --gds {*}$layouts] \n]
+close $out

@@ -1,0 +1,58 @@
+"""Stream a routed DEF to GDS, with the layouts of its cells, SRAMs and blocks merged in."""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(fromfile_prefix_chars="@")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--tech", required=True)
+    parser.add_argument("--map", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--allow-empty", default="")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    tech = db.Technology()
+    tech.load(args.tech)
+    options = tech.load_layout_options
+    # LEF and map files are named in full, because the technology would look for them beside the DEF
+    lefdef = options.lefdef_config
+    lefdef.map_file = args.map
+    lefdef.lef_files = args.lef
+    lefdef.read_lef_with_def = False
+    options.lefdef_config = lefdef
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.cell(args.design)
+    if top is None:
+        sys.exit(f"gds_merge: no cell {args.design} in {args.def_file}")
+
+    for gds in args.gds:
+        layout.read(gds)
+
+    allowed = re.compile(args.allow_empty) if args.allow_empty else None
+    missing = []
+    for index in top.called_cells():
+        cell = layout.cell(index)
+        if cell.is_empty() and not (allowed and allowed.fullmatch(cell.name)):
+            missing.append(cell.name)
+    if missing:
+        sys.exit(f"gds_merge: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
+
+    out = db.Layout()
+    out.dbu = layout.dbu
+    out.cell(out.add_cell(args.design)).copy_tree(top)
+    out.write(args.out)
+    print(f"gds_merge: wrote {args.out} with {out.cells()} cells")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,58 @@
+# Setup and hold repair behind the clock tree, at the slow and fast corners
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+
+load_corner_stage 7_clock_tree $repair_corners
+source $rc_setup
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -]
+read_constraints_behind_tree
+estimate_parasitics -placement
+
+set_sram_hold_margin
+
+report_corner_slacks $repair_corners
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+report_worst_slack -max -digits 3
+
+set before [dict create]
+foreach inst [[block_of] getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells 0
+set hold_area 0.0
+foreach inst [[block_of] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr hold_cells
+        set master [$inst getMaster]
+        set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+puts [format "repair: %d hold cells, %.1f um2" $hold_cells $hold_area]
+
+# Setup repair may string rebuffer cells along a side path and still fail on it
+set chains [llength [lsearch -all -glob [lmap inst [[block_of] getInsts] {$inst getName}] rebuffer*]]
+puts "repair: $chains rebuffer cells"
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_arrivals slow
+report_clock_arrivals fast
+
+set report $build_dir/reports/repair_timing.rpt
+file delete $report
+foreach corner $repair_corners {
+    report_checks -path_delay max -scene $corner -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+    report_checks -path_delay min -scene $corner -group_path_count 5 -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+report_corner_slacks $repair_corners
+report_design_area
+
+save_stage 8_repair_timing

@@ -1,0 +1,20 @@
+# Detailed route, then filler cells
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+
+load_corner_stage 9_route_global $repair_corners
+source $rc_setup
+read_constraints_behind_tree
+
+set_routing_layers -signal [join $signal_layers -]
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -droute_time_limit $route_time_limit
+
+# Decap cells next to routed wires break Metal1 spacing, so the gaps get plain fillers alone
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas
+
+
+save_stage 10_route_detail

@@ -1,0 +1,46 @@
+# Global route and antenna repair
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+
+load_corner_stage 8_repair_timing $repair_corners
+source $rc_setup
+set_dont_use $dont_use
+read_constraints_behind_tree
+set_sram_hold_margin
+
+# A hardened block's abstract has no antenna figures, so each block input and each gate that a block drives gets
+# a diode cell beside it
+if {[llength $blocks]} {
+    source $flow_dir/block_antennas.tcl
+}
+
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_slacks $repair_corners
+
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+check_antennas
+
+estimate_parasitics -global_routing
+report_clock_arrivals slow
+report_corner_slacks $repair_corners
+report_design_area
+
+set report $build_dir/reports/route_global.rpt
+file delete $report
+foreach corner $repair_corners {
+    report_checks -path_delay max -scene $corner -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+    report_checks -path_delay min -scene $corner -group_path_count 5 -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+save_stage 9_route_global
