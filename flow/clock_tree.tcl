@@ -25,6 +25,7 @@ if {[info exists clock_trunk]} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals slow
+report_block_clock_arrivals slow
 detailed_placement
 check_placement -verbose
 

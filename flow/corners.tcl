@@ -57,7 +57,7 @@ proc clock_arrival {pin corner} {
         set scene [list -scene $corner]
     }
     sta::with_output_to_variable text {report_arrival {*}$scene -digits 4 $pin}
-    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {[regexp "\\($::tree_clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
         return $late
     }
     return ""
@@ -108,4 +108,49 @@ proc set_sram_hold_margin {} {
     foreach iterm [macro_clock_iterms] {
         set_clock_uncertainty -hold [expr {$::sram_hold_margin - $::hold_margin + 0.05}] [get_pins [iterm_path $iterm]]
     }
+}
+
+# Arrival at each hardened block's clock pin, and at its registers by the insertion that its timing model gives
+proc report_block_clock_arrivals {corner} {
+    if {![llength $::blocks]} {
+        return
+    }
+    foreach inst [[block_of] getInsts] {
+        if {[[$inst getMaster] getName] ni $::blocks} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || ![sta::is_clock [get_pins [iterm_path $iterm]]]} {
+                continue
+            }
+            set late [clock_arrival [iterm_path $iterm] $corner]
+            if {$late eq ""} {
+                continue
+            }
+            set insertion [block_insertion [[$inst getMaster] getName] $corner]
+            puts [format "clock %s: %s at %.3f ns, its registers at %.3f ns" $corner [iterm_path $iterm] $late \
+                [expr {$late + $insertion}]]
+        }
+    }
+}
+
+# A block's insertion delay: its model's clock tree path at a clock slew of about 0.1 ns
+proc block_insertion {block corner} {
+    set in [open $::env(FLOW_BLOCKS)/$block/${block}_$corner.lib]
+    set text [read $in]
+    close $in
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} \
+            $text -> template values]} {
+        return 0.0
+    }
+    set pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"} $template]
+    regexp $pattern $text -> slews
+    set best [lindex [split $values ,] 0]
+    foreach slew [split $slews ,] value [split $values ,] {
+        if {$slew <= 0.1} {
+            set best $value
+        }
+    }
+    return $best
 }

@@ -46,7 +46,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 
 report_clock_arrivals slow
+report_block_clock_arrivals slow
 report_clock_arrivals fast
+report_block_clock_arrivals fast
 report_corner_slacks $repair_corners
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area

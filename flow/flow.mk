@@ -25,11 +25,13 @@ flow_block_layouts = $(if $(filter ldpc_dec,$(1)),$(FLOW_DIR)/cn_slice/final.gds
 flow_previous = $(lastword $(filter-out $(1),$(wordlist 1,$(firstword $(subst _, ,$(1))),$(FLOW_STAGES))))
 
 # $(call flow_run,LEVEL,SCRIPT,LOG)
+# Each log ends with the stage's wall time
 define flow_run
 @mkdir -p $(FLOW_DIR)/$(1)/logs
-env FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_DIR)/$(1) FLOW_NETLIST=$(call flow_netlist,$(1)) FLOW_BLOCKS=$(FLOW_DIR) \
-    FLOW_THREADS=$(FLOW_THREADS) $(PNR) -no_init -exit $(2) > $(FLOW_DIR)/$(1)/logs/$(3).log 2>&1 \
-    || { tail -30 $(FLOW_DIR)/$(1)/logs/$(3).log; exit 1; }
+start=$$(date +%s); env FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_DIR)/$(1) FLOW_NETLIST=$(call flow_netlist,$(1)) \
+    FLOW_BLOCKS=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) $(PNR) -no_init -exit $(2) > $(FLOW_DIR)/$(1)/logs/$(3).log 2>&1 \
+    || { tail -30 $(FLOW_DIR)/$(1)/logs/$(3).log; exit 1; }; \
+    echo "stage $(1) $(3): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/$(1)/logs/$(3).log
 endef
 
 # A step of the tool, redone when the content of its inputs, script or settings changes
@@ -50,6 +52,7 @@ $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 1_floorplan,$(FLOW_S
 	$(FLOW_DIR)/$(level)/$(call flow_previous,$(stage)).odb $(if $(filter 7_% 8_% 9_% 10_%,$(stage)),\
 	flow/corners.tcl $(call flow_block_corners,$(level))),$(FLOW_DIR)/$(level)/$(stage).odb))))
 $(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_DIR)/$(level)/10_route_detail.def: $(FLOW_DIR)/$(level)/10_route_detail.odb))
+$(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_DIR)/$(level)/9_route_global.def: $(FLOW_DIR)/$(level)/9_route_global.odb))
 
 # Final database, netlist, SPEF of each corner and the hand-off SDC
 flow_final := final.def final.v final_slow.spef final_typ.spef final_fast.spef final.sdc final.stream
@@ -60,7 +63,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(addprefix $(FLOW_DIR)/$(level)/,$(flow_f
 
 # GDS, merged by KLayout from the DEF with the kit's cell and SRAM layouts and the blocks' own
 define flow_gds
-$(FLOW_DIR)/$(1)/12_gds.inputs: $(FLOW_DIR)/$(1)/final.odb FORCE
+$(FLOW_DIR)/$(1)/12_gds.inputs: $(FLOW_DIR)/$(1)/final.odb $(call flow_block_layouts,$(1)) FORCE
 	$$(call stamp,$$@,$(FLOW_DIR)/$(1)/final.def $(FLOW_DIR)/$(1)/final.stream flow/gds_merge.py \
 		$(call flow_block_layouts,$(1)),$(shell $(PYTHON_KLAYOUT) -c 'import klayout; print(klayout.__version__)' 2>/dev/null))
 
@@ -104,17 +107,19 @@ $(FLOW_DIR)/$(1)/placed.png: $(FLOW_DIR)/$(1)/placed.inputs
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_image,$(level))))
 
-# Pictures of the routed levels, the top with the slices in place
-define flow_routed_image
-$(FLOW_DIR)/$(1)/routed.inputs: $(FLOW_DIR)/$(1)/final.odb FORCE
-	$$(call stamp,$$@,$(FLOW_DIR)/$(1)/final.def flow/image.tcl flow/common.tcl flow/settings/$(1).tcl \
-		$(if $(filter ldpc_dec,$(1)),$(FLOW_DIR)/cn_slice/final.def),$(OPENROAD_VERSION))
+# Pictures of each level's last layout, the top with the slices in place: the routed slice, and the top at global
+# route while it stops there
+flow_layout_def = $(FLOW_DIR)/$(1)/$(if $(filter ldpc_dec,$(1)),9_route_global.def,final.def)
 
-$(FLOW_DIR)/$(1)/routed.png: $(FLOW_DIR)/$(1)/routed.inputs
-	env FLOW_LEVEL=$(1) FLOW_DEF=$(FLOW_DIR)/$(1)/final.def FLOW_IMAGE=$$@ FLOW_BLOCKS=$(FLOW_DIR) FLOW_IMAGE_WIDTH=1200 \
-		FLOW_BLOCK_DEFS=$(if $(filter ldpc_dec,$(1)),$(FLOW_DIR)/cn_slice/final.def) \
-		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/$(1)/logs/routed_image.log 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/$(1)/logs/routed_image.log; exit 1; }
+define flow_routed_image
+$(FLOW_DIR)/$(1)/layout.inputs: $(call flow_layout_def,$(1)) FORCE
+	$$(call stamp,$$@,$(call flow_layout_def,$(1)) flow/image.tcl flow/common.tcl flow/settings/$(1).tcl,\
+		$(OPENROAD_VERSION))
+
+$(FLOW_DIR)/$(1)/layout.png: $(FLOW_DIR)/$(1)/layout.inputs
+	env FLOW_LEVEL=$(1) FLOW_DEF=$(call flow_layout_def,$(1)) FLOW_IMAGE=$$@ FLOW_BLOCKS=$(FLOW_DIR) FLOW_IMAGE_WIDTH=1200 \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/$(1)/logs/layout_image.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/$(1)/logs/layout_image.log; exit 1; }
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_routed_image,$(level))))
 
@@ -133,26 +138,38 @@ flow-cn_slice: $(FLOW_DIR)/cn_slice/reports/place_timing.rpt $(FLOW_DIR)/cn_slic
 	$(FLOW_DIR)/cn_slice/cn_slice_slow.lib $(FLOW_DIR)/cn_slice/cn_slice_typ.lib $(FLOW_DIR)/cn_slice/cn_slice_fast.lib
 	@$(call flow_summary,cn_slice)
 
-flow-ldpc_dec: $(FLOW_DIR)/ldpc_dec/reports/place_timing.rpt $(FLOW_DIR)/ldpc_dec/final.gds
+# The top goes as far as global route in the default path, because its route still overflows there and detailed
+# routing would not converge. flow-ldpc_dec-routed takes it on to the GDS.
+route_summary = grep -hE '^(repair|antennas):' $(FLOW_DIR)/$(1)/logs/8_repair_timing.log \
+	$(FLOW_DIR)/$(1)/logs/9_route_global.log; grep -hE '^Total |GRT-9011|^(clock|slack) [a-z]+:' \
+	$(FLOW_DIR)/$(1)/logs/9_route_global.log
+
+flow-ldpc_dec: $(FLOW_DIR)/ldpc_dec/reports/place_timing.rpt $(FLOW_DIR)/ldpc_dec/9_route_global.odb
+	@grep -hE '^(tns|wns|worst slack)' $(FLOW_DIR)/ldpc_dec/logs/7_report_place.log
+	@$(call route_summary,ldpc_dec)
+
+.PHONY: flow-ldpc_dec-routed
+flow-ldpc_dec-routed: $(FLOW_DIR)/ldpc_dec/final.gds
 	@$(call flow_summary,ldpc_dec)
 
-flow-images: $(FLOW_DIR)/cn_slice/placed.png $(FLOW_DIR)/ldpc_dec/placed.png $(FLOW_DIR)/cn_slice/routed.png \
-	$(FLOW_DIR)/ldpc_dec/routed.png
+flow-images: $(FLOW_DIR)/cn_slice/placed.png $(FLOW_DIR)/ldpc_dec/placed.png $(FLOW_DIR)/cn_slice/layout.png \
+	$(FLOW_DIR)/ldpc_dec/layout.png
 
 # Hand-off views of both levels: GDS, netlist, SPEF and SDC, and the slice's abstract and timing models
 HANDOFF_DIR := $(BUILD)/handoff
-handoff_files = $(addprefix $(FLOW_DIR)/$(1)/,final.gds final.v final_slow.spef final_typ.spef final_fast.spef final.sdc)
-handoff_views := $(addprefix $(FLOW_DIR)/cn_slice/,cn_slice.lef cn_slice_slow.lib cn_slice_typ.lib cn_slice_fast.lib)
+handoff_kinds := final.gds final.v final_slow.spef final_typ.spef final_fast.spef final.sdc
+handoff_views_cn_slice := $(addprefix $(FLOW_DIR)/cn_slice/,cn_slice.lef cn_slice_slow.lib cn_slice_typ.lib cn_slice_fast.lib)
 
-handoff: $(foreach level,$(FLOW_LEVELS),$(call handoff_files,$(level))) $(handoff_views)
-	@for level in $(FLOW_LEVELS); do \
-		mkdir -p $(HANDOFF_DIR)/$$level; \
-		for file in final.gds final.v final_slow.spef final_typ.spef final_fast.spef final.sdc; do \
-			cp $(FLOW_DIR)/$$level/$$file $(HANDOFF_DIR)/$$level/$${file/final/$$level}; \
-		done; \
-	done
-	cp $(handoff_views) $(HANDOFF_DIR)/cn_slice/
-	@ls -l $(HANDOFF_DIR)/*
+define flow_handoff
+.PHONY: handoff-$(1)
+handoff-$(1): $(addprefix $(FLOW_DIR)/$(1)/,$(handoff_kinds)) $(handoff_views_$(1))
+	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	@for file in $(handoff_kinds); do cp $(FLOW_DIR)/$(1)/$$$$file $(HANDOFF_DIR)/$(1)/$$$${file/final/$(1)}; done
+	$(if $(handoff_views_$(1)),cp $(handoff_views_$(1)) $(HANDOFF_DIR)/$(1)/)
+	@ls -l $(HANDOFF_DIR)/$(1)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_handoff,$(level))))
+handoff: $(addprefix handoff-,$(FLOW_LEVELS))
 
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),\
 	$(eval .PHONY: flow-$(level)-$(stage))$(eval flow-$(level)-$(stage): $(FLOW_DIR)/$(level)/$(stage).odb)))

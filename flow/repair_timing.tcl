@@ -13,6 +13,28 @@ set_sram_hold_margin
 
 report_corner_slacks $repair_corners
 
+# Every port that switches gets a buffer of its own. The buffering command skips inputs under case analysis, which
+# get theirs one by one.
+buffer_ports
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+}
+set added 0
+foreach bterm [[block_of] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $cells] == 1 && [string match $port_buffer_pattern [lindex $cells 0]]} {
+        continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name port_buffer -net_name port_buffer
+    incr added
+}
+puts "repair: $added more port buffers"
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 report_worst_slack -max -digits 3
@@ -41,7 +63,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_arrivals slow
+report_block_clock_arrivals slow
 report_clock_arrivals fast
+report_block_clock_arrivals fast
 
 set report $build_dir/reports/repair_timing.rpt
 file delete $report

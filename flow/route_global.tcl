@@ -18,7 +18,9 @@ set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+# The route is kept with its overflow, so that a level that does not fit still leaves its congestion and slack on
+# record. Detailed routing starts only from a route without overflow.
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose -allow_congestion
 
 estimate_parasitics -global_routing
 report_corner_slacks $repair_corners
@@ -32,6 +34,7 @@ check_antennas
 
 estimate_parasitics -global_routing
 report_clock_arrivals slow
+report_block_clock_arrivals slow
 report_corner_slacks $repair_corners
 report_design_area
 

@@ -68,6 +68,7 @@ set scan_enable_fanout 8
 set stand_in_clocks {clk 8.0}
 
 # Clock tree
+set tree_clock clk
 set clock_max_skew 0.35
 set sram_clock_lead 0.5
 

@@ -79,3 +79,4 @@ set klayout_tech $platform_dir/sg13g2.lyt
 set klayout_map $platform_dir/sg13g2.map
 set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+set port_buffer_pattern sg13g2_buf_*

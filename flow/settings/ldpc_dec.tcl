@@ -105,3 +105,29 @@ set scan_enable_fanout 8
 
 # Clocks of the stand-in constraints, used while constraints/ has none for this level
 set stand_in_clocks {clk_core 8.0 hclk 16.0 tck 50.0}
+
+# Clock tree
+set tree_clock clk_core
+set clock_max_skew 0.35
+set sram_clock_lead 0.5
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.05
+set sram_hold_margin 0.1
+
+# Routing
+# Metal2 carries most pin access, so it keeps the most room free at global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Trunk of clk_core, one buffer at each point: from the corner pin along the south strip to the central region's
+# south-west corner, north beside the west slices to the spine at mid-height, and east to the die centre
+set clock_trunk {{812 14} {812 1100} {1616 1100}}
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_end_cells {{^u_clock/u_gate_core/u_cell$} {^u_clock/u_mux_(core|slice[0-3])/u_cell$}}
+set clock_network_cells {^u_clock/u_(gate|mux)_[a-z0-9]+/u_cell$}
+set clock_delay_cell sg13g2_buf_2
+set clock_long_delay_cell sg13g2_dlygate4sd3_1
+set clock_long_delay 0.8
+set clock_balance_cells 12
+set clock_balance_step 0.15
