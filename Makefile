@@ -171,3 +171,6 @@ CI_STEPS := tool-check model-test lint signoff-function synth ci-equivalence flo
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# Timing checks of both levels together
+include checks/checks.mk
