@@ -26,7 +26,7 @@ run_check [setting REPORT] "Insertion delay and skew of $clock, both levels, $co
     }
 
     # Sinks
-    set flops [flop_clock_pins $clock]
+    set flops [flop_clock_pins $clock $macros]
     set rams [macro_clock_pins $macros]
     set arrivals [rising_arrivals $clock [concat $flops $rams]]
     if {[llength $::unreached]} {

@@ -125,6 +125,7 @@ proc open_report {path title} {
     set ::report [open $path.new w]
     set ::report_path $path
     set ::results {}
+    set ::started [clock seconds]
     puts $::report $title
     puts $::report ""
 }
@@ -139,7 +140,9 @@ proc result {key value} {
 }
 
 proc close_report {verdict} {
+    result seconds [expr {[clock seconds] - $::started}]
     note ""
+    note "session time [expr {[clock seconds] - $::started}] s"
     note $verdict
     close $::report
     file rename -force $::report_path.new $::report_path
@@ -174,12 +177,14 @@ proc ns {value} {
 }
 
 # Clock sinks
-# Clock pins of the rising-edge flops of a clock. Clock gates and dividers are left out, since their outputs carry
-# clocks on to the real sinks.
-proc flop_clock_pins {clock} {
+# Clock pins of the rising-edge flops of a clock. The timer counts the SRAM macros as registers too, so they are
+# left out by name. Clock gates and dividers are left out as well, since their outputs carry clocks on to the real
+# sinks.
+proc flop_clock_pins {clock macros} {
     set pins {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $macros} continue
         set outputs [get_pins -of_objects $cell -filter "direction == output"]
         if {1 in [lmap output $outputs {sta::is_clock $output}]} continue
         lappend pins $pin

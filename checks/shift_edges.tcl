@@ -13,7 +13,7 @@ run_check [setting REPORT] "Shift edges of the five groups, both levels, $corner
     note "constraints    [setting SDC]"
     note ""
 
-    read_libraries $corner
+    set macros [read_libraries $corner]
     read_flat_design
     set missing [unannotated_nets]
     if {[llength $missing]} {
@@ -33,7 +33,7 @@ run_check [setting REPORT] "Shift edges of the five groups, both levels, $corner
             error "the constraints define no $clock"
         }
         set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
-        set arrivals [rising_arrivals $clock [flop_clock_pins $clock]]
+        set arrivals [rising_arrivals $clock [flop_clock_pins $clock $macros]]
         if {[llength $::unreached]} {
             error "$clock reaches [llength $::unreached] of its flops not at all, such as [lindex $::unreached 0]"
         }

@@ -80,6 +80,13 @@ foreach figure $figures {
         lappend parts "$key $best"
     }
 }
+
+# A session that ended on an error gives its message instead of figures
+dict for {session values} $sessions {
+    if {[regexp {^FAIL: (.*)$} [dict get $values verdict] -> message]} {
+        lappend parts "$session: $message"
+    }
+}
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
 set line "$name ($inputs inputs): $verdict, [join $parts {, }]"
 if {[dict size $sessions] > 1} {
