@@ -114,12 +114,12 @@ check-hold: check-views
 
 # Spacing of the staggered shift edges at the flops, at both corners
 SHIFT_SPACING_NS := 5
+CHECK_SHIFT_SDC ?= constraints/ldpc_dec/shift.sdc
 
 .PHONY: $(addprefix check-shift-,$(CHECK_CORNERS))
 $(addprefix check-shift-,$(CHECK_CORNERS)): check-shift-%: check-views
 	$(call check_session,checks/shift_edges.tcl,$(CHECK_DIR)/shift/$*.log,$(call check_views,$*) \
 		CHECK_SDC=$(CHECK_SHIFT_SDC) CHECK_SPACING_NS=$(SHIFT_SPACING_NS) CHECK_REPORT=$(CHECK_DIR)/shift/$*.rpt)
-CHECK_SHIFT_SDC ?= constraints/ldpc_dec/shift.sdc
 
 check-shift: $(addprefix check-shift-,$(CHECK_CORNERS))
 	@$(call check_summary,shift edges,$(CHECK_DIR)/shift_edges.rpt,spacing_ns:LOW,\
