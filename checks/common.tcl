@@ -106,8 +106,7 @@ proc unannotated_nets {} {
     return $found
 }
 
-# Constraints of a mode, with every message that reading them gives. The timer's note on nets without parasitics
-# can come up here too, once the constraints ask for arrivals, and is left to the annotation check.
+# Constraints of a mode, with every message that reading them gives
 proc read_constraints {sdc propagated} {
     if {$propagated} {
         set ::clock_tree_built 1
@@ -116,8 +115,7 @@ proc read_constraints {sdc propagated} {
     if {$propagated} {
         set_propagated_clock [all_clocks]
     }
-    set messages [lsearch -all -inline -regexp [split $text \n] {(?i)warning|error}]
-    return [lsearch -all -inline -not -regexp $messages {STA-3366}]
+    return [lsearch -all -inline -regexp [split $text \n] {(?i)warning|error}]
 }
 
 # Report
