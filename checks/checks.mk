@@ -1,9 +1,8 @@
 # Timing targets that the sign-off command does not measure, on both levels together
-#
-# CHECK_INPUTS picks the views that every check reads: placed (netlists and estimated parasitics written from the
-# placed databases), routed (the layout flow's routed views in ROUTED_DIR) or signoff (what sign-off wrote for each
-# level). Each view can also be named by hand, as CHECK_NETLIST_<level> and CHECK_SPEF_<level>_<corner>.
 
+# The views that every check reads: placed (netlists and estimated parasitics written from the layout databases),
+# routed (the layout flow's routed views in ROUTED_DIR) or signoff (what sign-off wrote for each level). Each view
+# can also be named by hand, as CHECK_NETLIST_<level> and CHECK_SPEF_<level>_<corner>.
 CHECK_INPUTS ?= placed
 CHECK_DIR = $(BUILD)/checks/$(CHECK_INPUTS)
 CHECK_THREADS ?= 2

@@ -1,7 +1,4 @@
 # Summary of a check's sessions: a table of their figures, a verdict and one line for the record of runs
-#
-# tclsh checks/summarize.tcl NAME INPUTS REPORT FIGURES RESULT...
-# FIGURES holds KEY:LOW or KEY:HIGH, the end of each figure that the line names.
 
 lassign $argv name inputs report figures
 set files [lrange $argv 4 end]
@@ -61,6 +58,7 @@ dict for {session values} $sessions {
 }
 
 # Line
+# Each figure is KEY:LOW or KEY:HIGH, the end of its range that the line gives, with the session that gave it.
 set parts {}
 foreach figure $figures {
     lassign [split $figure :] key end
