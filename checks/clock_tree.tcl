@@ -33,6 +33,9 @@ run_check [setting REPORT] "Insertion delay and skew of $clock, both levels, $co
         error "$clock reaches [llength $::unreached] sink pins not at all, such as [lindex $::unreached 0]"
     }
     set ram_names [lmap pin $rams {get_full_name $pin}]
+    set table [file rootname [setting REPORT]].arrivals
+    file delete $table
+    write_arrivals $table $clock $arrivals
 
     # By level
     # Skew is taken between late arrivals, so that it shows the tree's own imbalance. The spread from the earliest
@@ -86,6 +89,7 @@ run_check [setting REPORT] "Insertion delay and skew of $clock, both levels, $co
     note "insertion [ns $insertion] ns at [lindex $latest 0], limit $insertion_limit ns"
     note "skew      [ns $skew] ns, from [lindex $earliest 0], limit $skew_limit ns"
     note "spread    [ns $spread] ns with derates, from [lindex [lindex $by_early 0] 0]"
+    note "early and late arrival at every sink: $table"
     note ""
     note "latest late arrivals"
     foreach entry [lrange [lreverse $by_late] 0 4] {

@@ -225,6 +225,15 @@ proc rising_arrivals {clock pins} {
     return $found
 }
 
+# Every arrival in a table beside the report, one pin a line
+proc write_arrivals {path clock arrivals} {
+    set out [open $path a]
+    dict for {name times} $arrivals {
+        puts $out [format "%-13s %9.4f %9.4f  %s" $clock {*}$times $name]
+    }
+    close $out
+}
+
 # The level that a pin belongs to: a slice instance, or the top
 proc level_of {name} {
     foreach slice $::slices {

@@ -26,6 +26,8 @@ run_check [setting REPORT] "Shift edges of the five groups, both levels, $corner
 
     # Arrivals by group
     # Times count from the rising edge of tck that starts the sequence, so each group's edge time is included.
+    set table [file rootname [setting REPORT]].arrivals
+    file delete $table
     note [format "%-13s %6s %-24s %9s %9s %9s %9s" clock flops levels edge "early min" "late max" spread]
     foreach group $groups {
         set clock shift_clk_g$group
@@ -40,6 +42,7 @@ run_check [setting REPORT] "Shift edges of the five groups, both levels, $corner
         if {![dict size $arrivals]} {
             error "$clock clocks no flop"
         }
+        write_arrivals $table $clock $arrivals
         set levels {}
         set early {}
         set late {}
@@ -55,6 +58,8 @@ run_check [setting REPORT] "Shift edges of the five groups, both levels, $corner
             [ns [lindex $first($group) 1]] [ns [lindex $last($group) 1]] \
             [ns [expr {[lindex $last($group) 1] - [lindex $first($group) 1]}]]]
     }
+
+    note "early and late arrival at every flop: $table"
 
     # Crossings
     # A chain passes from group k to group k + 1 only, so each crossing is held at its worst pair: the earliest
