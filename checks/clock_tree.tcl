@@ -90,6 +90,17 @@ run_check [setting REPORT] "Insertion delay and skew of $clock, both levels, $co
     note "skew      [ns $skew] ns, from [lindex $earliest 0], limit $skew_limit ns"
     note "spread    [ns $spread] ns with derates, from [lindex [lindex $by_early 0] 0]"
     note "early and late arrival at every sink: $table"
+
+    # Latch enables of the slices' Q buffers lie behind clock gates and are no target's sinks, so their range is
+    # given for information only
+    set enables [all_registers -rise_clock $clock -level_sensitive -clock_pins]
+    set latches [rising_arrivals $clock $enables]
+    if {[dict size $latches]} {
+        set late [lmap times [dict values $latches] {lindex $times 1}]
+        note "latch enables, for information: [dict size $latches], late arrival\
+            [ns [tcl::mathfunc::min {*}$late]] to [ns [tcl::mathfunc::max {*}$late]] ns"
+    }
+
     note ""
     note "latest late arrivals"
     foreach entry [lrange [lreverse $by_late] 0 4] {
