@@ -15,8 +15,8 @@ SIGNOFF_RUN_cn_slice ?= $(BUILD)/signoff/cn_slice-func
 SIGNOFF_RUN_ldpc_dec ?= $(BUILD)/signoff/ldpc_dec-func
 
 # Views of each input set: $(call <set>_netlist,LEVEL) and $(call <set>_spef,LEVEL,CORNER)
-placed_netlist = $(BUILD)/checks/placed/views/$(1).v
-placed_spef = $(BUILD)/checks/placed/views/$(1).spef
+placed_netlist = $(CHECK_DIR)/views/$(1).v
+placed_spef = $(CHECK_DIR)/views/$(1).spef
 routed_netlist = $(ROUTED_DIR)/$(1)/final.v
 routed_spef = $(ROUTED_DIR)/$(1)/final_$(2).spef
 signoff_netlist = $(SIGNOFF_RUN_$(1))/layout/final.v
