@@ -92,6 +92,21 @@ what = "latch"
 names = ["u_qbuf.*"]
 reason = "the Q buffer is a latch array of 34 entries of 110 bits (posteriors, read signs and the edge's message limit), tested by the slice's BIST engine"
 
+# The reset is released through the slice's own synchronizer in the functional modes
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer"
+
+# In capture the synchronizer is bypassed and the pin resets every register, as scan needs
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizer; the tester holds rst_n still around each capture pulse pair"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

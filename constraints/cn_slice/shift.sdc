@@ -8,6 +8,8 @@ source constraints/cn_slice/clock.sdc
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is high for the whole shift
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds the reset inactive while it shifts, since a reset would clear the chains
+set_case_analysis 1 [get_ports rst_n]
 
 source constraints/cn_slice/electrical.sdc
 source constraints/cn_slice/reset.sdc
