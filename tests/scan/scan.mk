@@ -1,0 +1,79 @@
+# Scan benches on the layout's netlists: shift flush, shift-capture-shift at several scan_en phases, the chain
+# document, and the deliberate failure on a cut chain.
+#
+# SCAN_STAGE names the layout database of both levels (6_place_detail, or final after routing) and SCAN_FLOW the
+# folder that holds it, so that make scan-shift SCAN_STAGE=final runs on the routed netlists.
+
+include tools/sim_checks.mk
+
+SCAN_STAGE ?= 6_place_detail
+SCAN_FLOW ?= $(FLOW_DIR)
+SCAN_DIR = $(BUILD)/scan/$(SCAN_STAGE)
+SCAN_NETLISTS = $(SCAN_DIR)/cn_slice.v $(SCAN_DIR)/ldpc_dec.v
+SCAN_TABLES = $(SCAN_DIR)/cn_slice.chains $(SCAN_DIR)/ldpc_dec.chains
+
+# Netlists and traced chains, written from each level's DEF
+$(SCAN_DIR)/%.v: $(SCAN_FLOW)/%/$(SCAN_STAGE).def tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	env FLOW_LEVEL=$* FLOW_BLOCKS=$(SCAN_FLOW) SCAN_DEF=$< SCAN_NETLIST=$@ $(OPENROAD) -no_init -exit -threads 2 \
+		tests/scan/write_netlist.tcl > $(@D)/$*.netlist.log 2>&1 || { rm -f $@; tail -5 $(@D)/$*.netlist.log; exit 1; }
+
+$(SCAN_DIR)/%.chains: $(SCAN_FLOW)/%/$(SCAN_STAGE).def tests/scan/chains.tcl flow/scan.tcl
+	@mkdir -p $(@D)
+	env FLOW_LEVEL=$* FLOW_BLOCKS=$(SCAN_FLOW) SCAN_DEF=$< SCAN_TABLE=$@ $(OPENROAD) -no_init -exit -threads 2 \
+		tests/scan/chains.tcl > $(@D)/$*.chains.log 2>&1 || { rm -f $@; tail -5 $(@D)/$*.chains.log; exit 1; }
+	@tail -1 $(@D)/$*.chains.log
+
+$(SCAN_DIR)/chains.txt: $(SCAN_TABLES) tests/scan/scan_table.py
+	python3 tests/scan/scan_table.py bench $(SCAN_TABLES) -o $@
+
+SCAN_BENCH = tests/scan/scan_tb.sv
+scan_files = $(SIM_CELL_MODELS) $(1) $(SIM_SRAM_MACROS) $(2) $(SCAN_BENCH)
+
+.PHONY: scan-shift scan-shift-broken scan-capture scan-doc scan-check
+
+# Shift flush of all 20 chains
+scan-shift: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt
+	$(call simulate_check,scan_tb,$(call scan_files,$(SIM_SRAM_CORES),$(SCAN_NETLISTS)),\
+		+chains=$(SCAN_DIR)/chains.txt,$(SCAN_DIR)/shift.log,SCAN PASS,netlist)
+
+# The flush must fail on a slice netlist with one flop cut out of its chain 1
+scan-shift-broken: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt
+	@mkdir -p $(SCAN_DIR)/broken
+	python3 tests/scan/break_chain.py $(SCAN_DIR)/cn_slice.v $(SCAN_DIR)/cn_slice.chains \
+		-o $(SCAN_DIR)/broken/cn_slice.v
+	@if ( $(call simulate_check,scan_tb,$(call scan_files,$(SIM_SRAM_CORES),\
+		$(SCAN_DIR)/broken/cn_slice.v $(SCAN_DIR)/ldpc_dec.v),+chains=$(SCAN_DIR)/chains.txt,\
+		$(SCAN_DIR)/broken/shift.log,SCAN PASS,netlist) ) > /dev/null; then \
+		echo "the flush passed a cut chain"; exit 1; \
+	fi
+	@failed=$$(grep -oE '^ERROR.*chain scan_in\[[0-9]+\] \(' $(SCAN_DIR)/broken/shift.log | grep -oE '[0-9]+\] \(' \
+		| tr -d '] (' | sort -n | tr '\n' ' '); echo "failing chains: $$failed"; \
+		test "$$failed" = "1 4 7 10 " || { echo "the cut chain 1 of each slice, and no other, must fail"; exit 1; }
+	@echo "the flush caught the cut chain"
+
+# Shift, capture and shift again, with scan_en falling at several phases of tck, clk_core and hclk. The first
+# phase writes the reference capture, which every other one must equal. Each phase is
+# fall_offset:core_offset:hclk_offset in ns.
+SCAN_PHASES := 0:1.3:5.1 29.1:1.3:5.1 13.7:4.9:11.0 37.3:6.2:2.7
+scan_phase_args = $(foreach phase,$(1),+fall_offset=$(word 1,$(subst :, ,$(phase))) \
+	+core_offset=$(word 2,$(subst :, ,$(phase))) +hclk_offset=$(word 3,$(subst :, ,$(phase))))
+
+scan-capture: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt
+	@status=0; for phase in $(SCAN_PHASES); do \
+		set -- $$(echo $$phase | tr ':' ' '); name=capture_$$1_$$2_$$3; \
+		if [ $$phase = $(firstword $(SCAN_PHASES)) ]; then \
+			compare=+dump=$(SCAN_DIR)/reference_capture.txt; rm -f $(SCAN_DIR)/reference_capture.txt; \
+		else compare=+reference=$(SCAN_DIR)/reference_capture.txt; fi; \
+		echo "scan_en falling at offset $$1 ns, clk_core at $$2 ns, hclk at $$3 ns"; \
+		( $(call simulate_check,scan_tb,$(call scan_files,tb/models/sram_known_start.v,$(SCAN_NETLISTS)),\
+			+chains=$(SCAN_DIR)/chains.txt +capture +fall_offset=$$1 +core_offset=$$2 +hclk_offset=$$3 \
+			$$compare,$(SCAN_DIR)/$$name.log,SCAN PASS,netlist) ) || status=1; \
+		grep -E '^rising edges' $(SCAN_DIR)/$$name.log; \
+	done; exit $$status
+
+# Chain and stagger definition for the test team
+scan-doc: $(SCAN_TABLES)
+	python3 tests/scan/scan_table.py doc $(SCAN_TABLES) -o doc/scan_chains.rst
+
+scan-check: scan-shift scan-shift-broken scan-capture
