@@ -171,3 +171,7 @@ CI_STEPS := tool-check model-test lint signoff-function synth ci-equivalence flo
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# Scan and reset benches
+include tests/scan/scan.mk
+include tests/reset/reset.mk
