@@ -452,6 +452,9 @@ module scan_tb;
         void'($value$plusargs("core_offset=%f", core_offset));
         void'($value$plusargs("tck_offset=%f", tck_offset));
         read_chains();
+        if (longest + extra_cycles > MAX_BITS) begin
+            $fatal(1, "%0d shift cycles exceed the bench's %0d", longest + extra_cycles, MAX_BITS);
+        end
 
         // Functional reset, then test mode with the resets held off from the pins
         #200;
