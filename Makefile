@@ -195,3 +195,7 @@ ci: $(CI_STEPS)
 
 # Timing checks of both levels together
 include checks/checks.mk
+
+# Scan and reset benches
+include tests/scan/scan.mk
+include tests/reset/reset.mk
