@@ -172,6 +172,7 @@ module cn_slice
     cn_slice_sign u_sign (
         .clk           (clk),
         .rst_n         (reset_n),
+        .scan_en       (scan_en),
         .read          (ctl_valid_q && !first_iteration_q && !bist_busy),
         .read_address  (edge_q),
         .read_bank     (read_edge[EDGE_BITS-1]),
@@ -213,6 +214,7 @@ module cn_slice
     cn_slice_record u_record (
         .clk          (clk),
         .rst_n        (reset_n),
+        .scan_en      (scan_en),
         .flush        (bist_busy),
         .fetch_start  (layer_start && !fetch_skip),
         .fetch_layer  (next_layer_q),

@@ -8,6 +8,7 @@ module cn_slice_record
 (
     input  wire clk,
     input  wire rst_n,
+    input  wire scan_en,
     input  wire flush,
 
     input  wire                                  fetch_start,
@@ -103,6 +104,7 @@ module cn_slice_record
     ) u_sram (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (issue_store || issue_fetch),
         .write        (issue_store),
         .address      (address),

@@ -6,6 +6,7 @@ module cn_slice_sign
 (
     input  wire clk,
     input  wire rst_n,
+    input  wire scan_en,
 
     input  wire                          read,
     input  wire [$clog2(SIGN_DEPTH)-1:0] read_address,
@@ -40,6 +41,7 @@ module cn_slice_sign
             ) u_sram (
                 .clk           (clk),
                 .rst_n         (rst_n),
+                .scan_en       (scan_en),
                 .write         (write && (write_address[HIGH] == 1'(bank))),
                 .write_address (write_address[HIGH-1:0]),
                 .write_data    ({{(MACRO_WIDTH - ROWS_PER_SLICE){1'b0}}, write_data}),

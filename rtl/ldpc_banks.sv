@@ -10,6 +10,7 @@ module ldpc_banks
 (
     input  wire                     clk,
     input  wire                     rst_n,
+    input  wire                     scan_en,
 
     input  wire                     rd_valid,
     input  wire                     rd_bank,
@@ -153,6 +154,7 @@ module ldpc_banks
     ) u_even0 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (port_enable[0]),
         .write        (port_write[0]),
         .address      (port_address[0]),
@@ -174,6 +176,7 @@ module ldpc_banks
     ) u_even1 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (port_enable[1]),
         .write        (port_write[1]),
         .address      (port_address[1]),
@@ -195,6 +198,7 @@ module ldpc_banks
     ) u_even2 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (port_enable[2]),
         .write        (port_write[2]),
         .address      (port_address[2]),
@@ -216,6 +220,7 @@ module ldpc_banks
     ) u_even3 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (port_enable[3]),
         .write        (port_write[3]),
         .address      (port_address[3]),
@@ -237,6 +242,7 @@ module ldpc_banks
     ) u_even4 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (port_enable[4]),
         .write        (port_write[4]),
         .address      (port_address[4]),
@@ -258,6 +264,7 @@ module ldpc_banks
     ) u_even5 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (port_enable[5]),
         .write        (port_write[5]),
         .address      (port_address[5]),
@@ -279,6 +286,7 @@ module ldpc_banks
     ) u_odd0 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (port_enable[6]),
         .write        (port_write[6]),
         .address      (port_address[6]),
@@ -300,6 +308,7 @@ module ldpc_banks
     ) u_odd1 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (port_enable[7]),
         .write        (port_write[7]),
         .address      (port_address[7]),
@@ -321,6 +330,7 @@ module ldpc_banks
     ) u_odd2 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (port_enable[8]),
         .write        (port_write[8]),
         .address      (port_address[8]),
@@ -342,6 +352,7 @@ module ldpc_banks
     ) u_odd3 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (port_enable[9]),
         .write        (port_write[9]),
         .address      (port_address[9]),
@@ -363,6 +374,7 @@ module ldpc_banks
     ) u_odd4 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (port_enable[10]),
         .write        (port_write[10]),
         .address      (port_address[10]),
@@ -384,6 +396,7 @@ module ldpc_banks
     ) u_odd5 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (port_enable[11]),
         .write        (port_write[11]),
         .address      (port_address[11]),

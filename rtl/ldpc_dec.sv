@@ -315,6 +315,7 @@ module ldpc_dec
     ldpc_banks u_banks (
         .clk            (core_clock),
         .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
         .rd_valid       (rd_valid),
         .rd_bank        (rd_bank),
         .rd_address     (rd_address),
@@ -399,6 +400,7 @@ module ldpc_dec
     ldpc_release u_release (
         .clk                (core_clock),
         .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
         .flush              (flush),
         .desc_valid         (desc_valid & ports_open),
         .desc_ready         (release_desc_ready),

@@ -6,6 +6,7 @@ module ldpc_release
 (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
     input  wire             flush,
 
     input  wire             desc_valid,
@@ -60,6 +61,7 @@ module ldpc_release
     ldpc_release_bursts u_bursts (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .flush              (flush),
         .desc_valid         (desc_valid),
         .desc_ready         (desc_ready),
@@ -86,6 +88,7 @@ module ldpc_release
     ldpc_release_output u_output (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .flush            (flush),
         .meta_valid       (meta_valid),
         .meta_tag         (meta_tag),

@@ -9,6 +9,7 @@
 module ldpc_release_bursts (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        flush,
 
     input  wire        desc_valid,
@@ -89,6 +90,7 @@ module ldpc_release_bursts (
     ) u_queue (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (queue_write || queue_read),
         .write        (queue_write),
         .address      (queue_write ? write_pointer : read_pointer),

@@ -12,6 +12,7 @@ module ldpc_release_output
 (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
     input  wire             flush,
 
     input  wire             meta_valid,
@@ -127,6 +128,7 @@ module ldpc_release_output
     ) u_buffer (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (dbuf_wr_valid || read_issue),
         .write        (dbuf_wr_valid),
         .address      (dbuf_wr_valid ? dbuf_wr_address : read_address),

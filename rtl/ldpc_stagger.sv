@@ -4,7 +4,7 @@
 // copy g0 and g2 into g1 and g3, so the groups rise 25 ns apart and each stays high for one tck period. The ring
 // runs only while scan_en is high and both capture controllers have granted the shift clocks, and it starts a
 // fixed number of tck cycles after scan_en rises, so the tester knows the phase. A stopped ring holds every group
-// low, which is phase 0. The idle outputs tell each controller that the ring has seen its grant withdrawn and has
+// low, which is phase 0, and a clock gate on each group stops it at once when scan_en falls. The idle outputs tell each controller that the ring has seen its grant withdrawn and has
 // stopped.
 `default_nettype none
 
@@ -103,29 +103,47 @@ module ldpc_stagger #(
         end
     end
 
+    // Group clock gates
+    // The ring sees scan_en through a synchronizer and runs on for two or three tck edges after it falls, while the
+    // flops see scan_en at once. The gates take scan_en directly, so no group rises again once it has fallen and the
+    // capture pulses alone reach the flops.
+    wire [4:0] group_clock = {ring[2], group3, ring[1], group1, ring[0]};
+    wire [4:0] gated_clock;
+
+    generate
+        for (genvar group = 0; group < 5; group++) begin : g_gate
+            clock_gate u_gate (
+                .clk         (group_clock[group]),
+                .enable      (scan_en),
+                .test_enable (1'b0),
+                .gated_clk   (gated_clock[group])
+            );
+        end
+    endgenerate
+
     // Shift clock buffers, the points that the shift clocks are defined on
     clock_buffer u_shift_buf0 (
-        .clk_in  (ring[0]),
+        .clk_in  (gated_clock[0]),
         .clk_out (shift_clk[0])
     );
 
     clock_buffer u_shift_buf1 (
-        .clk_in  (group1),
+        .clk_in  (gated_clock[1]),
         .clk_out (shift_clk[1])
     );
 
     clock_buffer u_shift_buf2 (
-        .clk_in  (ring[1]),
+        .clk_in  (gated_clock[2]),
         .clk_out (shift_clk[2])
     );
 
     clock_buffer u_shift_buf3 (
-        .clk_in  (group3),
+        .clk_in  (gated_clock[3]),
         .clk_out (shift_clk[3])
     );
 
     clock_buffer u_shift_buf4 (
-        .clk_in  (ring[2]),
+        .clk_in  (gated_clock[4]),
         .clk_out (shift_clk[4])
     );
 

@@ -7,6 +7,7 @@ module sram_1p #(
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
+    input  wire                     scan_en,
 
     input  wire                     enable,
     input  wire                     write,
@@ -61,14 +62,18 @@ module sram_1p #(
         end
     end
 
+    // Shifting loads the port registers with chain data, so the macro stays idle while scan_en is high
+    wire access      = enable & ~scan_en;
+    wire bist_access = bist_men_q & ~scan_en;
+
     // Macro
     generate
         if (DEPTH == 512 && WIDTH == 64) begin : g_512x64
             RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
                 .A_CLK       (clk),
-                .A_MEN       (enable),
+                .A_MEN       (access),
                 .A_WEN       (write),
-                .A_REN       (enable & ~write),
+                .A_REN       (access & ~write),
                 .A_ADDR      (address),
                 .A_DIN       (write_data),
                 .A_DLY       (1'b1),
@@ -76,7 +81,7 @@ module sram_1p #(
                 .A_BM        (write_mask),
                 .A_BIST_CLK  (clk),
                 .A_BIST_EN   (bist_enable),
-                .A_BIST_MEN  (bist_men_q),
+                .A_BIST_MEN  (bist_access),
                 .A_BIST_WEN  (bist_wen_q),
                 .A_BIST_REN  (bist_ren_q),
                 .A_BIST_ADDR (bist_addr_q),
@@ -86,9 +91,9 @@ module sram_1p #(
         end else if (DEPTH == 256 && WIDTH == 32) begin : g_256x32
             RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
                 .A_CLK       (clk),
-                .A_MEN       (enable),
+                .A_MEN       (access),
                 .A_WEN       (write),
-                .A_REN       (enable & ~write),
+                .A_REN       (access & ~write),
                 .A_ADDR      (address),
                 .A_DIN       (write_data),
                 .A_DLY       (1'b1),
@@ -96,7 +101,7 @@ module sram_1p #(
                 .A_BM        (write_mask),
                 .A_BIST_CLK  (clk),
                 .A_BIST_EN   (bist_enable),
-                .A_BIST_MEN  (bist_men_q),
+                .A_BIST_MEN  (bist_access),
                 .A_BIST_WEN  (bist_wen_q),
                 .A_BIST_REN  (bist_ren_q),
                 .A_BIST_ADDR (bist_addr_q),
@@ -106,9 +111,9 @@ module sram_1p #(
         end else if (DEPTH == 64 && WIDTH == 64) begin : g_64x64
             RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
                 .A_CLK       (clk),
-                .A_MEN       (enable),
+                .A_MEN       (access),
                 .A_WEN       (write),
-                .A_REN       (enable & ~write),
+                .A_REN       (access & ~write),
                 .A_ADDR      (address),
                 .A_DIN       (write_data),
                 .A_DLY       (1'b1),
@@ -116,7 +121,7 @@ module sram_1p #(
                 .A_BM        (write_mask),
                 .A_BIST_CLK  (clk),
                 .A_BIST_EN   (bist_enable),
-                .A_BIST_MEN  (bist_men_q),
+                .A_BIST_MEN  (bist_access),
                 .A_BIST_WEN  (bist_wen_q),
                 .A_BIST_REN  (bist_ren_q),
                 .A_BIST_ADDR (bist_addr_q),

@@ -7,6 +7,7 @@ module sram_2p #(
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
+    input  wire                     scan_en,
 
     input  wire                     write,
     input  wire [$clog2(DEPTH)-1:0] write_address,
@@ -50,12 +51,18 @@ module sram_2p #(
         end
     end
 
+    // Shifting loads the port registers with chain data, so the macro stays idle while scan_en is high
+    wire write_access      = write & ~scan_en;
+    wire read_access       = read & ~scan_en;
+    wire bist_write_access = bist_wen_q & ~scan_en;
+    wire bist_read_access  = bist_ren_q & ~scan_en;
+
     // Macro
     generate
         if (DEPTH == 512 && WIDTH == 16) begin : g_512x16
             RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
                 .A_CLK       (clk),
-                .A_MEN       (write),
+                .A_MEN       (write_access),
                 .A_WEN       (write),
                 .A_REN       (1'b0),
                 .A_ADDR      (write_address),
@@ -65,14 +72,14 @@ module sram_2p #(
                 .A_BM        ({WIDTH{1'b1}}),
                 .A_BIST_CLK  (clk),
                 .A_BIST_EN   (bist_enable),
-                .A_BIST_MEN  (bist_wen_q),
+                .A_BIST_MEN  (bist_write_access),
                 .A_BIST_WEN  (bist_wen_q),
                 .A_BIST_REN  (1'b0),
                 .A_BIST_ADDR (bist_addr_q),
                 .A_BIST_DIN  ({WIDTH{bist_data_q}}),
                 .A_BIST_BM   ({WIDTH{1'b1}}),
                 .B_CLK       (clk),
-                .B_MEN       (read),
+                .B_MEN       (read_access),
                 .B_WEN       (1'b0),
                 .B_REN       (read),
                 .B_ADDR      (read_address),
@@ -82,7 +89,7 @@ module sram_2p #(
                 .B_BM        ({WIDTH{1'b0}}),
                 .B_BIST_CLK  (clk),
                 .B_BIST_EN   (bist_enable),
-                .B_BIST_MEN  (bist_ren_q),
+                .B_BIST_MEN  (bist_read_access),
                 .B_BIST_WEN  (1'b0),
                 .B_BIST_REN  (bist_ren_q),
                 .B_BIST_ADDR (bist_addr_q),
