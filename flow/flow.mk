@@ -140,7 +140,7 @@ flow-cn_slice: $(FLOW_DIR)/cn_slice/reports/place_timing.rpt $(FLOW_DIR)/cn_slic
 
 # The top goes as far as global route in the default path, because its route still overflows there and detailed
 # routing would not converge. flow-ldpc_dec-routed takes it on to the GDS.
-route_summary = grep -hE '^(repair|antennas):' $(FLOW_DIR)/$(1)/logs/8_repair_timing.log \
+route_summary = grep -hE '^(repair|antennas|route):' $(FLOW_DIR)/$(1)/logs/8_repair_timing.log \
 	$(FLOW_DIR)/$(1)/logs/9_route_global.log; grep -hE '^Total |GRT-9011|^(clock|slack) [a-z]+:' \
 	$(FLOW_DIR)/$(1)/logs/9_route_global.log
 

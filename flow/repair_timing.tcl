@@ -8,9 +8,7 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 read_constraints_behind_tree
 estimate_parasitics -placement
-
 set_sram_hold_margin
-
 report_corner_slacks $repair_corners
 
 # Every port that switches gets a buffer of its own. The buffering command skips inputs under case analysis, which
@@ -55,7 +53,7 @@ foreach inst [[block_of] getInsts] {
 }
 puts [format "repair: %d hold cells, %.1f um2" $hold_cells $hold_area]
 
-# Setup repair may string rebuffer cells along a side path and still fail on it
+# Setup repair may string its rebuffer cells along a side path and still fail on it, so their count is kept
 set chains [llength [lsearch -all -glob [lmap inst [[block_of] getInsts] {$inst getName}] rebuffer*]]
 puts "repair: $chains rebuffer cells"
 

@@ -2,6 +2,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 
+if {[file exists $build_dir/9_route_global.overflow]} {
+    error "the global route overflows (reports/congestion.rpt): no detailed routing from it"
+}
+
 load_corner_stage 9_route_global $repair_corners
 source $rc_setup
 read_constraints_behind_tree
@@ -15,6 +19,5 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_antennas
-
 
 save_stage 10_route_detail

@@ -8,8 +8,8 @@ set_dont_use $dont_use
 read_constraints_behind_tree
 set_sram_hold_margin
 
-# A hardened block's abstract has no antenna figures, so each block input and each gate that a block drives gets
-# a diode cell beside it
+# Nets across a hardened block's edge can break the antenna rule in the merged layout while the abstract passes, so
+# each block input and each gate that a block drives gets a diode cell beside it
 if {[llength $blocks]} {
     source $flow_dir/block_antennas.tcl
 }
@@ -18,9 +18,17 @@ set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# The route is kept with its overflow, so that a level that does not fit still leaves its congestion and slack on
-# record. Detailed routing starts only from a route without overflow.
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose -allow_congestion
+# A route that overflows is kept, so that a level that does not fit still leaves its congestion and slack on record,
+# and marked, so that detailed routing does not start from it
+set overflow_mark $build_dir/9_route_global.overflow
+file delete $overflow_mark
+if {[catch {global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose} message]} {
+    puts "route: global route overflows, $message"
+    global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion
+    set out [open $overflow_mark w]
+    puts $out $message
+    close $out
+}
 
 estimate_parasitics -global_routing
 report_corner_slacks $repair_corners
