@@ -114,8 +114,7 @@ Second review
      - medium
      - A codeword's beats are contiguous under one tag, bursts start in descriptor order; each breach has a stated
        outcome and sets an ERROR bit.
-     - bench run bursts (TAG, OPEN, LENGTH and DESCRIPTOR cases); the tag change inside a codeword has no directed
-       test yet
+     - bench run bursts (TAG, OPEN, LENGTH and DESCRIPTOR cases, and segment "tag change inside a codeword")
    * - S4
      - Port budgets have no stated clock reference, while insertion may reach 5.1 ns.
      - medium

@@ -866,6 +866,9 @@ module ldpc_dec_tb;
         hclk_cycles(LOOP_BOUND + 4);
         counters_rebase();
         segment_run(11);
+
+        // tag changes inside codewords
+        segment_run(12);
     endtask
 
     task automatic run_shift_workload();

@@ -201,15 +201,16 @@ class Case:
     def codeword(self, tag, code, k_prime, llrs, result, burst_last, wait, expect=True, send=None):
         """Add the beats of one codeword and, when expect is set, its output beats.
 
-        send overrides the beats on the port: a list of (LLR values, last) for the error cases.
+        send overrides the beats on the port: a list of (LLR values, last) or (LLR values, last, tag) for the error
+        cases.
         """
         code_name = get_code(code).name
         if send is None:
             count = beats_of(code_name, k_prime)
             padded = np.concatenate([llrs, self.rng.integers(-32, 32, count * LLRS_PER_BEAT - len(llrs))])
             send = [(padded[8 * beat:8 * beat + 8], beat == count - 1) for beat in range(count)]
-        for values, last in send:
-            self.beat(tag, values, last, wait)
+        for values, last, *beat_tag in send:
+            self.beat(beat_tag[0] if beat_tag else tag, values, last, wait)
         self.segment["cycles"] += len(send)
         if not expect:
             return
@@ -410,6 +411,20 @@ def build_bursts():
 
     case.begin("decoding after the queue was cleared")
     burst(case, 0x70, "short", [make(case, "short", 840, QUICK)])
+
+    # Tag changes inside codewords: a stray tag on a middle beat, then the next burst's tag on a last beat. Both
+    # beats stay in their codeword, which leaves under its first beat's tag, and the next burst still opens.
+    case.begin("tag change inside a codeword")
+    wait_j = case.descriptor(0x72, "short", 2, 840, 600)
+    first, second = make(case, "short", 840, QUICK), make(case, "short", 600, QUICK)
+    for (llrs, result, k_prime), burst_last, changed, stray in ((first, False, 40, 0xC7), (second, True, -1, 0x73)):
+        count = beats_of("short", k_prime)
+        padded = np.concatenate([llrs, case.rng.integers(-32, 32, count * LLRS_PER_BEAT - len(llrs))])
+        beats = [(padded[8 * beat:8 * beat + 8], beat == count - 1) for beat in range(count)]
+        beats[changed] += (stray,)
+        case.codeword(0x72, "short", k_prime, llrs, result, burst_last, wait_j, send=beats)
+    burst(case, 0x73, "medium", [make(case, "medium", 1000, QUICK)])
+    case.error(TAG)
     return case
 
 
