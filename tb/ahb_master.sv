@@ -79,6 +79,26 @@ module ahb_master (
         release_bus();
     endtask
 
+    // A write held on the bus with its data, for capture pulses that clock the registers while hclk is gated off
+    task automatic hold_write(input logic [11:0] address, input logic [31:0] data);
+        acquire();
+        hsel = 1'b1;
+        haddr = address;
+        htrans = NONSEQ;
+        hwrite = 1'b1;
+        hsize = WORD;
+        hwdata = data;
+    endtask
+
+    task automatic end_hold();
+        hsel = 1'b0;
+        htrans = IDLE;
+        hwrite = 1'b0;
+        haddr = '0;
+        hwdata = '0;
+        release_bus();
+    endtask
+
     task automatic write(input logic [11:0] address, input logic [31:0] data);
         logic [31:0] unused;
         transfer(1'b1, address, data, WORD, NONSEQ, 1'b1, 1'b1, unused);

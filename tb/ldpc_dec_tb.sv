@@ -28,6 +28,12 @@ module ldpc_dec_tb;
     localparam logic [31:0] CONTROL_FIELDS = 32'h000003F1;
     localparam logic [31:0] IRQ_FIELDS = 32'h0000001F;
     localparam int LOOP_BOUND = 24;
+
+    // BIST test time: March C- makes ten accesses to each of 512 words, one a cycle. The Q buffer patterns, the
+    // drains and the register loop at both ends come on top.
+    localparam int MARCH_CYCLES = 10 * 512;
+    localparam int QBUF_CYCLES = 8 * 34;
+    localparam int BIST_EXTRA_CYCLES = QBUF_CYCLES + 128;
     localparam int SWEEP_STEPS = 16;
 
     // TAP instructions
@@ -966,12 +972,51 @@ module ldpc_dec_tb;
             random_delay(tck_period);
         end
         scan_in = '0;
+
+        // Pulses counted at the ports. A write held on the bus reaches irq on the third hclk pulse, so irq is low
+        // after one capture and high after two. A core reset in test mode bypasses the synchronizer, and the first
+        // clk_core pulse after it raises desc_ready.
+        if (irq !== 1'b0) begin
+            fail("irq high in capture mode with every enable cleared");
+        end
+        u_ahb.hold_write(IRQ_ENABLE, 32'h08);
+        short_capture();
+        if (irq !== 1'b0) begin
+            fail("irq high after one capture with a write to IRQ_ENABLE held on the bus");
+        end
+        short_capture();
+        if (irq !== 1'b1) begin
+            fail("irq low after two captures with a write to IRQ_ENABLE held on the bus and ERROR.DESCRIPTOR set");
+        end
+        u_ahb.end_hold();
+        rst_core_n = 1'b0;
+        #(CORE_RESET_NS);
+        rst_core_n = 1'b1;
+        if (desc_ready !== 1'b0) begin
+            fail("desc_ready high after a core reset in capture mode");
+        end
+        short_capture();
+        if (desc_ready !== 1'b1) begin
+            fail("desc_ready low after a core reset and a capture");
+        end
+
         random_delay(core_period);
         test_mode = 1'b0;
         random_delay(core_period);
         all_resets();
         out_check = 1'b1;
         segment_run(1);
+    endtask
+
+    // A capture request with no shift: scan_en falls before the ring's start delay has passed
+    task automatic short_capture();
+        @(posedge tck);
+        #(tck_period / 4.0);
+        scan_en = 1'b1;
+        @(posedge tck);
+        #(tck_period / 4.0);
+        scan_en = 1'b0;
+        core_cycles(100);
     endtask
 
     // resets alone, together and across the register loop
@@ -1235,6 +1280,11 @@ module ldpc_dec_tb;
         duration = finished - started;
         $display("[%0t] BIST took about %0.0f ns from the AHB start", $time, duration);
         bist_results("BIST started from AHB");
+        if (duration < (MARCH_CYCLES + QBUF_CYCLES) * core_period
+            || duration > (MARCH_CYCLES + BIST_EXTRA_CYCLES) * core_period + (2 * LOOP_BOUND + 8) * hclk_period) begin
+            fail($sformatf("BIST took %0.0f ns, %0d cycles of March C- and Q buffer patterns expected", duration,
+                           MARCH_CYCLES + QBUF_CYCLES));
+        end
 
         // BIST from the TAP, with an AHB start while it runs
         tap_bist_start();
@@ -1259,7 +1309,10 @@ module ldpc_dec_tb;
         hclk_cycles(4);
         expect_irq(4'h0, "irq with the bist_done enable cleared");
 
-        // the core reset clears the results
+        // decoding after the BIST leaves its results standing; the core reset clears them
+        counters_rebase();
+        segment_run(5);
+        bist_results("BIST results after decoding");
         core_reset(1'b0);
         hclk_cycles(LOOP_BOUND + 4);
         bist_done_shadow = 0;
@@ -1268,8 +1321,6 @@ module ldpc_dec_tb;
         if (status[32:0] !== 33'h0) begin
             fail($sformatf("BIST_STATUS reads %h after a core reset", status[32:0]));
         end
-        counters_rebase();
-        segment_run(5);
     endtask
 
     // Poll STATUS until bist_done. A snapshot can be LOOP_BOUND cycles old, so the ports are judged quiet from the

@@ -550,7 +550,8 @@ def build_registers():
 
 def build_capture():
     case = Case("capture", 1010)
-    case.begin("medium codeword cut by scan capture")
+    case.begin("medium codeword cut by scan capture, after a dropped descriptor that sets ERROR.DESCRIPTOR")
+    case.descriptor(0x60, "short", 1, 840, 840, code_number=3)
     burst(case, 0x61, "medium", [make(case, "medium", 5040, QUICK)])
     case.begin("codeword after capture and resets")
     burst(case, 0x62, "short", [make(case, "short", 840, QUICK)])
