@@ -179,6 +179,22 @@ signoff-early: flow
 	signoff run signoff/cn_slice.toml --early $(FLOW_DIR)/cn_slice/6_place_detail.def --out $(SIGNOFF_OUT)/cn_slice-early
 	signoff run signoff/ldpc_dec.toml --early $(FLOW_DIR)/ldpc_dec/6_place_detail.def --out $(SIGNOFF_OUT)/ldpc_dec-early
 
+# Whole sign-off: both levels to GDS, the sign-off command on each for the functional and the shift workload, then
+# the project's own checks on the laid-out netlists. Every step runs, and the target fails if any of them failed.
+SHIFT_VARIANT := -D workload=shift -D power_mode=shift -D power_run=test=shift_workload,seed=1
+OWN_CHECKS := checks scan-shift scan-capture reset-rtl reset-netlist
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) flow-cn_slice flow-ldpc_dec-routed || status=1; \
+	signoff run signoff/cn_slice.toml --record || status=1; \
+	signoff run signoff/cn_slice.toml --record $(SHIFT_VARIANT) || status=1; \
+	signoff run signoff/ldpc_dec.toml --record || status=1; \
+	signoff run signoff/ldpc_dec.toml --record $(SHIFT_VARIANT) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) CHECK_INPUTS=routed SCAN_STAGE=final || status=1; \
+	exit $$status
+
 # A step whose miss signoff/pending lists (own key, no colon) is reported and does not stop CI
 listed_miss = { grep -q '^$(1) ' signoff/pending && echo "listed miss: $$(grep '^$(1) ' signoff/pending)"; }
 
@@ -188,7 +204,7 @@ ci-equivalence:
 	$(MAKE) equivalence-ldpc_dec || $(call listed_miss,equivalence_ldpc_dec)
 
 CI_STEPS := tool-check model-test lint signoff-function synth ci-equivalence flow flow-check flow-check-turned \
-	signoff-early
+	signoff-early equivalence-layout-cn_slice
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

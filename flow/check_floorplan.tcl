@@ -4,8 +4,7 @@ source $flow_dir/scan.tcl
 
 # Targets
 # Each pin zone is: port patterns, edge, first and last position along it, layers; a port takes the first zone that
-# it matches. Macro rows are: master, name pattern, orientations, and for the top the column's x.
-set bank_width 784.48
+# it matches. Macro rows are: master, name pattern, orientations, and a column's x where one is set.
 array set target {
     cn_slice,die {810 1040}
     cn_slice,blocks {}
@@ -44,8 +43,8 @@ array set target {
     ldpc_dec,through_blocks {u_slice0 u_slice1 u_slice2 u_slice3}
 }
 set target(ldpc_dec,macros) [list \
-    [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_banks[./].*even} {R0 MX} 810] \
-    [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_banks[./].*odd} {R0 MX} [expr {2430 - $bank_width}]] \
+    [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_banks[./].*even} {R90 MXR90} {}] \
+    [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_banks[./].*odd} {R90 MXR90} {}] \
     [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_release[./]} {R0 MX} {}] \
     [list RM_IHPSG13_1P_64x64_c2_bm_bist {^u_release[./]} {R0 MX} {}]]
 set target(ldpc_dec,chain_ports) {}
@@ -194,17 +193,14 @@ foreach entry $target($level,macros) {
             item macro:$name:column [expr {abs([microns [$box xMin]] - $column) < 0.01}] \
                 "x [microns [$box xMin]], column at $column"
         }
-        # The pins lie along the master's bottom edge, which MX and R180 turn to the top, and a quarter turn to a side
-        if {$orientation ni {R0 MY MX R180}} {
-            item macro:$name:pins_face_logic 0 "pin edge on a side, turned by a quarter"
-            continue
-        }
-        if {$orientation in {MX R180}} {
-            set face [list [microns [$box xMin]] [microns [$box yMax]] [microns [$box xMax]] \
-                [expr {[microns [$box yMax]] + $pin_face_depth}]]
-        } else {
-            set face [list [microns [$box xMin]] [expr {[microns [$box yMin]] - $pin_face_depth}] \
-                [microns [$box xMax]] [microns [$box yMin]]]
+        # The pins lie along the master's bottom edge, which the orientation turns to one side
+        set side [dict get {R0 down MY down MX up R180 up R90 east MYR90 east R270 west MXR90 west} $orientation]
+        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}] x1 y1 x2 y2
+        switch $side {
+            up {set face [list $x1 $y2 $x2 [expr {$y2 + $pin_face_depth}]]}
+            down {set face [list $x1 [expr {$y1 - $pin_face_depth}] $x2 $y1]}
+            east {set face [list $x2 $y1 [expr {$x2 + $pin_face_depth}] $y2]}
+            west {set face [list [expr {$x1 - $pin_face_depth}] $y1 $x1 $y2]}
         }
         set blocked {}
         foreach other $outlines {
@@ -215,7 +211,7 @@ foreach entry $target($level,macros) {
         set inside [within [odb::new_Rect {*}[lmap value $face {dbu $value}]] \
             [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {microns $value}]]
         item macro:$name:pins_face_logic [expr {$blocked eq {} && $inside}] \
-            "pin edge [expr {$orientation in {MX R180} ? "up" : "down"}], [expr {$blocked eq {} ? "free" : "blocked by [join $blocked {, }]"}]"
+            "pin edge $side, [expr {$blocked eq {} ? "free" : "blocked by [join $blocked {, }]"}]"
     }
 }
 set unmatched {}

@@ -48,14 +48,26 @@ foreach inst [$block getInsts] {
         continue
     }
 
-    # The band lies outside the macro on the edge that its pins face
+    # The band lies outside the macro along the edge that its signal pins face
     set box [$inst getBBox]
     set depth [dbu $port_register_depth]
     set halo [dbu [lindex $macro_halo 1]]
-    if {[$inst getOrient] in {MX R180}} {
-        set band [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $halo + $depth}]]
-    } else {
-        set band [list [$box xMin] [expr {[$box yMin] - $halo - $depth}] [$box xMax] [expr {[$box yMin] - $halo}]]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set pin_box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+            break
+        }
+    }
+    lassign [chip_box $inst $pin_box] pin_x1 pin_y1 pin_x2 pin_y2
+    set gaps [dict create \
+        bottom [expr {$pin_y1 - [$box yMin]}] top [expr {[$box yMax] - $pin_y2}] \
+        left [expr {$pin_x1 - [$box xMin]}] right [expr {[$box xMax] - $pin_x2}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    switch $side {
+        top {set band [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $halo + $depth}]]}
+        bottom {set band [list [$box xMin] [expr {[$box yMin] - $halo - $depth}] [$box xMax] [expr {[$box yMin] - $halo}]]}
+        right {set band [list [expr {[$box xMax] + $halo}] [$box yMin] [expr {[$box xMax] + $halo + $depth}] [$box yMax]]}
+        left {set band [list [expr {[$box xMin] - $halo - $depth}] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax]]}
     }
     set name "pins_[string map {/ _ . _} [plain_name $inst]]"
     set region [odb::dbRegion_create $block $name]

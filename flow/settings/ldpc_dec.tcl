@@ -24,22 +24,29 @@ set block_placement {
     {cn_slice {^u_slice3$} {{2430 40 R0}}}
 }
 
-# Banks as two columns of six, even west and odd east, paired face to face across pin channels; the pair at
-# mid-height faces the spine. The descriptor queue and the decoded-bit buffer stand in the spine's lower part, pins
-# up, at a Metal5 VDD stripe over their array supply.
-set column_west 810
-set column_east 1645.52
-set bank_rows {{50 MX} {301.34 R0} {500.68 MX} {1477.98 R0} {1677.32 MX} {1928.66 R0}}
+# Banks as two rows of six macros turned upright, the even bank south and the odd bank north, with the spine
+# between them. The macros stand in pairs face to face across upright pin channels, R90 with its pins east and
+# MXR90 with its pins west, so every port register's wires run straight along its channel to the spine. Stacked
+# flat, the far pairs' 1,500 wires had to cross the near macros on TopMetal1 alone and global routing overflowed.
+# Each row sits where a Metal5 VDD stripe of the core grid lies over the macros' VDD and VDDARRAY bars (778.8 um
+# up the turned macro).
+set bank_rows {{even 26.34} {odd 1372.06}}
+set bank_columns {{830 R90} {1158.66 MXR90} {1360 R90} {1688.66 MXR90} {1890 R90} {2218.66 MXR90}}
 set macro_placement {}
-foreach {bank x} [list even $column_west odd $column_east] {
+foreach row $bank_rows {
+    lassign $row bank y
     set slots {}
-    foreach row $bank_rows {
-        lappend slots [list $x {*}$row]
+    foreach column $bank_columns {
+        lassign $column x orientation
+        lappend slots [list $x $y $orientation]
     }
     lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist "^u_banks\[./\]u_$bank\[0-9\]" $slots]
 }
-lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_release[./]u_output[./]u_buffer} [list [list $column_east 740 MX]]]
-lappend macro_placement [list RM_IHPSG13_1P_64x64_c2_bm_bist {^u_release[./]u_bursts[./]u_queue} [list [list $column_west 760 MX]]]
+
+# The decoded-bit buffer at the spine's east end and the descriptor queue at its west end, pins up, each where
+# Metal5 VDD stripes cross its VDD and VDDARRAY pins
+lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_release[./]u_output[./]u_buffer} {{1625.52 830 MX}}]
+lappend macro_placement [list RM_IHPSG13_1P_64x64_c2_bm_bist {^u_release[./]u_bursts[./]u_queue} {{830 830 MX}}]
 set macro_halo {4 4}
 
 # Pins by side. LLR and descriptor pins take one track each on Metal3 and Metal5 in the west channel, output pins
@@ -73,7 +80,7 @@ set stripes {
     {TopMetal1 VSS 16 100 100 0 boundary}
 }
 set grid_connects {{Metal1 Metal4} {Metal4 Metal5} {Metal5 TopMetal1}}
-set macro_connects {{Metal4 Metal5}}
+set macro_connects {{Metal4 Metal5} {Metal4 TopMetal1}}
 set power_pins {}
 set tap_length 10
 set taps {
