@@ -879,7 +879,7 @@ module ldpc_dec_tb;
 
     task automatic run_shift_workload();
         int shifts;
-        test_mode = 1'b1;
+        test_mode_enter();
         core_cycles(8);
         scan_en = 1'b1;
         shifts = 0;
@@ -897,11 +897,24 @@ module ldpc_dec_tb;
         scan_en = 1'b0;
         scan_in = '0;
         core_cycles(40);
+        test_mode_leave();
+        segment_run(0);
+    endtask
+
+    // Test mode and the design's assertions. A netlist's scan chains load pattern bits into registers that the
+    // top's functional assertions watch (a slice's stat_valid, say), so those assertions are held off from the rise
+    // of test_mode until every reset after it has been applied. The bench's own checks stay on.
+    task automatic test_mode_enter();
+        $assertoff(0, dut);
+        test_mode = 1'b1;
+    endtask
+
+    task automatic test_mode_leave();
         random_delay(core_period);
         test_mode = 1'b0;
         random_delay(core_period);
         all_resets();
-        segment_run(0);
+        $asserton(0, dut);
     endtask
 
     // every reset at its minimum length, staggered a little
@@ -942,7 +955,7 @@ module ldpc_dec_tb;
         random_delay(core_period);
         out_check = 1'b0;
         segment_abort();
-        test_mode = 1'b1;
+        test_mode_enter();
         core_cycles(4);
         frozen = quiet_ports();
         core_cycles(12);
@@ -1000,10 +1013,7 @@ module ldpc_dec_tb;
             fail("desc_ready low after a core reset and a capture");
         end
 
-        random_delay(core_period);
-        test_mode = 1'b0;
-        random_delay(core_period);
-        all_resets();
+        test_mode_leave();
         out_check = 1'b1;
         segment_run(1);
     endtask
