@@ -41,8 +41,9 @@ First review
      - high
      - A capture gate per functional clock opens for exactly two pulses after a synchronized request; the group clock
        muxes switch only while the gate is closed and the sequencer is at phase 0.
-     - RTL assertions on the pulse count, exercised by bench run capture; planned: netlist shift, capture and shift
-       again from several scan_en phases
+     - bench run capture (pulse count at the ports, and no pulse within four tck periods of a short request).
+       The bench holds the RTL assertions on the pulse count off in test mode, with every other design assertion.
+       Planned: netlist shift, capture and shift again from several scan_en phases.
    * - R5
      - Ingest could overwrite a freed half while the old codeword still writes it.
      - medium

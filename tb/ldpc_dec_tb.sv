@@ -1018,14 +1018,22 @@ module ldpc_dec_tb;
         segment_run(1);
     endtask
 
-    // A capture request with no shift: scan_en falls before the ring's start delay has passed
+    // A capture request with no shift: scan_en falls before the ring's start delay has passed. The controller must
+    // see its grant taken up by the sequencer and then released, and each crossing into tck takes two tck edges and
+    // an answer on the third, so the ports stand still for four tck periods after scan_en falls.
     task automatic short_capture();
+        logic [118:0] frozen;
         @(posedge tck);
         #(tck_period / 4.0);
         scan_en = 1'b1;
         @(posedge tck);
         #(tck_period / 4.0);
         scan_en = 1'b0;
+        frozen = quiet_ports();
+        #(4.0 * tck_period);
+        if (quiet_ports() !== frozen) begin
+            fail("a port moved within four tck periods of a short capture request");
+        end
         core_cycles(100);
     endtask
 
