@@ -133,6 +133,7 @@ $(LINT_DIR)/%.passed: FORCE
 # Testbench: every run that the top's design description lists
 
 BENCH_DIR := $(BUILD)/bench
+comma := ,
 bench_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d.get("bench") or {}; \
 	print({"top": b.get("top", ""), "files": " ".join(b.get("files", [])), \
 	"runs": " ".join(p.replace(" ", ",") for p in b.get("plusargs", [])), \
@@ -145,7 +146,7 @@ bench:
 	@status=0; for run in $(call bench_field,runs); do \
 		echo "bench $$run"; \
 		( $(call simulate,$(call bench_field,top),$(ldpc_dec_FILES) $(call bench_field,files),\
-			$${run//,/ } +period_ns=$(call bench_field,period),$(BENCH_DIR)/$$run.log) ) || status=1; \
+			$${run//$(comma)/ } +period_ns=$(call bench_field,period),$(BENCH_DIR)/$$run.log) ) || status=1; \
 	done; exit $$status
 
 # Constraints of every mode held to the specification's limits on each synthesized netlist

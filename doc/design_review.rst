@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
 concrete cases through it and reported only faults that they could show. A second round of cases came later from a
 reading of the plan and the requirements, and one more finding came from the reference model's error-rate test. Each
 row gives the failing case, its severity, the fix that the specification now carries (or the reason for none), and
-the test or run that covers it. "Planned" marks a run of the first full pass, which does not exist yet.
+the test or run that covers it. The layout findings came from the runs of the first full pass.
 
 First review
 ------------
@@ -69,22 +69,25 @@ First review
      - medium
      - The channels carry no supply on Metal1 to Metal5; west pins go one per track on Metal3 and Metal5, and the
        channel is 40 um wide.
-     - floorplan check (pin sides); planned: global route without channel overflow
+     - floorplan check (pin sides); global route of runs r004 and r005 overflows (see L1), not closed
    * - R10
      - SRAM input hold (0.8 to 1.05 ns) would take most of the 2% hold-buffer target.
      - medium
      - SRAM clock pins are tapped about 0.5 ns ahead of their port registers.
-     - planned: skew and hold-buffer scripts after the clock tree
+     - clock and hold checks (make checks) and the flow's reports: SRAM clock pins 0.48 ns ahead of the top's
+       registers, hold cells 1.96% of the top's cell area and 0.16% of the slice's (run r004); the routed top is not
+       measured
    * - R11
      - Tap landings over the slices would put top-level Metal5 inside a slice.
      - medium
      - All ten taps land on the central region's north and south edges; slices are fed at their inner edge.
-     - grid script; planned: sign-off grid, routing and IR at both levels
+     - slice: sign-off grid, routing and IR pass (runs r004, r005); top: not routed, not run
    * - R12
      - One tap per rail cannot hold the top's share of the IR drop.
      - medium
      - Five VDD and five VSS taps with an edge bus per net.
-     - planned: sign-off IR at both levels, functional and shift workloads
+     - slice: sign-off IR 0.225% of the supply with the functional workload (limit 0.6%, run r004), shift workload
+       in run r005; top: not run
 
 Second review
 -------------
@@ -121,13 +124,15 @@ Second review
      - medium
      - Budgets count from the mean clock arrival at the port registers (the constraints use that reference at every
        corner); the integration notes ask the chip to balance neighbours to it.
-     - early sign-off check of the constraints; planned: the latency figure in the integration notes after the tree
+     - early sign-off check of the constraints; the top's registers at 3.74 to 3.89 ns after the tree, slow corner
+       (run r005, placement parasitics)
    * - S5
      - The plan put clk_core 810 um east of the block's south-west corner.
      - medium
      - Slices are 1,040 um tall, leaving a 40 um south strip; clk_core enters at the true corner and its trunk runs
        east through the strip, inside the 5.1 ns budget.
-     - floorplan check (pin sides); planned: insertion delay script
+     - floorplan check (pin sides); insertion 3.74 to 4.03 ns at every register of both levels at the slow corner
+       (run r005, before routing)
 
 Model finding
 -------------
@@ -147,3 +152,35 @@ Model finding
      - medium
      - The limit per column of S1 replaces the flat limit; the edge table carries it to the slices.
      - model error-rate and fail-flag comparison with the unsaturated decoder
+
+Layout findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - Stacked bank columns: the far pairs' 1,500 wires a side reach the spine only over the near macros, on about
+       680 TopMetal1 tracks; global route overflows (132,486 congested edges, TopMetal1 at 133%).
+     - high
+     - Banks upright in two rows, pin channels running into the spine; congestion falls to 61,035, now in the
+       spine, whose cells are about twice the plan's area. Not closed: the top does not route yet.
+     - runs r004 and r005 (global route)
+   * - L2
+     - Scan capture from four scan_en phases: the stagger ring runs on for two or three tck edges after scan_en
+       falls, so 9 flops of u_slice3 capture differently; SRAMs written during shift make 9 read registers X.
+     - high
+     - Each group clock passes a latch clock gate on scan_en; every SRAM is idle while scan_en is high.
+     - tests/scan capture bench (make scan-capture) on the placed netlists
+   * - L3
+     - Flat timing: the top's and the slice's 8 ns test-mode bounds on scan_en and the core reset add up in series
+       (misses of 1.9 to 3.8 ns).
+     - medium
+     - The core period is shared 5 ns top and 3 ns slice; resets are held in shift.
+     - checks/flat_timing.tcl (make checks)

@@ -505,12 +505,19 @@ cannot route east-west over a slice, so the slices give up 25 um each against th
 south strip for the clock trunk. The trunk runs from the corner pin east through the strip to the central region,
 then north to the spine, and its length counts in the 5.1 ns insertion budget.
 
-The central region (x 810 to 2,430 um) holds the twelve posterior macros in two columns of six, the even bank west
-(x 810 um) and the odd bank east (x 1,645.52 um). Each 512x64 macro is 784.48 x 191.34 um with its pins on one long
-edge, so the macros stand in face-to-face pairs across 60 um pin channels where the port registers sit. Between the
-three pairs north and the three south lies the spine (y 692 to 1,478 um), which carries the rotators, the scheduler,
-the slice buses and, in its lower part, the decoded-bit buffer (east) and the descriptor queue (west). AHB, TAP,
-BIST control and the stagger sequencer lie in the south band under the banks.
+The central region (x 810 to 2,430 um) holds the twelve posterior macros in two rows of six, the even bank south
+(y 26.34 um) and the odd bank north (y 1,372.06 um). Each 512x64 macro is 784.48 x 191.34 um with its pins on one long
+edge, and stands upright: R90 with its pins east and MXR90 with its pins west, in face-to-face pairs across 130 um pin
+channels (pairs at x 830, 1,360 and 1,890 um). The port registers sit in the channels, and their wires run straight
+along them into the spine (y 815 to 1,368 um), which carries the rotators, the scheduler, the slice buses, ingest and
+release. The decoded-bit buffer (east) and the descriptor queue (west) lie at the spine's south edge, pins up. AHB,
+TAP, BIST control and the stagger sequencer lie in the south strip and the channels.
+
+The plan stacked the banks as two columns of six, paired across horizontal channels. That layout did not route:
+the far pairs' port registers, about 1,500 wires a side, could reach the spine only across the near macros, which
+block Metal1 to Metal4, and TopMetal1 between its straps gives about 680 tracks there (run r004). Each row's height
+puts a Metal5 VDD stripe of the top's grid over the turned macros' VDD and VDDARRAY bars, 778.8 um up the macro; the
+VSS bar runs the macro's width and meets every TopMetal1 VSS strap.
 
 The registers that take an SRAM's outputs are held in a 20 um band along its pin edge, at both levels. A read at the
 slow corner takes 6.75 ns with the 5% derate, which leaves about 0.6 ns for the wire and the register's setup, so the

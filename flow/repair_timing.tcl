@@ -37,6 +37,21 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 report_worst_slack -max -digits 3
 
+# Test-mode paths
+# The functional constraints hold scan_en and test_mode still, so the scan enable tree and the resets' bypass paths
+# would never be repaired. In capture both keep a bound (scan_en must settle at every scan enable, the pins reset
+# every register), so setup is repaired once more under the capture constraints, then the functional ones return.
+unset_case_analysis [get_ports scan_en]
+read_sdc constraints/$level/capture.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+report_worst_slack -max -digits 3
+read_constraints_behind_tree
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+
 set before [dict create]
 foreach inst [[block_of] getInsts] {
     dict set before [$inst getName] 1

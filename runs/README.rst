@@ -60,7 +60,7 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - 6,276,156 um2 design area with macros and slices
 
    * - r003
-     - (this commit)
+     - f7fbd87
      - cn_slice
      - detailed placement with setup repair
      - 0.000
@@ -70,7 +70,7 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - not routed
      - 578,777 um2 design area, 69% of rows
    * - r003
-     - (this commit)
+     - f7fbd87
      - ldpc_dec
      - detailed placement with setup repair
      - -0.015
@@ -79,6 +79,56 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - 0.096 (placement)
      - not routed
      - 6,413,652 um2 design area with macros and slices, 76.5% of rows
+   * - r004
+     - 0c3f0de
+     - cn_slice
+     - GDS and sign-off
+     - 0.000
+     - 0.000
+     - +0.057 (fast, sign-off)
+     - none
+     - 0
+     - 379,470 um2 cells
+   * - r004
+     - 0c3f0de
+     - ldpc_dec
+     - global route (overflow)
+     - -2.121 (global route)
+     - -69.7
+     - -0.011
+     - 132,486 edges
+     - not routed
+     - about 0.95 mm2 cells
+   * - r005
+     - 703905d
+     - cn_slice
+     - GDS and sign-off, both workloads
+     - 0.000
+     - 0.000
+     - +0.035 (fast, flow)
+     - none
+     - 0
+     - see excerpt
+   * - r005
+     - 703905d
+     - ldpc_dec
+     - global route (overflow)
+     - -1.578 (global route)
+     - -58.7
+     - -0.103
+     - 61,035 edges
+     - not routed
+     - 6,254,596 um2 design area with macros and slices
+   * - r006
+     - experiment
+     - ldpc_dec
+     - global route (overflow)
+     - -1.624 (global route)
+     - -144.1
+     - -0.118
+     - 28,706 edges
+     - not routed
+     - not kept
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -86,4 +136,5 @@ step passed: model tests, lint, the sign-off function checks at both levels (ben
 synthesis, equivalence of both levels (the top proved EQUIVALENT with the resets named), placement, the floorplan
 check (33 and 101 items) with its deliberate failure, and the early sign-off checks of both placed levels.
 
-Records: r001-first-placement.rst, r003-placement-repair.rst.
+Records: r001-first-placement.rst, r003-placement-repair.rst, r004-first-full-pass.rst, r005-upright-banks.rst
+(with r006).
