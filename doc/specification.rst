@@ -488,8 +488,9 @@ the chains. A chain crosses groups only from g_k into g_k+1, through a lockup la
 transparent while the launching clock is low. No chain ends on a synchronizer's first stage.
 
 A chain's link from a flop's output to the next flop's scan input shares the functional net, which timing repair may
-buffer with inverter pairs. A link can therefore invert the shifted bit, and the test team's chain table gives the
-inversions of each chain.
+buffer with inverter pairs. A link can therefore invert the shifted bit. The floorplan check (make flow-check)
+counts the inversions along each chain; in run r005 every chain has an even count, so a pattern leaves a chain as it
+entered, but the value held in a flop between two inverting links is the complement of the shifted bit.
 
 Floorplan
 ---------
