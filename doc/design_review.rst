@@ -43,7 +43,9 @@ First review
        muxes switch only while the gate is closed and the sequencer is at phase 0.
      - bench run capture (pulse count at the ports, and no pulse within four tck periods of a short request).
        The bench holds the RTL assertions on the pulse count off in test mode, with every other design assertion.
-       Planned: netlist shift, capture and shift again from several scan_en phases.
+       Netlist shift, capture and shift again from four scan_en phases (make scan-capture): the same captured
+       values and two pulses at every flop after the fixes of L2, on the placed netlists of run r005; the routed
+       top is not run.
    * - R5
      - Ingest could overwrite a freed half while the old codeword still writes it.
      - medium
