@@ -136,5 +136,7 @@ step passed: model tests, lint, the sign-off function checks at both levels (ben
 synthesis, equivalence of both levels (the top proved EQUIVALENT with the resets named), placement, the floorplan
 check (33 and 101 items) with its deliberate failure, and the early sign-off checks of both placed levels.
 
+runs/signoff.csv holds the figures that the sign-off command writes with --record.
+
 Records: r001-first-placement.rst, r003-placement-repair.rst, r004-first-full-pass.rst, r005-upright-banks.rst
 (with r006).
