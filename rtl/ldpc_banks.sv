@@ -35,7 +35,7 @@ module ldpc_banks
     input  wire                     ing_wr_bank,
     input  wire [8:0]               ing_wr_address,
     input  wire [WORD_BITS-1:0]     ing_wr_data,
-    input  wire [WORD_BITS-1:0]     ing_wr_mask,
+    input  wire [LANES-1:0]         ing_wr_lanes,
 
     input  wire                     bist_enable,
     input  wire                     bist_write,
@@ -100,29 +100,32 @@ module ldpc_banks
         end
     endgenerate
 
-    // Row images for the two writers
-    wire [ROW_BITS-1:0] decoder_row  = {{SPARE_BITS{1'b0}}, restored};
-    wire [ROW_BITS-1:0] decoder_mask = {{SPARE_BITS{1'b0}}, {WORD_BITS{1'b1}}};
-    wire [ROW_BITS-1:0] ingest_row   = {{SPARE_BITS{1'b0}}, ing_wr_data};
-    wire [ROW_BITS-1:0] ingest_mask  = {{SPARE_BITS{1'b0}}, ing_wr_mask};
-
-    // Port registers at the macro pins, one set per macro
+    // Port registers at the macro pins, one set per macro. Write enables are kept per lane and fanned out to the
+    // bit mask at the pins; the bits above the word (the last macro's upper 24) are never written.
     reg         port_enable  [MACROS];
     reg         port_write   [MACROS];
     reg  [8:0]  port_address [MACROS];
-    reg  [63:0] port_data    [MACROS];
-    reg  [63:0] port_mask    [MACROS];
+    wire [63:0] port_data    [MACROS];
+    wire [63:0] port_mask    [MACROS];
     wire [63:0] port_read    [MACROS];
 
     genvar macro;
+    genvar position;
 
     generate
         for (macro = 0; macro < MACROS; macro = macro + 1) begin : g_port
             localparam int BANK = macro / BANK_MACROS;
-            localparam int COLUMN = macro % BANK_MACROS;
+            localparam int FIRST_BIT = (macro % BANK_MACROS) * 64;
+            localparam int BITS = (WORD_BITS - FIRST_BIT < 64) ? WORD_BITS - FIRST_BIT : 64;
+            localparam int FIRST_LANE = FIRST_BIT / LLR_BITS;
+            localparam int LANE_COUNT = (FIRST_BIT + BITS - 1) / LLR_BITS - FIRST_LANE + 1;
 
             wire used = read_use[BANK] || write_use[BANK] || ingest_use[BANK];
             wire writing = write_use[BANK] || ingest_use[BANK];
+
+            reg [BITS-1:0]       data;
+            reg [LANE_COUNT-1:0] lanes;
+            wire [63:0]          mask;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -140,9 +143,25 @@ module ldpc_banks
                                            write_use[BANK] ? wr_address : ing_wr_address;
                 end
                 if (writing) begin
-                    port_data[macro] <= write_use[BANK] ? decoder_row[COLUMN*64 +: 64] : ingest_row[COLUMN*64 +: 64];
-                    port_mask[macro] <= write_use[BANK] ? decoder_mask[COLUMN*64 +: 64] : ingest_mask[COLUMN*64 +: 64];
+                    data  <= write_use[BANK] ? restored[FIRST_BIT +: BITS] : ing_wr_data[FIRST_BIT +: BITS];
+                    lanes <= write_use[BANK] ? {LANE_COUNT{1'b1}} : ing_wr_lanes[FIRST_LANE +: LANE_COUNT];
                 end
+            end
+
+            for (position = 0; position < 64; position = position + 1) begin : g_mask
+                if (position < BITS) begin : g_word
+                    assign mask[position] = lanes[(FIRST_BIT + position) / LLR_BITS - FIRST_LANE];
+                end else begin : g_spare
+                    assign mask[position] = 1'b0;
+                end
+            end
+
+            assign port_mask[macro] = mask;
+
+            if (BITS < 64) begin : g_short
+                assign port_data[macro] = {{(64 - BITS){1'b0}}, data};
+            end else begin : g_full
+                assign port_data[macro] = data;
             end
         end
     endgenerate

@@ -114,7 +114,7 @@ module ldpc_dec
     wire                 ing_wr_bank;
     wire [8:0]           ing_wr_address;
     wire [WORD_BITS-1:0] ing_wr_data;
-    wire [WORD_BITS-1:0] ing_wr_mask;
+    wire [LANES-1:0]     ing_wr_lanes;
 
     // Ingest and scheduler
     wire                 cw_valid;
@@ -294,7 +294,7 @@ module ldpc_dec
         .ing_wr_bank        (ing_wr_bank),
         .ing_wr_address     (ing_wr_address),
         .ing_wr_data        (ing_wr_data),
-        .ing_wr_mask        (ing_wr_mask),
+        .ing_wr_lanes       (ing_wr_lanes),
         .cw_valid           (cw_valid),
         .cw_ready           (cw_ready),
         .cw_half            (cw_half),
@@ -336,7 +336,7 @@ module ldpc_dec
         .ing_wr_bank    (ing_wr_bank),
         .ing_wr_address (ing_wr_address),
         .ing_wr_data    (ing_wr_data),
-        .ing_wr_mask    (ing_wr_mask),
+        .ing_wr_lanes   (ing_wr_lanes),
         .bist_enable    (bist_enable),
         .bist_write     (bist_write),
         .bist_read      (bist_read),

@@ -34,7 +34,7 @@ module ldpc_ingest
     output reg                  ing_wr_bank,
     output reg  [8:0]           ing_wr_address,
     output wire [WORD_BITS-1:0] ing_wr_data,
-    output wire [WORD_BITS-1:0] ing_wr_mask,
+    output wire [LANES-1:0]     ing_wr_lanes,
 
     output reg                  cw_valid,
     input  wire                 cw_ready,
@@ -566,7 +566,7 @@ module ldpc_ingest
         .read_lane_low  (write_low),
         .read_lane_high (write_high),
         .word_data      (ing_wr_data),
-        .word_mask      (ing_wr_mask)
+        .word_lanes     (ing_wr_lanes)
     );
 
     assign lookup_tag = in_tag;

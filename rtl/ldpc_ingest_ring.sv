@@ -22,7 +22,7 @@ module ldpc_ingest_ring
     input  wire [5:0]           read_lane_low,
     input  wire [5:0]           read_lane_high,
     output reg  [WORD_BITS-1:0] word_data,
-    output reg  [WORD_BITS-1:0] word_mask
+    output reg  [LANES-1:0]     word_lanes
 );
 
     localparam int SLOTS = 60;
@@ -107,7 +107,7 @@ module ldpc_ingest_ring
             end else begin
                 word_data[6*lane +: 6] = group_lane[lane % 10];
             end
-            word_mask[6*lane +: 6] = {6{6'(lane) >= read_lane_low && 6'(lane) <= read_lane_high}};
+            word_lanes[lane] = 6'(lane) >= read_lane_low && 6'(lane) <= read_lane_high;
         end
     end
 

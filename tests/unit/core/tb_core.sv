@@ -73,7 +73,7 @@ module tb_core;
     reg                  ing_wr_bank = 1'b0;
     reg  [8:0]           ing_wr_address = 9'd0;
     reg  [WORD_BITS-1:0] ing_wr_data = '0;
-    reg  [WORD_BITS-1:0] ing_wr_mask = '0;
+    reg  [LANES-1:0]     ing_wr_lanes = '0;
 
     reg        bist_enable = 1'b0;
     reg        bist_write = 1'b0;
@@ -155,7 +155,7 @@ module tb_core;
         .ing_wr_bank    (ing_wr_bank),
         .ing_wr_address (ing_wr_address),
         .ing_wr_data    (ing_wr_data),
-        .ing_wr_mask    (ing_wr_mask),
+        .ing_wr_lanes   (ing_wr_lanes),
         .bist_enable    (bist_enable),
         .bist_write     (bist_write),
         .bist_read      (bist_read),
@@ -274,7 +274,7 @@ module tb_core;
                 ing_wr_bank    = bank[0];
                 ing_wr_address = 9'(half * 256 + offset);
                 ing_wr_data    = data;
-                ing_wr_mask    = {WORD_BITS{1'b1}};
+                ing_wr_lanes   = {LANES{1'b1}};
                 do begin
                     #1;
                     taken = ing_wr_ready;

@@ -70,7 +70,13 @@ module tb_io;
     wire         ing_wr_bank;
     wire [8:0]   ing_wr_address;
     wire [359:0] ing_wr_data;
+    wire [59:0]  ing_wr_lanes;
     wire [359:0] ing_wr_mask;
+
+    // Bit mask of the ingest's lane enables
+    for (genvar lane = 0; lane < 60; lane++) begin : g_mask
+        assign ing_wr_mask[6*lane +: 6] = {6{ing_wr_lanes[lane]}};
+    end
     wire         cw_valid;
     wire         cw_ready;
     wire         cw_half;
@@ -120,7 +126,7 @@ module tb_io;
         .ing_wr_bank        (ing_wr_bank),
         .ing_wr_address     (ing_wr_address),
         .ing_wr_data        (ing_wr_data),
-        .ing_wr_mask        (ing_wr_mask),
+        .ing_wr_lanes       (ing_wr_lanes),
         .cw_valid           (cw_valid),
         .cw_ready           (cw_ready),
         .cw_half            (cw_half),
