@@ -70,7 +70,7 @@ First review
      - The 125 west ports barely fit the channel between the west slices.
      - medium
      - The channels carry no supply on Metal1 to Metal5; west pins go one per track on Metal3 and Metal5, and the
-       channel is 40 um wide.
+       channel is 30 um wide, the specification's most.
      - floorplan check (pin sides); global route of runs r004 and r005 overflows (see L1), not closed
    * - R10
      - SRAM input hold (0.8 to 1.05 ns) would take most of the 2% hold-buffer target.
@@ -131,7 +131,7 @@ Second review
    * - S5
      - The plan put clk_core 810 um east of the block's south-west corner.
      - medium
-     - Slices are 1,040 um tall, leaving a 40 um south strip; clk_core enters at the true corner and its trunk runs
+     - Slices are 1,045 um tall, leaving a 40 um south strip and a 30 um channel between them; clk_core enters at the true corner and its trunk runs
        east through the strip, inside the 5.1 ns budget.
      - floorplan check (pin sides); insertion 3.74 to 4.03 ns at every register of both levels at the slow corner
        (run r005, before routing)

@@ -495,14 +495,14 @@ entered, but the value held in a flop between two inverting links is the complem
 Floorplan
 ---------
 
-The block is 3,240 x 2,160 um (1.5:1, 6.998 mm2). The four slices fill the corners, each 810 x 1,040 um:
+The block is 3,240 x 2,160 um (1.5:1, 6.998 mm2). The four slices fill the corners, each 810 x 1,045 um:
 u_slice0 north-west (R180), u_slice1 south-west (MY), u_slice2 north-east (MX) and u_slice3 south-east (R0, the
 orientation the slice is drawn in). Their bus and clock pins therefore all sit on the inner edge, next to the die's
-horizontal centre line. Between the north and south slice of each side runs a 40 um channel (y 1,080 to 1,120 um),
+horizontal centre line. Between the north and south slice of each side runs a 30 um channel (y 1,085 to 1,115 um),
 and under the south slices a 40 um strip (y 0 to 40 um) crosses the whole width.
 
 The slice height follows from the clock entry. clk_core must arrive at the block's south-west corner, and the top
-cannot route east-west over a slice, so the slices give up 25 um each against the first plan (1,065 um) to leave the
+cannot route east-west over a slice, so the slices give up 20 um each against the first plan (1,065 um) to leave the
 south strip for the clock trunk. The trunk runs from the corner pin east through the strip to the central region,
 then north to the spine, and its length counts in the 5.1 ns insertion budget.
 
@@ -524,8 +524,8 @@ The registers that take an SRAM's outputs are held in a 20 um band along its pin
 slow corner takes 6.75 ns with the 5% derate, which leaves about 0.6 ns for the wire and the register's setup, so the
 register cannot follow its fanout towards the spine. The rotator stage after it has the whole cycle for that wire.
 
-Pins: the 125 LLR and descriptor nets use the west channel, one pin per track on Metal3 and Metal5 (192 tracks in
-40 um); the 83 output nets use the east channel; AHB, test and clock pins other than clk_core lie on the south edge of
+Pins: the 125 LLR and descriptor nets use the west channel, one pin per track on Metal3 and Metal5 (133 tracks
+between y 1,086 and 1,114 um); the 83 output nets use the east channel; AHB, test and clock pins other than clk_core lie on the south edge of
 the central region. The channels carry no supply on Metal1 to Metal5.
 
 Area
@@ -537,7 +537,7 @@ Area
    * - item
      - area
    * - one slice outline
-     - 0.842 mm2
+     - 0.846 mm2
    * - slice SRAMs (2 x 512x16 two-port, 1 x 256x32)
      - 0.226 mm2
    * - slice cells at 62% of the rest

@@ -7,7 +7,7 @@ set signal_layers {Metal2 TopMetal1}
 set supply_top_layer TopMetal1
 
 # Floorplan
-# The slices own x 0 to 810 and 2430 to 3240, so rows and the grid cover the central region only, and the 40 um
+# The slices own x 0 to 810 and 2430 to 3240, so rows and the grid cover the central region only, and the 30 um
 # channels between the north and south slices stay free of cells and supply.
 set die_area {0 0 3240 2160}
 set core_area {810 0 2430 2160}
@@ -18,9 +18,9 @@ set track_offset {0.24 0.23}
 
 # Slices at the four corners, each turned so that its pins sit on its inner edge
 set block_placement {
-    {cn_slice {^u_slice0$} {{0 1120 R180}}}
+    {cn_slice {^u_slice0$} {{0 1115 R180}}}
     {cn_slice {^u_slice1$} {{0 40 MY}}}
-    {cn_slice {^u_slice2$} {{2430 1120 MX}}}
+    {cn_slice {^u_slice2$} {{2430 1115 MX}}}
     {cn_slice {^u_slice3$} {{2430 40 R0}}}
 }
 
@@ -53,8 +53,8 @@ set macro_halo {4 4}
 # the same in the east channel. The clock and core reset enter at the south-west corner.
 set pin_sides {
     {{clk_core rst_core_n} bottom 2 38 {Metal2 Metal4}}
-    {{llr_* desc_*} left 1081 1119 {Metal3 Metal5}}
-    {{out_*} right 1081 1119 {Metal3 Metal5}}
+    {{llr_* desc_*} left 1086 1114 {Metal3 Metal5}}
+    {{out_*} right 1086 1114 {Metal3 Metal5}}
     {{h* irq t* test_mode scan_*} bottom 812 2428 {Metal2 Metal4}}
 }
 
