@@ -186,3 +186,18 @@ Layout findings
      - medium
      - The core period is shared 5 ns top and 3 ns slice; resets are held in shift.
      - checks/flat_timing.tcl (make checks)
+   * - L4
+     - The descriptor queue and decoded-bit buffer lie along the spine's south edge and cover 1,568 of its
+       1,600 um: 1,724 nets of the even bank must cross them on 237 TopMetal1 tracks. No place in the spine leaves
+       every pin channel open, and the slices' 62% start utilization leaves no room between them.
+     - high
+     - Not fixed. Six placements were tried at global route (run r007); the plan must find the two macros room
+       outside the spine or another shape.
+     - run r007 (global route experiments)
+   * - L5
+     - The two rotators, six-level shifters spread over the spine's 1,600 um, carry most of the remaining
+       congestion (71,712 congested edges with them, 28,858 with a plain bank select in their place).
+     - high
+     - Not fixed. Splitting each rotator per slice side made it worse (182,252). The read and inverse rotations
+       fall in cycles of the same parity, so sharing one rotator needs the inverse rotation moved a cycle earlier.
+     - run r007 (global route experiments)

@@ -346,8 +346,8 @@ Top-level units and their interfaces
      - ldpc_release (u_release)
      - descriptor queue, open-burst table, decoded-bit buffer, natural-order output
 
-Ingest to banks: ing_wr_valid, ing_wr_bank, ing_wr_address[8:0], ing_wr_data[359:0], ing_wr_mask[359:0] (1 writes the
-bit); ing_wr_ready from the banks is high in a cycle when the decoder does not use that bank, and a write is taken when
+Ingest to banks: ing_wr_valid, ing_wr_bank, ing_wr_address[8:0], ing_wr_data[359:0], ing_wr_lanes[59:0] (1 writes the
+lane's six bits); ing_wr_ready from the banks is high in a cycle when the decoder does not use that bank, and a write is taken when
 valid and ready are both high.
 
 Ingest to scheduler: a filled half is handed over by cw_valid and cw_ready, with cw_half and cw_code. The scheduler
