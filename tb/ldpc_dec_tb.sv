@@ -36,6 +36,12 @@ module ldpc_dec_tb;
     localparam int BIST_EXTRA_CYCLES = QBUF_CYCLES + 128;
     localparam int SWEEP_STEPS = 16;
 
+    // Scan shift. A group clock is three tck periods, and the first one rises on the seventh tck edge after scan_en.
+    // 750 shift clocks fill the slices' chains of 610 flops, and end within the run's watchdog even with clk_core at
+    // the shift period.
+    localparam int SHIFT_CYCLES = 750;
+    localparam int SHIFT_START_TCK = 8;
+
     // TAP instructions
     localparam logic [3:0] IR_IDCODE = 4'b0001;
     localparam logic [3:0] IR_BIST_CONTROL = 4'b1000;
@@ -877,28 +883,37 @@ module ldpc_dec_tb;
         segment_run(12);
     endtask
 
+    // The shift workload's power is taken over this whole run, so the run ends in test mode. Functional cycles at
+    // 8 ns would outnumber the shift clocks and swamp their power. The capture run checks decoding after test mode.
     task automatic run_shift_workload();
-        int shifts;
+        logic [118:0] frozen;
+        int edges;
         test_mode_enter();
         core_cycles(8);
         scan_en = 1'b1;
-        shifts = 0;
+        edges = 0;
         // scan_in moves half way between tck edges, away from every group clock edge
-        while (shifts < 2 * 700) begin
+        while (edges < 2 * (SHIFT_START_TCK + 3 * SHIFT_CYCLES)) begin
             @(posedge tck or negedge tck);
             #(tck_period / 4.0);
             scan_in = 20'($urandom);
             if ($isunknown({llr_ready, desc_ready, out_valid, hreadyout, irq, tdo})) begin
                 fail("an output is unknown in scan shift");
             end
-            shifts++;
+            edges++;
         end
         random_delay(tck_period);
         scan_en = 1'b0;
         scan_in = '0;
+        note("scan shift stopped");
+
+        // the capture pulses, then no clock
         core_cycles(40);
-        test_mode_leave();
-        segment_run(0);
+        frozen = quiet_ports();
+        core_cycles(12);
+        if (quiet_ports() !== frozen) begin
+            fail($sformatf("a port moved after the shift and its capture: %h, then %h", frozen, quiet_ports()));
+        end
     endtask
 
     // Test mode and the design's assertions. A netlist's scan chains load pattern bits into registers that the

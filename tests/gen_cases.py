@@ -297,10 +297,8 @@ def build_workload():
 
 
 def build_shift_workload():
-    case = Case("shift_workload", 202)
-    case.begin("short codeword after scan shift and capture")
-    burst(case, 0x21, "short", [make(case, "short", 840, SEVERAL)])
-    return case
+    # scan shift alone, which the power check measures over the whole run
+    return Case("shift_workload", 202)
 
 
 def build_codes():
