@@ -69,9 +69,9 @@ First review
    * - R9
      - The 125 west ports barely fit the channel between the west slices.
      - medium
-     - The channels carry no supply on Metal1 to Metal5; west pins go one per track on Metal3 and Metal5, and the
-       channel is 30 um wide, the specification's most.
-     - floorplan check (pin sides); global route of runs r004 and r005 overflows (see L1), not closed
+     - West pins go one per track on Metal3 and Metal5, in the bay between the west slices where the top's Metal5
+       stripes leave a gap (133 tracks between y 1,086 and 1,114 um).
+     - floorplan check (pin sides); global route of run r008 completes
    * - R10
      - SRAM input hold (0.8 to 1.05 ns) would take most of the 2% hold-buffer target.
      - medium
@@ -131,7 +131,7 @@ Second review
    * - S5
      - The plan put clk_core 810 um east of the block's south-west corner.
      - medium
-     - Slices are 1,045 um tall, leaving a 40 um south strip and a 30 um channel between them; clk_core enters at the true corner and its trunk runs
+     - Slices are 925 um tall, leaving a 40 um south strip and the bays between them; clk_core enters at the true corner and its trunk runs
        east through the strip, inside the 5.1 ns budget.
      - floorplan check (pin sides); insertion 3.74 to 4.03 ns at every register of both levels at the slow corner
        (run r005, before routing)
@@ -187,13 +187,15 @@ Layout findings
      - The core period is shared 5 ns top and 3 ns slice; resets are held in shift.
      - checks/flat_timing.tcl (make checks)
    * - L4
-     - The descriptor queue and decoded-bit buffer lie along the spine's south edge and cover 1,568 of its
-       1,600 um: 1,724 nets of the even bank must cross them on 237 TopMetal1 tracks. No place in the spine leaves
-       every pin channel open, and the slices' 62% start utilization leaves no room between them.
+     - The descriptor queue and decoded-bit buffer lay along the spine's south edge and covered 1,568 of its
+       1,600 um: 1,724 nets of the even bank had to cross them on 237 TopMetal1 tracks. No place in the spine leaves
+       every pin channel open.
      - high
-     - Not fixed. Six placements were tried at global route (run r007); the plan must find the two macros room
-       outside the spine or another shape.
-     - run r007 (global route experiments)
+     - The slices shrink to 925 um, where they start at the plan's 62% utilization (the 1,065 um of the plan
+       started at about 52%), and the two macros move into the 270 um bays between the north and south slices, at
+       the spine's ends and next to their ports. Congestion at global route falls from 71,712 to about 20,000
+       edges and the global route completes.
+     - run r007 (global route experiments), run r008
    * - L5
      - The two rotators, six-level shifters spread over the spine's 1,600 um, carry most of the remaining
        congestion (71,712 congested edges with them, 28,858 with a plain bank select in their place).

@@ -18,8 +18,8 @@ The block is 3,240 x 2,160 um. Its outline is filled to the edge by the four che
 chip cannot route over the block below TopMetal2. TopMetal2 stays free for the chip's power straps.
 
 * clk_core and rst_core_n enter at the block's south-west corner, from the chip's clock divider.
-* The LLR and descriptor ports are on the west edge, in the 30 um channel between the two west slices, and the
-  decoded output on the east edge in the matching channel. The demapper should sit west of the block and the
+* The LLR and descriptor ports are on the west edge, in the bay between the two west slices, and the
+  decoded output on the east edge in the matching bay. The demapper should sit west of the block and the
   output's consumer east of it.
 * AHB-Lite, the test pins and hclk and tck are on the south edge under the posterior banks.
 

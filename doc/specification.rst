@@ -495,24 +495,27 @@ entered, but the value held in a flop between two inverting links is the complem
 Floorplan
 ---------
 
-The block is 3,240 x 2,160 um (1.5:1, 6.998 mm2). The four slices fill the corners, each 810 x 1,045 um:
+The block is 3,240 x 2,160 um (1.5:1, 6.998 mm2). The four slices fill the corners, each 810 x 925 um:
 u_slice0 north-west (R180), u_slice1 south-west (MY), u_slice2 north-east (MX) and u_slice3 south-east (R0, the
-orientation the slice is drawn in). Their bus and clock pins therefore all sit on the inner edge, next to the die's
-horizontal centre line. Between the north and south slice of each side runs a 30 um channel (y 1,085 to 1,115 um),
-and under the south slices a 40 um strip (y 0 to 40 um) crosses the whole width.
+orientation the slice is drawn in). Their bus and clock pins therefore all sit on the inner edge, at the ends of
+the spine. Under the south slices a 40 um strip (y 0 to 40 um) crosses the whole width, and between the north and
+south slice of each side lies a bay 270 um tall (y 965 to 1,235 um) that continues the spine to the block's edge.
 
-The slice height follows from the clock entry. clk_core must arrive at the block's south-west corner, and the top
-cannot route east-west over a slice, so the slices give up 20 um each against the first plan (1,065 um) to leave the
-south strip for the clock trunk. The trunk runs from the corner pin east through the strip to the central region,
-then north to the spine, and its length counts in the 5.1 ns insertion budget.
+The slice height follows from its start utilization. At 925 um the slice's rows start 61.6% full (the plan's 62%)
+and are 69.9% full after placement. The plan's slices were 1,065 um tall with 30 um channels between them; at that
+size a slice started about 52% full, and the descriptor queue and decoded-bit buffer had no place but the spine,
+where they closed the pin channels of a whole bank (design review L4, run r007). The south strip carries the clock
+trunk from the corner pin to the central region; clk_core must arrive at the block's south-west corner, and the top
+cannot route east-west over a slice. The trunk's length counts in the 5.1 ns insertion budget.
 
 The central region (x 810 to 2,430 um) holds the twelve posterior macros in two rows of six, the even bank south
 (y 26.34 um) and the odd bank north (y 1,372.06 um). Each 512x64 macro is 784.48 x 191.34 um with its pins on one long
 edge, and stands upright: R90 with its pins east and MXR90 with its pins west, in face-to-face pairs across 130 um pin
 channels (pairs at x 830, 1,360 and 1,890 um). The port registers sit in the channels, and their wires run straight
 along them into the spine (y 815 to 1,368 um), which carries the rotators, the scheduler, the slice buses, ingest and
-release. The decoded-bit buffer (east) and the descriptor queue (west) lie at the spine's south edge, pins up. AHB,
-TAP, BIST control and the stagger sequencer lie in the south strip and the channels.
+release. The descriptor queue lies in the west bay and the decoded-bit buffer in the east bay, flat with their pins
+down, next to the ports they serve. AHB, TAP, BIST control and the stagger sequencer lie in the south strip and the
+channels.
 
 The plan stacked the banks as two columns of six, paired across horizontal channels. That layout did not route:
 the far pairs' port registers, about 1,500 wires a side, could reach the spine only across the near macros, which
@@ -524,9 +527,9 @@ The registers that take an SRAM's outputs are held in a 20 um band along its pin
 slow corner takes 6.75 ns with the 5% derate, which leaves about 0.6 ns for the wire and the register's setup, so the
 register cannot follow its fanout towards the spine. The rotator stage after it has the whole cycle for that wire.
 
-Pins: the 125 LLR and descriptor nets use the west channel, one pin per track on Metal3 and Metal5 (133 tracks
-between y 1,086 and 1,114 um); the 83 output nets use the east channel; AHB, test and clock pins other than clk_core lie on the south edge of
-the central region. The channels carry no supply on Metal1 to Metal5.
+Pins: the 125 LLR and descriptor nets enter the west bay, one pin per track on Metal3 and Metal5 between y 1,086 and
+1,114 um (133 tracks), where the top's Metal5 stripes leave a gap; the 83 output nets leave the east bay the same
+way; AHB, test and clock pins other than clk_core lie on the south edge of the central region.
 
 Area
 ~~~~
@@ -537,26 +540,27 @@ Area
    * - item
      - area
    * - one slice outline
-     - 0.846 mm2
+     - 0.749 mm2
    * - slice SRAMs (2 x 512x16 two-port, 1 x 256x32)
      - 0.226 mm2
-   * - slice cells at 62% of the rest
-     - 0.38 mm2 at most; 0.33 mm2 synthesized, about 0.35 to 0.37 mm2 placed with scan flops
-   * - central region
-     - 3.50 mm2
-   * - central SRAMs (13 x 512x64, 1 x 64x64)
+   * - slice cells
+     - 0.33 mm2 synthesized, 61.6% of the slice's rows at the floorplan and 69.9% placed with scan flops
+   * - top level: central region, two bays and the south strip
+     - 3.50 + 0.44 + 0.06 mm2
+   * - top SRAMs (13 x 512x64, 1 x 64x64)
      - 2.00 mm2
 
 The Q buffer is a latch array (34 entries of 110 bits, 3,740 latches of 27.2 um2), because scan flops of 63.5 um2
-would take 0.24 mm2 of the slice's 0.38. Clock tree, repair and hold cells are expected to add 15 to 20% to the placed
+would take 0.24 mm2 of the slice's 0.33. Clock tree, repair and hold cells are expected to add 15 to 20% to the placed
 area, which leaves the slice little margin (see signoff/pending).
 
 Power
 ~~~~~
 
 Supply enters at five VDD and five VSS taps on TopMetal1 along the north and south edges of the central region, where
-the chip's TopMetal2 straps land. The top's grid is TopMetal1 straps over the central region, Metal5 stripes (6 um at
-a 37.8 um pitch a net) that also cross the SRAMs' Metal4 supply pins, and an edge bus per net in the south strip. The
+the chip's TopMetal2 straps land. The top's grid is TopMetal1 straps and Metal5 stripes (6 um at a 37.8 um pitch a
+net) over the whole block but the slices, which also cross the SRAMs' Metal4 supply pins, and an edge bus per net
+in the south strip. The
 slices have their grid on Metal5 and TopMetal1 and their power pins at the ends of the Metal5 stripes on their inner
 edge, which the top's stripes abut. The IR-drop limit of 2% at 1.25 times the heavier load is 1.6% at the workload's
 own power; it is shared as 1.0% for the top and 0.6% for a slice, since the two drops add.

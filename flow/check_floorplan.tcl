@@ -6,15 +6,15 @@ source $flow_dir/scan.tcl
 # Each pin zone is: port patterns, edge, first and last position along it, layers; a port takes the first zone that
 # it matches. Macro rows are: master, name pattern, orientations, and a column's x where one is set.
 array set target {
-    cn_slice,die {810 1045}
+    cn_slice,die {810 925}
     cn_slice,blocks {}
     cn_slice,macros {
         {RM_IHPSG13_2P_512x16_c2_bm_bist {^u_sign[./]} MX {}}
         {RM_IHPSG13_1P_256x32_c2_bm_bist {^u_record[./]} R0 {}}
     }
-    cn_slice,region {0 0 810 1045}
+    cn_slice,region {0 0 810 925}
     cn_slice,keep_outs {}
-    cn_slice,pins {{{*} left 885 1045 {Metal3 Metal5}}}
+    cn_slice,pins {{{*} left 765 925 {Metal3 Metal5}}}
     cn_slice,power_pins {Metal5 left}
     cn_slice,taps {}
     cn_slice,start_utilization 0.62
@@ -25,10 +25,10 @@ array set target {
 
     ldpc_dec,die {3240 2160}
     ldpc_dec,blocks {
-        {u_slice0 0 1115 R180} {u_slice1 0 40 MY} {u_slice2 2430 1115 MX} {u_slice3 2430 40 R0}
+        {u_slice0 0 1235 R180} {u_slice1 0 40 MY} {u_slice2 2430 1235 MX} {u_slice3 2430 40 R0}
     }
-    ldpc_dec,region {810 0 2430 2160}
-    ldpc_dec,keep_outs {{0 1085 810 1115} {2430 1085 3240 1115}}
+    ldpc_dec,region {0 0 3240 2160}
+    ldpc_dec,keep_outs {}
     ldpc_dec,pins {
         {{clk_core rst_core_n} bottom 0 40 {Metal2 Metal4}}
         {{llr_* desc_*} left 1085 1115 {Metal3 Metal5}}

@@ -7,12 +7,12 @@ set signal_layers {Metal2 Metal5}
 set supply_top_layer TopMetal1
 
 # Floorplan
-set die_area {0 0 810 1045}
+set die_area {0 0 810 925}
 # Rows start 5.36 um up, so that the slice's rails continue the top's rail grid both at y = 40 (R0, MY) and
-# mirrored at y = 1115 (MX, R180): 40 + 5.36 is 6 rail pairs of 7.56 um, 2160 - 5.36 is 285 within 0.04 um.
-set core_area {0 5.36 810 1045}
+# mirrored at y = 1235 (MX, R180): 40 + 5.36 is 6 rail pairs of 7.56 um, 2160 - 5.36 is 285 within 0.04 um.
+set core_area {0 5.36 810 925}
 
-# Horizontal tracks at 0.13 mod 0.42 land on the top's tracks both at y = 40 (R0, MY) and mirrored at y = 1115
+# Horizontal tracks at 0.13 mod 0.42 land on the top's tracks both at y = 40 (R0, MY) and mirrored at y = 1235
 # (MX, R180). Vertical tracks at 0 mod 0.48 do so at x = 2430 and mirrored at x = 0.
 set track_offset {0.0 0.13}
 
@@ -28,7 +28,7 @@ set macro_halo {4 4}
 # Bus, clock and control pins on the inner edge, next to the die's centre line. Each row is: port patterns, edge,
 # first and last position along it, layers.
 set pin_sides {
-    {{*} left 920 1041 {Metal3}}
+    {{*} left 800 921 {Metal3}}
 }
 
 # Power grid

@@ -7,10 +7,12 @@ set signal_layers {Metal2 TopMetal1}
 set supply_top_layer TopMetal1
 
 # Floorplan
-# The slices own x 0 to 810 and 2430 to 3240, so rows and the grid cover the central region only, and the 30 um
-# channels between the north and south slices stay free of cells and supply.
+# The slices own x 0 to 810 and 2430 to 3240 from y 40 to 965 and from 1235 to 2160. Rows and the grid cover the
+# whole die, and both stop at the slices, so the central region, the south strip and the bays between the north
+# and south slices take cells. The core starts half a site in, so that every row keeps the sites of the central
+# region.
 set die_area {0 0 3240 2160}
-set core_area {810 0 2430 2160}
+set core_area {0.24 0 3239.76 2160}
 
 # Tracks through the cells' pins at x = 810 + 0.48k, and upright at 0.23 mod 0.42, where the slices' pin tracks
 # land in every orientation
@@ -18,9 +20,9 @@ set track_offset {0.24 0.23}
 
 # Slices at the four corners, each turned so that its pins sit on its inner edge
 set block_placement {
-    {cn_slice {^u_slice0$} {{0 1115 R180}}}
+    {cn_slice {^u_slice0$} {{0 1235 R180}}}
     {cn_slice {^u_slice1$} {{0 40 MY}}}
-    {cn_slice {^u_slice2$} {{2430 1115 MX}}}
+    {cn_slice {^u_slice2$} {{2430 1235 MX}}}
     {cn_slice {^u_slice3$} {{2430 40 R0}}}
 }
 
@@ -43,14 +45,15 @@ foreach row $bank_rows {
     lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist "^u_banks\[./\]u_$bank\[0-9\]" $slots]
 }
 
-# The decoded-bit buffer at the spine's east end and the descriptor queue at its west end, pins up, each where
-# Metal5 VDD stripes cross its VDD and VDDARRAY pins
-lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_release[./]u_output[./]u_buffer} {{1625.52 830 MX}}]
-lappend macro_placement [list RM_IHPSG13_1P_64x64_c2_bm_bist {^u_release[./]u_bursts[./]u_queue} {{830 830 MX}}]
+# The descriptor queue in the west bay and the decoded-bit buffer in the east bay, at the ends of the spine and
+# next to their ports, pins down. In the spine, where they lay first, the pair closed the even bank's pin channels.
+# Each lies where Metal5 VDD stripes cross its VDD and VDDARRAY pins, 20 um below the north slice.
+lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_release[./]u_output[./]u_buffer} {{2430 1023.66 R0}}]
+lappend macro_placement [list RM_IHPSG13_1P_64x64_c2_bm_bist {^u_release[./]u_bursts[./]u_queue} {{25.52 1150 R0}}]
 set macro_halo {4 4}
 
-# Pins by side. LLR and descriptor pins take one track each on Metal3 and Metal5 in the west channel, output pins
-# the same in the east channel. The clock and core reset enter at the south-west corner.
+# Pins by side. LLR and descriptor pins take one track each on Metal3 and Metal5 in the west bay, between the Metal5
+# stripes, and output pins the same in the east bay. The clock and core reset enter at the south-west corner.
 set pin_sides {
     {{clk_core rst_core_n} bottom 2 38 {Metal2 Metal4}}
     {{llr_* desc_*} left 1086 1114 {Metal3 Metal5}}
@@ -74,10 +77,10 @@ set stripes {
     {Metal5 VSS 6 68.04 37.8 27 core}
     {Metal5 VDD 6 1130.26 37.8 28 core}
     {Metal5 VSS 6 1149.16 37.8 27 core}
-    {Metal4 VDD 2.2 50 100 0 core}
-    {Metal4 VSS 2.2 100 100 0 core}
-    {TopMetal1 VDD 16 50 100 0 boundary}
-    {TopMetal1 VSS 16 100 100 0 boundary}
+    {Metal4 VDD 2.2 59.76 100 0 core}
+    {Metal4 VSS 2.2 9.76 100 0 core}
+    {TopMetal1 VDD 16 59.76 100 0 boundary}
+    {TopMetal1 VSS 16 9.76 100 0 boundary}
 }
 set grid_connects {{Metal1 Metal4} {Metal4 Metal5} {Metal5 TopMetal1}}
 set macro_connects {{Metal4 Metal5} {Metal4 TopMetal1}}
