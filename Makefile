@@ -188,7 +188,7 @@ OWN_CHECKS := checks scan-shift scan-capture reset-rtl reset-netlist
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) flow-cn_slice flow-ldpc_dec-routed || status=1; \
+	$(MAKE) flow-cn_slice flow-ldpc_dec || status=1; \
 	signoff run signoff/cn_slice.toml --record || status=1; \
 	signoff run signoff/cn_slice.toml --record $(SHIFT_VARIANT) || status=1; \
 	signoff run signoff/ldpc_dec.toml --record || status=1; \

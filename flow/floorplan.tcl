@@ -119,7 +119,24 @@ if {$vertical eq {}} {
 if {$horizontal eq {}} {
     set horizontal Metal3
 }
-place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+
+# Pins on the south and north edges keep clear of the upright supply straps, whose via stacks reach the edge rails
+set excluded {}
+set die_right [microns [[[block_of] getDieArea] xMax]]
+foreach stripe $stripes {
+    lassign $stripe layer net width offset pitch
+    if {[[[ord::get_db_tech] findLayer $layer] getDirection] ne "VERTICAL"} {
+        continue
+    }
+    for {set x [expr {$core_x + $offset}]} {$x < $die_right} {set x [expr {$x + $pitch}]} {
+        foreach edge {bottom top} {
+            lappend excluded -exclude [format "%s:%.2f-%.2f" $edge [expr {$x - $width / 2 - 1}] \
+                [expr {$x + $width / 2 + 1}]]
+        }
+    }
+}
+place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 1 -min_distance_in_tracks -corner_avoidance 0 \
+    {*}$excluded
 
 report_design_area
 save_stage 1_floorplan

@@ -107,9 +107,8 @@ $(FLOW_DIR)/$(1)/placed.png: $(FLOW_DIR)/$(1)/placed.inputs
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_image,$(level))))
 
-# Pictures of each level's last layout, the top with the slices in place: the routed slice, and the top at global
-# route while it stops there
-flow_layout_def = $(FLOW_DIR)/$(1)/$(if $(filter ldpc_dec,$(1)),9_route_global.def,final.def)
+# Pictures of each level's routed layout, the top with the slices in place
+flow_layout_def = $(FLOW_DIR)/$(1)/final.def
 
 define flow_routed_image
 $(FLOW_DIR)/$(1)/layout.inputs: $(call flow_layout_def,$(1)) FORCE
@@ -138,18 +137,7 @@ flow-cn_slice: $(FLOW_DIR)/cn_slice/reports/place_timing.rpt $(FLOW_DIR)/cn_slic
 	$(FLOW_DIR)/cn_slice/cn_slice_slow.lib $(FLOW_DIR)/cn_slice/cn_slice_typ.lib $(FLOW_DIR)/cn_slice/cn_slice_fast.lib
 	@$(call flow_summary,cn_slice)
 
-# The top goes as far as global route in the default path, because its route still overflows there and detailed
-# routing would not converge. flow-ldpc_dec-routed takes it on to the GDS.
-route_summary = grep -hE '^(repair|antennas|route):' $(FLOW_DIR)/$(1)/logs/8_repair_timing.log \
-	$(FLOW_DIR)/$(1)/logs/9_route_global.log; grep -hE '^Total |GRT-9011|^(clock|slack) [a-z]+:' \
-	$(FLOW_DIR)/$(1)/logs/9_route_global.log
-
-flow-ldpc_dec: $(FLOW_DIR)/ldpc_dec/reports/place_timing.rpt $(FLOW_DIR)/ldpc_dec/9_route_global.odb
-	@grep -hE '^(tns|wns|worst slack)' $(FLOW_DIR)/ldpc_dec/logs/7_report_place.log
-	@$(call route_summary,ldpc_dec)
-
-.PHONY: flow-ldpc_dec-routed
-flow-ldpc_dec-routed: $(FLOW_DIR)/ldpc_dec/final.gds
+flow-ldpc_dec: $(FLOW_DIR)/ldpc_dec/reports/place_timing.rpt $(FLOW_DIR)/ldpc_dec/final.gds
 	@$(call flow_summary,ldpc_dec)
 
 flow-images: $(FLOW_DIR)/cn_slice/placed.png $(FLOW_DIR)/ldpc_dec/placed.png $(FLOW_DIR)/cn_slice/layout.png \

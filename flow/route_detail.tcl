@@ -14,6 +14,18 @@ set_routing_layers -signal [join $signal_layers -]
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer [lindex $signal_layers end] -droute_time_limit $route_time_limit
 
+# Antenna faults that the routed wires still have get diodes, and the router mends those nets
+for {set round 1} {$round <= 3} {incr round} {
+    set faults [check_antennas]
+    puts "route: $faults antenna faults before repair round $round"
+    if {$faults == 0} {
+        break
+    }
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers end] -droute_time_limit $route_time_limit
+}
+
 # Decap cells next to routed wires break Metal1 spacing, so the gaps get plain fillers alone
 filler_placement $fill_cells
 global_connect

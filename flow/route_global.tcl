@@ -33,6 +33,17 @@ if {[catch {global_route -congestion_report_file $build_dir/reports/congestion.r
 estimate_parasitics -global_routing
 report_corner_slacks $repair_corners
 
+# Setup and hold once more on the global route's wires, which see the detours that placement could not
+if {![file exists $overflow_mark]} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_corner_slacks $repair_corners
+}
+
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 check_placement -verbose
