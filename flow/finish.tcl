@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 
-load_corner_stage 10_route_detail $repair_corners
+load_corner_stage 11_eco $repair_corners
 source $rc_setup
 
 # The database and DEF are written ahead of extraction, which drops the router's patches

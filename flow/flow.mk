@@ -4,7 +4,7 @@
 FLOW_DIR := $(BUILD)/flow
 FLOW_LEVELS := cn_slice ldpc_dec
 FLOW_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail 7_clock_tree \
-	8_repair_timing 9_route_global 10_route_detail
+	8_repair_timing 9_route_global 10_route_detail 11_eco
 FLOW_THREADS ?= 6
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 FLOW_TOOL_VERSION := $(or $(PNR_VERSION),$(shell $(PNR) -version 2>/dev/null | head -1))
@@ -49,28 +49,28 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),1_floorplan,flow
 	$(call flow_netlist,$(level)) $(call flow_blocks,$(level)),$(FLOW_DIR)/$(level)/1_floorplan.odb)))
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 1_floorplan,$(FLOW_STAGES)),\
 	$(eval $(call flow_step,$(level),$(stage),$(call flow_script,$(stage)),\
-	$(FLOW_DIR)/$(level)/$(call flow_previous,$(stage)).odb $(if $(filter 7_% 8_% 9_% 10_%,$(stage)),\
+	$(FLOW_DIR)/$(level)/$(call flow_previous,$(stage)).odb $(if $(filter 7_% 8_% 9_% 10_% 11_%,$(stage)),\
 	flow/corners.tcl $(call flow_block_corners,$(level))),$(FLOW_DIR)/$(level)/$(stage).odb))))
 $(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_DIR)/$(level)/10_route_detail.def: $(FLOW_DIR)/$(level)/10_route_detail.odb))
 $(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_DIR)/$(level)/9_route_global.def: $(FLOW_DIR)/$(level)/9_route_global.odb))
 
 # Final database, netlist, SPEF of each corner and the hand-off SDC
 flow_final := final.def final.v final_slow.spef final_typ.spef final_fast.spef final.sdc final.stream
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),11_finish,flow/finish.tcl,\
-	$(FLOW_DIR)/$(level)/10_route_detail.odb flow/corners.tcl $(call flow_block_corners,$(level)),\
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),12_finish,flow/finish.tcl,\
+	$(FLOW_DIR)/$(level)/11_eco.odb flow/corners.tcl $(call flow_block_corners,$(level)),\
 	$(FLOW_DIR)/$(level)/final.odb)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(addprefix $(FLOW_DIR)/$(level)/,$(flow_final)): $(FLOW_DIR)/$(level)/final.odb))
 
 # GDS, merged by KLayout from the DEF with the kit's cell and SRAM layouts and the blocks' own
 define flow_gds
-$(FLOW_DIR)/$(1)/12_gds.inputs: $(FLOW_DIR)/$(1)/final.odb $(call flow_block_layouts,$(1)) FORCE
+$(FLOW_DIR)/$(1)/13_gds.inputs: $(FLOW_DIR)/$(1)/final.odb $(call flow_block_layouts,$(1)) FORCE
 	$$(call stamp,$$@,$(FLOW_DIR)/$(1)/final.def $(FLOW_DIR)/$(1)/final.stream flow/gds_merge.py \
 		$(call flow_block_layouts,$(1)),$(shell $(PYTHON_KLAYOUT) -c 'import klayout; print(klayout.__version__)' 2>/dev/null))
 
-$(FLOW_DIR)/$(1)/final.gds: $(FLOW_DIR)/$(1)/12_gds.inputs
-	$(PYTHON_KLAYOUT) flow/gds_merge.py @$(FLOW_DIR)/$(1)/final.stream --out $$@ > $(FLOW_DIR)/$(1)/logs/12_gds.log 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/$(1)/logs/12_gds.log; exit 1; }
-	@cat $(FLOW_DIR)/$(1)/logs/12_gds.log
+$(FLOW_DIR)/$(1)/final.gds: $(FLOW_DIR)/$(1)/13_gds.inputs
+	$(PYTHON_KLAYOUT) flow/gds_merge.py @$(FLOW_DIR)/$(1)/final.stream --out $$@ > $(FLOW_DIR)/$(1)/logs/13_gds.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/$(1)/logs/13_gds.log; exit 1; }
+	@cat $(FLOW_DIR)/$(1)/logs/13_gds.log
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
 
@@ -79,7 +79,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),7_report_place,f
 	$(FLOW_DIR)/$(level)/6_place_detail.odb,$(FLOW_DIR)/$(level)/reports/place_timing.rpt)))
 
 # The routed slice's views for the top, the slow one with the abstract LEF
-$(eval $(call flow_step,cn_slice,13_abstract,flow/abstract.tcl,$(FLOW_DIR)/cn_slice/final.odb \
+$(eval $(call flow_step,cn_slice,14_abstract,flow/abstract.tcl,$(FLOW_DIR)/cn_slice/final.odb \
 	$(FLOW_DIR)/cn_slice/final_slow.spef,$(FLOW_DIR)/cn_slice/cn_slice_slow.lib))
 $(FLOW_DIR)/cn_slice/cn_slice.lef: $(FLOW_DIR)/cn_slice/cn_slice_slow.lib
 
@@ -90,7 +90,7 @@ $(FLOW_DIR)/cn_slice/cn_slice_$(1).lib: $(FLOW_DIR)/cn_slice/cn_slice_slow.lib $
 	@mkdir -p $(FLOW_DIR)/cn_slice/logs
 	env FLOW_LEVEL=cn_slice FLOW_BUILD=$(FLOW_DIR)/cn_slice FLOW_NETLIST=$(call flow_netlist,cn_slice) \
 	    FLOW_BLOCKS=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$(1) $(PNR) -no_init -exit flow/abstract.tcl \
-	    > $(FLOW_DIR)/cn_slice/logs/13_abstract_$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/cn_slice/logs/13_abstract_$(1).log; exit 1; }
+	    > $(FLOW_DIR)/cn_slice/logs/14_abstract_$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/cn_slice/logs/14_abstract_$(1).log; exit 1; }
 endef
 $(foreach corner,typ fast,$(eval $(call flow_corner_view,$(corner))))
 
@@ -131,7 +131,7 @@ flow: flow-cn_slice flow-ldpc_dec
 
 # Each level's summary: slack after placement with ideal clocks, and the clock and slack figures of the routed layout
 flow_summary = grep -hE '^(tns|wns|worst slack)' $(FLOW_DIR)/$(1)/logs/7_report_place.log; \
-	grep -hE '^repair:' $(FLOW_DIR)/$(1)/logs/8_repair_timing.log; grep -hE '^(clock|slack) [a-z]+:' $(FLOW_DIR)/$(1)/logs/11_finish.log
+	grep -hE '^repair:' $(FLOW_DIR)/$(1)/logs/8_repair_timing.log; grep -hE '^(clock|slack) [a-z]+:' $(FLOW_DIR)/$(1)/logs/12_finish.log
 
 flow-cn_slice: $(FLOW_DIR)/cn_slice/reports/place_timing.rpt $(FLOW_DIR)/cn_slice/final.gds \
 	$(FLOW_DIR)/cn_slice/cn_slice_slow.lib $(FLOW_DIR)/cn_slice/cn_slice_typ.lib $(FLOW_DIR)/cn_slice/cn_slice_fast.lib

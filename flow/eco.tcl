@@ -1,0 +1,98 @@
+# Timing ECO on the routed layout: setup and hold repaired on extracted parasitics, touched nets routed again
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+
+load_corner_stage 10_route_detail $repair_corners
+source $rc_setup
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -]
+read_constraints_behind_tree
+set_sram_hold_margin
+
+# Parasitics of the routed wires, scaled per corner as the final extraction does
+proc read_extracted {name} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $::build_dir/$name.spef
+    set in [open $::build_dir/$name.spef]
+    set nominal [read $in]
+    close $in
+    foreach corner $::repair_corners {
+        set out [open $::build_dir/${name}_$corner.spef w]
+        puts -nonewline $out [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT [dict get $::extraction_scale $corner] PF"]
+        close $out
+        read_spef -corner $corner $::build_dir/${name}_$corner.spef
+        file delete $::build_dir/${name}_$corner.spef
+    }
+    file delete $::build_dir/$name.spef
+}
+
+read_extracted eco_before
+report_corner_slacks $repair_corners
+
+# A layout that already meets setup and hold at every corner is kept as it is
+set met 1
+foreach corner $repair_corners {
+    if {[worst_slack -max -scene $corner] < -0.001 || [worst_slack -min -scene $corner] < -0.001} {
+        set met 0
+    }
+}
+if {$met} {
+    puts "eco: setup and hold met at every corner, layout unchanged"
+    save_stage 11_eco
+    exit
+}
+
+# Terminals of every net before the repair, to find the nets whose wires no longer fit
+proc net_terminals {} {
+    set terminals [dict create]
+    foreach net [[block_of] getNets] {
+        set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+            [[$iterm getInst] getLocation]}]
+        dict set terminals [$net getName] [lsort $pins]
+    }
+    return $terminals
+}
+
+remove_fillers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set before [net_terminals]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set after [net_terminals]
+
+# Nets that are new or whose pins changed or moved lose their wires and are routed again
+set rerouted 0
+foreach net [[block_of] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -droute_time_limit $route_time_limit
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas
+
+read_extracted eco_after
+report_corner_slacks $repair_corners
+
+save_stage 11_eco
