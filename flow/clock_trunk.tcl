@@ -102,8 +102,12 @@ dict for {path late} $arrivals {
         lappend early $path
     }
 }
+# A delay cell drives at most the Liberty fanout limit of 8 pins, so the early pins go in groups of 8
 if {[llength $early]} {
-    set count [delay_clock_pins $early 0.0 $mean]
+    set count 0
+    for {set first 0} {$first < [llength $early]} {incr first 8} {
+        incr count [delay_clock_pins [lrange $early $first [expr {$first + 7}]] 0.0 $mean]
+    }
     puts [format "trunk: %d registers ahead of the mean %.3f ns, now from %.3f ns, %d delay cells" [llength $early] \
         $mean [tcl::mathfunc::min {*}[lmap path $early {clock_arrival $path slow}]] $count]
 }

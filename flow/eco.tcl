@@ -60,9 +60,15 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 set before [net_terminals]
+# Sign-off's extraction can read the worst paths slower than this one, so setup keeps the level's extra margin
+if {![info exists eco_setup_extra]} {
+    set eco_setup_extra 0.0
+}
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_extra}] -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+report_corner_slacks $repair_corners
 detailed_placement
 set after [net_terminals]
 

@@ -47,10 +47,15 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),1_floorplan,flow/floorplan.tcl,\
 	$(call flow_netlist,$(level)) $(call flow_blocks,$(level)),$(FLOW_DIR)/$(level)/1_floorplan.odb)))
+# Scripts that a stage sources for one level alone
+flow_sources_ldpc_dec_7_clock_tree := flow/clock_trunk.tcl
+flow_sources_ldpc_dec_9_route_global := flow/block_antennas.tcl
+
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 1_floorplan,$(FLOW_STAGES)),\
 	$(eval $(call flow_step,$(level),$(stage),$(call flow_script,$(stage)),\
-	$(FLOW_DIR)/$(level)/$(call flow_previous,$(stage)).odb $(if $(filter 7_% 8_% 9_% 10_% 11_%,$(stage)),\
-	flow/corners.tcl $(call flow_block_corners,$(level))),$(FLOW_DIR)/$(level)/$(stage).odb))))
+	$(FLOW_DIR)/$(level)/$(call flow_previous,$(stage)).odb $(flow_sources_$(level)_$(stage)) \
+	$(if $(filter 7_% 8_% 9_% 10_% 11_%,$(stage)),flow/corners.tcl $(call flow_block_corners,$(level))),\
+	$(FLOW_DIR)/$(level)/$(stage).odb))))
 $(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_DIR)/$(level)/10_route_detail.def: $(FLOW_DIR)/$(level)/10_route_detail.odb))
 $(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_DIR)/$(level)/9_route_global.def: $(FLOW_DIR)/$(level)/9_route_global.odb))
 

@@ -56,6 +56,72 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a top-level chain passes from the core clock's tree to the host clock's, added by the scan stitch"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register slave answers every transfer in one cycle with OKAY, so hreadyout stays high and hresp low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.bist_active", "u_bist.done", "u_clock.u_capture_core.shift_grant", "u_clock.u_capture_hclk.shift_grant", "u_clock.u_stagger.idle_core", "u_clock.u_stagger.idle_hclk", "u_regs.u_core.loop_acknowledge", "u_regs.u_host.loop_request", "u_tap.start_acknowledge", "u_tap.start_request"]
+reason = "single-bit levels and toggles between the core, host and test clocks, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.snapshot_status", "u_regs.u_core.snapshot_failures", "u_regs.u_core.snapshot_error", "u_regs.u_core.snapshot_codewords", "u_regs.u_core.snapshot_bist_fail"]
+to = ["u_regs.u_host.status_copy", "u_regs.u_host.failures_copy", "u_regs.u_host.error_copy", "u_regs.u_host.codewords_copy", "u_regs.u_host.bist_fail_copy"]
+reason = "the core's snapshot is held from its acknowledge until the host has seen the synchronized acknowledge and copied it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_host.transfer_error_clear", "u_regs.u_host.transfer_max_iterations", "u_regs.u_host.transfer_enable", "u_regs.u_host.transfer_beta", "u_regs.u_host.transfer_bist_start"]
+to = ["u_regs.u_core.error_flags", "u_regs.u_core.snapshot_error", "u_regs.u_core.cfg_max_iterations", "u_regs.u_core.cfg_enable", "u_regs.u_core.cfg_beta", "u_regs.u_core.bist_start"]
+reason = "the host's transfer registers are held from the request until the core has taken them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail", "u_bist.fail_vector"]
+to = ["u_tap.result"]
+reason = "the BIST result is stable once done is set, and the TAP captures it only after the synchronized done"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan data is read only while scan_en is high; in functional use the scan inputs are held by the tester or tied"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clock.u_reset_core.stage1", "u_clock.u_reset_core.stage2"]
+modes = ["func", "bist"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clock.u_reset_hclk.stage1", "u_clock.u_reset_hclk.stage2"]
+modes = ["func", "bist"]
+reason = "host reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_clock.u_reset_tck.stage1", "u_clock.u_reset_tck.stage2"]
+modes = ["func", "bist"]
+reason = "TAP reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "hresetn", "trst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers; the tester holds the resets still around each capture pulse pair"
+
 [power]
 mode = "$power_mode"
 workload = "$power_run"
