@@ -323,6 +323,7 @@ module ldpc_dec_tb;
     bit offer_early = 0;
     bit measure = 0;
     bit out_check = 1;
+    bit data_check = 1;
     bit hold_check = 1;
     bit armed_core = 0;
     bit armed_ahb = 0;
@@ -406,7 +407,7 @@ module ldpc_dec_tb;
                                        out_tag, out_status, out_last, out_data));
                     end else begin
                         expected = out_memory[out_next];
-                        if (out_data !== expected[63:0] || out_tag !== expected[71:64]
+                        if ((data_check && out_data !== expected[63:0]) || out_tag !== expected[71:64]
                             || out_status !== expected[79:72] || out_last !== expected[80]) begin
                             fail({$sformatf("output beat %0d of segment %0d: ", out_next, segment),
                                   $sformatf("got tag %02h status %02h last %0b data %016h, ", out_tag, out_status,
@@ -944,7 +945,8 @@ module ldpc_dec_tb;
 
     // Scan capture cycles from mid-traffic: shift a few tck cycles, then let scan_en fall at a chosen phase of
     // clk_core. Between capture requests the flops have no clock, so the ports stand still. Shifting leaves the
-    // state undefined, so the run ends with every reset and a fresh codeword.
+    // state undefined, so every reset and a fresh codeword follow. Last, a codeword is paused by capture requests
+    // alone and left to finish.
     task automatic run_capture();
         logic [118:0] frozen;
         real phase;
@@ -1016,6 +1018,40 @@ module ldpc_dec_tb;
         test_mode_leave();
         out_check = 1'b1;
         segment_run(1);
+
+        // Capture requests without shift in mid-decode. Each one gives the top and every slice the same two pulses,
+        // so the groups stay in step and the codeword finishes with its tag, status and beat count. Its bits are not
+        // judged: the Q buffer's clock gates take test_mode as their test enable, so every capture pulse writes each
+        // latch entry. The LLRs are noise, so decoding fails at the limit whatever the entries then hold.
+        segment_start(2);
+        while (beat_next < beat_end) begin
+            @(posedge clk_core);
+        end
+        data_check = 1'b0;
+        for (int pause = 0; pause < 3; pause++) begin
+            core_cycles(100 + $urandom_range(150));
+            capture_pause(3);
+        end
+        segment_wait(2);
+        data_check = 1'b1;
+    endtask
+
+    // Test mode entered and left again with short capture requests only, no shift and no reset
+    task automatic capture_pause(input int requests);
+        traffic_on = 1'b0;
+        manual_ready = 0;
+        core_cycles(2);
+        test_mode_enter();
+        core_cycles(4);
+        repeat (requests) begin
+            short_capture();
+        end
+        random_delay(core_period);
+        test_mode = 1'b0;
+        random_delay(core_period);
+        $asserton(0, dut);
+        manual_ready = -1;
+        traffic_on = 1'b1;
     endtask
 
     // A capture request with no shift: scan_en falls before the ring's start delay has passed. The controller must

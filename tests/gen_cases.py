@@ -555,6 +555,14 @@ def build_capture():
     burst(case, 0x61, "medium", [make(case, "medium", 5040, QUICK)])
     case.begin("codeword after capture and resets")
     burst(case, 0x62, "short", [make(case, "short", 840, QUICK)])
+
+    # LLRs of noise alone, so that the codeword fails at the limit whatever capture pulses write into the Q buffers
+    case.begin("noise codeword paused by capture requests without shift")
+    code = get_code("short")
+    llrs = case.rng.integers(-31, 32, code.n)
+    result = decode_again("short", llrs, code.k)
+    assert result["fail"] and result["iterations"] == 8
+    burst(case, 0x63, "short", [(llrs, result, code.k)])
     return case
 
 
