@@ -37,10 +37,34 @@ foreach corner $repair_corners {
         set met 0
     }
 }
-if {$met} {
+# A level with blocks always goes on, for the delay cells at the blocks' scan inputs
+if {$met && ![llength $blocks]} {
     puts "eco: setup and hold met at every corner, layout unchanged"
     save_stage 11_eco
     exit
+}
+
+# Every port that switches keeps a buffer of its own: repairs can hang logic beside a port's buffer, and the
+# buffering command skips inputs under case analysis, so each port is looked at one by one
+proc buffer_ports_one_by_one {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+    }
+    set added 0
+    foreach bterm [[block_of] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+        if {[llength $cells] == 1 && [string match $::port_buffer_pattern [lindex $cells 0]]} {
+            continue
+        }
+        insert_buffer -net [$net getName] -buffer_cell $::buffer_cell -buffer_name port_buffer -net_name port_buffer
+        incr added
+    }
+    return $added
 }
 
 # Terminals of every net before the repair, to find the nets whose wires no longer fit
@@ -60,14 +84,36 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 set before [net_terminals]
+# Shift mode: a top scan port reaches a slice's first scan flop behind the slice's own clock insertion, which the
+# shift constraints' hold check sees and the functional repair does not, so every scan input of a block gets a
+# chain of delay cells at its pin (shift runs at 150 ns, so setup does not feel them)
+set delayed 0
+foreach inst [[block_of] getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match {scan_in*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        for {set count 0} {$count < $block_scan_in_delay_cells} {incr count} {
+            insert_buffer -load_pins [get_pins [iterm_path $iterm]] -buffer_cell $clock_long_delay_cell \
+                -buffer_name scan_hold -net_name scan_hold
+        }
+        incr delayed
+    }
+}
+puts "eco: $delayed block scan inputs behind delay cells"
+puts "eco: [buffer_ports_one_by_one] more port buffers"
+
 # Sign-off's extraction can read the worst paths slower than this one, so setup keeps the level's extra margin
 if {![info exists eco_setup_extra]} {
     set eco_setup_extra 0.0
 }
 repair_design
+puts "eco: [buffer_ports_one_by_one] more port buffers after the design repair"
 repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_extra}] -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-
 report_corner_slacks $repair_corners
 detailed_placement
 set after [net_terminals]

@@ -75,5 +75,6 @@ foreach block $blocks {
 }
 set out [open $build_dir/final.stream w]
 puts $out [join [list --def $build_dir/final.def --design $design --tech $klayout_tech --map $klayout_map \
-    --allow-empty $gds_allow_empty --lef {*}$lefs --gds {*}$layouts] \n]
+    --allow-empty $gds_allow_empty --lef {*}$lefs --gds {*}$layouts \
+    {*}[expr {[llength $blocks] ? [list --blocks {*}$blocks] : {}}]] \n]
 close $out

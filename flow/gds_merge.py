@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--allow-empty", default="")
+    parser.add_argument("--blocks", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -37,6 +38,27 @@ def main():
 
     for gds in args.gds:
         layout.read(gds)
+
+    # The reader turns a hardened block about its DEF location without moving it back into its outline, so each
+    # turned or mirrored block is shifted until its LEF outline starts at that location again
+    for block in args.blocks:
+        size = None
+        for lef in args.lef:
+            text = open(lef).read()
+            found = re.search(r"MACRO\s+" + re.escape(block) + r"\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
+            if found:
+                size = (float(found.group(1)), float(found.group(2)))
+                break
+        if size is None:
+            sys.exit(f"gds_merge: no LEF outline for block {block}")
+        for inst in list(top.each_inst()):
+            if inst.cell.name != block:
+                continue
+            trans = inst.dcplx_trans
+            turn = db.DCplxTrans(1.0, trans.angle, trans.is_mirror(), 0.0, 0.0)
+            corner = db.DBox(0, 0, size[0], size[1]).transformed(turn).p1
+            inst.dcplx_trans = db.DCplxTrans(1.0, trans.angle, trans.is_mirror(), trans.disp - db.DVector(corner))
+            print(f"gds_merge: {block} at {inst.dcplx_trans}")
 
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     missing = []
