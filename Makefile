@@ -205,7 +205,7 @@ ci-equivalence:
 	$(MAKE) equivalence-ldpc_dec || $(call listed_miss,equivalence_ldpc_dec)
 
 CI_STEPS := tool-check model-test lint signoff-function synth ci-equivalence flow flow-check flow-check-turned \
-	signoff-early equivalence-layout-cn_slice
+	signoff-early equivalence-layout-cn_slice equivalence-layout-ldpc_dec
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -129,6 +129,56 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - 28,706 edges
      - not routed
      - not kept
+   * - r007
+     - fe62e41
+     - cn_slice
+     - GDS (1,045 um tall)
+     - 0.000
+     - 0.000
+     - +0.037 (fast, flow)
+     - none
+     - 0
+     - 58.5% of the rows placed
+   * - r007
+     - fe62e41
+     - ldpc_dec
+     - global route (overflow)
+     - -2.486 (global route)
+     - -88.8
+     - -0.031
+     - 71,712 edges
+     - not routed
+     - 830,616 um2 of cells (slices 1,040 um, same netlist)
+   * - r007a to r007j
+     - experiments
+     - ldpc_dec
+     - global route, two detailed routes stopped
+     - see record
+     - see record
+     - see record
+     - 28,858 to 182,252 edges
+     - 117,820 and 437,235 violations
+     - not kept
+   * - r008
+     - 921cb5b
+     - cn_slice
+     - GDS and sign-off, functional workload (925 um tall)
+     - 0.000
+     - 0.000
+     - +0.037 (fast, flow)
+     - none
+     - 0
+     - 61.6% of the rows at the floorplan, 69.9% placed
+   * - r008
+     - 921cb5b
+     - ldpc_dec
+     - GDS after the timing ECO
+     - +0.317 (extracted)
+     - 0.000
+     - +0.068 (fast)
+     - none (22,132 edges at global route, route completes)
+     - 0, 0 antenna faults
+     - see record
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -139,4 +189,4 @@ check (33 and 101 items) with its deliberate failure, and the early sign-off che
 runs/signoff.csv holds the figures that the sign-off command writes with --record.
 
 Records: r001-first-placement.rst, r003-placement-repair.rst, r004-first-full-pass.rst, r005-upright-banks.rst
-(with r006).
+(with r006), r007-spine-congestion.rst (with the experiments r007a to r007j), r008-bays.rst.

@@ -47,3 +47,36 @@ that the bays' rows keep the central region's sites (98.3% of the trial's wire l
 
 The worst setup paths after extraction run from out_ready into the output data registers: the port drives four
 loads at 0.276 pF and a hold buffer of the smallest size, and the 50% input budget leaves 4 ns for them.
+
+Timing ECO and the first sign-off run of the top
+------------------------------------------------
+
+The new stage 11_eco extracts the routed wires, repairs setup and hold on them, gives every port its own buffer
+again, puts three delay cells ahead of each slice's scan input, strips the wires of every changed net and routes
+them again. A first sign-off run of the top without the mutant step, on an earlier ECO, passed placement, antenna,
+grid, equivalence (synthesized and RTL), parasitics, crossings (with the entries added to the configuration),
+bench, gate-level simulation, coverage, power, routing and IR drop. It found:
+
+* setup -0.081 ns at the slow corner on one path into a slice (the ECO now keeps 0.15 ns more setup margin);
+* capture-mode setup and output budgets from rst_core_n (-1.81 ns to out_valid) and shift-mode hold at the
+  slices' scan inputs (-1.56 ns slow, 12 endpoints): the delay cells above answer the second, the first is open;
+* four ports with logic beside or without their buffer (scan_in[12], scan_in[18], scan_in[19], trst_n);
+* LVS: the GDS merge turned the rotated and mirrored slices about their DEF location without moving them back
+  into their outline, so three slices lay outside the die in the GDS. The merge now shifts each turned block
+  until its LEF outline starts at its DEF location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top after the ECO (flow's extraction)
+     - slow
+     - fast
+   * - setup
+     - +0.317 ns
+     - +2.219 ns
+   * - hold
+     - +0.229 ns
+     - +0.068 ns
+   * - nets routed again, violations left
+     - 2,788, 0
+     - 

@@ -66,6 +66,11 @@ what = "constant_output"
 names = ["hreadyout", "hresp"]
 reason = "the register slave answers every transfer in one cycle with OKAY, so hreadyout stays high and hresp low"
 
+[[allow]]
+what = "unread_input"
+names = ["desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]", "htrans[0]", "hburst", "hprot", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "descriptor bits 63:48 are reserved; the register slave needs only htrans[1] to tell a transfer from idle, ignores burst and protection as AHB-Lite allows, and no register field is wider than 10 bits"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist.bist_active", "u_bist.done", "u_clock.u_capture_core.shift_grant", "u_clock.u_capture_hclk.shift_grant", "u_clock.u_stagger.idle_core", "u_clock.u_stagger.idle_hclk", "u_regs.u_core.loop_acknowledge", "u_regs.u_host.loop_request", "u_tap.start_acknowledge", "u_tap.start_request"]
