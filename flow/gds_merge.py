@@ -72,7 +72,10 @@ def main():
     out = db.Layout()
     out.dbu = layout.dbu
     out.cell(out.add_cell(args.design)).copy_tree(top)
-    out.write(args.out)
+    # No time stamps, so that the same layout always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    out.write(args.out, save)
     print(f"gds_merge: wrote {args.out} with {out.cells()} cells")
 
 
