@@ -76,20 +76,19 @@ First review
      - SRAM input hold (0.8 to 1.05 ns) would take most of the 2% hold-buffer target.
      - medium
      - SRAM clock pins are tapped about 0.5 ns ahead of their port registers.
-     - clock and hold checks (make checks) and the flow's reports: SRAM clock pins 0.48 ns ahead of the top's
-       registers, hold cells 1.96% of the top's cell area and 0.16% of the slice's (run r004); the routed top is not
-       measured
+     - clock and hold checks (make checks) and the flow's reports: SRAM clock pins 0.52 ns ahead of the top's
+       register mean, hold cells 1.12% of the routed top's cell area and 0.18% of the slice's (run r008)
    * - R11
      - Tap landings over the slices would put top-level Metal5 inside a slice.
      - medium
      - All ten taps land on the central region's north and south edges; slices are fed at their inner edge.
-     - slice: sign-off grid, routing and IR pass (runs r004, r005); top: not routed, not run
+     - sign-off grid, routing and IR pass at both levels (run r008; the top's run left out the mutant step)
    * - R12
      - One tap per rail cannot hold the top's share of the IR drop.
      - medium
      - Five VDD and five VSS taps with an edge bus per net.
-     - slice: sign-off IR 0.225% of the supply with the functional workload (limit 0.6%, run r004), shift workload
-       in run r005; top: not run
+     - slice: sign-off IR 0.302% functional and 0.045% shift (limit 0.6%); top: functional IR within its 1.0%
+       share (run r008); the top's shift workload is not run
 
 Second review
 -------------
@@ -172,8 +171,9 @@ Layout findings
        680 TopMetal1 tracks; global route overflows (132,486 congested edges, TopMetal1 at 133%).
      - high
      - Banks upright in two rows, pin channels running into the spine; congestion falls to 61,035, now in the
-       spine, whose cells are about twice the plan's area. Not closed: the top does not route yet.
-     - runs r004 and r005 (global route)
+       spine, whose cells are about twice the plan's area; with the queue and buffer moved to the bays (L4) the
+       top routes.
+     - runs r004, r005 and r008 (global and detailed route)
    * - L2
      - Scan capture from four scan_en phases: the stagger ring runs on for two or three tck edges after scan_en
        falls, so 9 flops of u_slice3 capture differently; SRAMs written during shift make 9 read registers X.
@@ -200,6 +200,8 @@ Layout findings
      - The two rotators, six-level shifters spread over the spine's 1,600 um, carry most of the remaining
        congestion (71,712 congested edges with them, 28,858 with a plain bank select in their place).
      - high
-     - Not fixed. Splitting each rotator per slice side made it worse (182,252). The read and inverse rotations
-       fall in cycles of the same parity, so sharing one rotator needs the inverse rotation moved a cycle earlier.
+     - No change: with L4 fixed the top routes with the rotators as they are (run r008). Splitting each rotator per
+       slice side made it worse (182,252). The read and inverse rotations fall in cycles of the same parity (13,269
+       of 14,461 rotate cycles of the bench run codes also carry a write), so one shared rotator would need the
+       inverse rotation a cycle earlier.
      - run r007 (global route experiments)
