@@ -20,9 +20,13 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_core hclk}] -to [
 set_false_path -hold -from [get_clocks {clk_core hclk}] -to [get_clocks tck]
 
 # The three resets assert asynchronously and are released through synchronizers in their own domains, and in test
-# modes they reach the registers straight from the pins. A core period bounds their spread. The core reset goes on
-# into the slices, which take 3 ns of that period from their own pins, so the top has 5 ns up to them.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_core_n]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {hresetn trst_n}]
+# modes they reach the registers and the port handshakes straight from the pins. A core period bounds their spread.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n hresetn trst_n}]
+# The core reset goes on into the slices, which take 3 ns of that period from their own pins, so the top has 5 ns up
+# to them. Read flat, with the slices' netlists in place, the whole period runs on to their registers.
+set slice_reset_pins [get_pins -quiet u_slice*/rst_n -filter "is_hierarchical == 0"]
+if {[llength $slice_reset_pins]} {
+    set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_core_n] -to $slice_reset_pins
+}
 # Reset release is retimed by the synchronizers, or held still by the tester in test modes, so no hold check applies
 set_false_path -hold -from [get_ports {rst_core_n hresetn trst_n}]

@@ -126,8 +126,9 @@ set sram_clock_lead 0.5
 set setup_margin 0.05
 set hold_margin 0.05
 set sram_hold_margin 0.1
-# Delay cells ahead of each slice's scan input, for hold in shift (run r008: 1.56 ns short at the slow corner)
-set block_scan_in_delay_cells 3
+# Delay cells ahead of each slice's scan input, for hold in shift (run r008: 1.56 ns short at the slow corner before
+# the first three, 0.084 ns at the fast corner after them)
+set block_scan_in_delay_cells 4
 # Setup margin added in the ECO on the routed layout: sign-off's extraction read the worst path 0.125 ns slower
 set eco_setup_extra 0.15
 
