@@ -46,8 +46,9 @@ endef
 check_summary = tclsh checks/summarize.tcl '$(1)' $(CHECK_INPUTS) $(2) '$(3)' $(4)
 
 # All four checks run, whatever each gives, and the summary lines close the output
-CHECKS := flat clock hold shift
-CHECK_SUMMARIES = $(addprefix $(CHECK_DIR)/,flat_timing.summary clock_tree.summary hold_cells.summary shift_edges.summary)
+CHECKS := flat clock hold shift exceptions
+CHECK_SUMMARIES = $(addprefix $(CHECK_DIR)/,flat_timing.summary clock_tree.summary hold_cells.summary shift_edges.summary \
+	exceptions.summary)
 
 .PHONY: checks checks-bad checks-summary $(addprefix check-,$(CHECKS)) $(addprefix check-,$(addsuffix -bad,$(CHECKS)))
 checks:
@@ -124,6 +125,13 @@ check-shift: $(addprefix check-shift-,$(CHECK_CORNERS))
 	@$(call check_summary,shift edges,$(CHECK_DIR)/shift_edges.rpt,spacing_ns:LOW,\
 		$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/shift/$(corner).result))
 
+# Proof of the false hold paths that the shift constraints set inside the register loop
+check-exceptions: check-views
+	$(call check_session,checks/shift_false_paths.tcl,$(CHECK_DIR)/exceptions/shift_false_paths.log,$(call check_views,slow) \
+		CHECK_SDC=$(CHECK_SHIFT_SDC) CHECK_REPORT=$(CHECK_DIR)/exceptions/shift_false_paths.rpt)
+	@$(call check_summary,shift false paths,$(CHECK_DIR)/exceptions.rpt,unproved:HIGH endpoints:LOW,\
+		$(CHECK_DIR)/exceptions/shift_false_paths.result)
+
 # Bad inputs
 # Each target feeds one check an input that must fail it, and passes only when the check fails for that reason.
 BAD_DIR = $(CHECK_DIR)/bad
@@ -179,3 +187,12 @@ check-shift-bad: check-views
 	$(call check_session,checks/shift_edges.tcl,$(BAD_DIR)/shift.log,$(call check_views,slow) \
 		CHECK_SDC=$(BAD_DIR)/shift.sdc CHECK_SPACING_NS=$(SHIFT_SPACING_NS) CHECK_REPORT=$(BAD_DIR)/shift.rpt)
 	$(call expect_failure,$(BAD_DIR)/shift.result,spacing_ns,$$2 < $(SHIFT_SPACING_NS))
+
+# Shift false paths: scan_en left free, so that no scan enable is known to be high
+check-exceptions-bad: check-views
+	@mkdir -p $(BAD_DIR)
+	sed '/^set_case_analysis 1 \[get_ports scan_en\]/d' $(CHECK_SHIFT_SDC) > $(BAD_DIR)/shift_scan_en_free.sdc
+	! grep -q 'get_ports scan_en\]' $(BAD_DIR)/shift_scan_en_free.sdc
+	$(call check_session,checks/shift_false_paths.tcl,$(BAD_DIR)/exceptions.log,$(call check_views,slow) \
+		CHECK_SDC=$(BAD_DIR)/shift_scan_en_free.sdc CHECK_REPORT=$(BAD_DIR)/exceptions.rpt)
+	$(call expect_failure,$(BAD_DIR)/exceptions.result,unproved,$$2 > 0)

@@ -29,5 +29,6 @@ source constraints/ldpc_dec/crossings.sdc
 # In shift the host and core trees both carry shift_clk_g0, about 2 ns apart, and the register loop's words cross
 # between them. Every scan flop then loads its scan input (the cell's next state is SCD while SCE is high), so the
 # data pins at these crossings capture nothing; the chains cross between the trees through lockup latches.
+# make check-exceptions shows on the netlist that every path they cover ends at such a D pin.
 set_false_path -hold -from [get_cells {u_regs/u_host/*}] -to [get_cells {u_regs/u_core/*}]
 set_false_path -hold -from [get_cells {u_regs/u_core/*}] -to [get_cells {u_regs/u_host/*}]
