@@ -429,8 +429,9 @@ domain. The table gives what each one clears alone, and its minimum length.
      - 2 tck cycles (100 ns)
 
 No port accepts a transfer while the logic behind it is in reset. llr_ready, desc_ready and out_valid are 0 from the
-assertion of rst_core_n until its synchronized release, which comes on the second or third rising clk_core edge after
-rst_core_n rises. hreadyout stays 1 during hresetn, and a transfer has no
+assertion of rst_core_n until the first rising clk_core edge after its synchronized release, so they can rise on the
+third or fourth rising edge after rst_core_n rises. llr_valid, desc_valid and out_ready are ignored over the same
+time. hreadyout stays 1 during hresetn, and a transfer has no
 effect until the synchronized release of hresetn, on the second or third rising hclk edge after hresetn rises. After a core reset the core reloads CONTROL from the hclk side within 24 hclk cycles, and
 until then uses the reset values (enable 1, max_iterations 8, beta 1).
 

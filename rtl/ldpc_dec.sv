@@ -99,14 +99,29 @@ module ldpc_dec
     wire [29:0]          bist_fail_vector;
 
     // Port gating
-    wire                 ports_open = ~bist_active & core_reset_n;
+    // A register at each edge clears as the core reset asserts and opens the ports one cycle after its release, so
+    // that the reset tree, which spans the die from the south-west corner, never reaches a port within the cycle.
+    reg                  west_open;
+    reg                  east_open;
+    wire                 west_ports_open = west_open & ~bist_active;
+    wire                 east_ports_open = east_open & ~bist_active;
     wire                 ingest_llr_ready;
     wire                 release_desc_ready;
     wire                 release_out_valid;
 
-    assign llr_ready  = ingest_llr_ready & ports_open;
-    assign desc_ready = release_desc_ready & ports_open;
-    assign out_valid  = release_out_valid & ports_open;
+    always @(posedge core_clock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            west_open <= 1'b0;
+            east_open <= 1'b0;
+        end else begin
+            west_open <= 1'b1;
+            east_open <= 1'b1;
+        end
+    end
+
+    assign llr_ready  = ingest_llr_ready & west_ports_open;
+    assign desc_ready = release_desc_ready & west_ports_open;
+    assign out_valid  = release_out_valid & east_ports_open;
 
     // Ingest and banks
     wire                 ing_wr_valid;
@@ -276,7 +291,7 @@ module ldpc_dec
         .clk                (core_clock),
         .rst_n              (core_reset_n),
         .flush              (flush),
-        .llr_valid          (llr_valid & ports_open),
+        .llr_valid          (llr_valid & west_ports_open),
         .llr_ready          (ingest_llr_ready),
         .llr_data           (llr_data),
         .llr_tag            (llr_tag),
@@ -402,7 +417,7 @@ module ldpc_dec
         .rst_n              (core_reset_n),
         .scan_en            (scan_en),
         .flush              (flush),
-        .desc_valid         (desc_valid & ports_open),
+        .desc_valid         (desc_valid & west_ports_open),
         .desc_ready         (release_desc_ready),
         .desc_data          (desc_data),
         .lookup_valid       (lookup_valid),
@@ -426,7 +441,7 @@ module ldpc_dec
         .dec_fail           (dec_fail),
         .dec_iterations     (dec_iterations),
         .out_valid          (release_out_valid),
-        .out_ready          (out_ready & ports_open),
+        .out_ready          (out_ready & east_ports_open),
         .out_data           (out_data),
         .out_last           (out_last),
         .out_tag            (out_tag),
