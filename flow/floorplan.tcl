@@ -138,5 +138,25 @@ foreach stripe $stripes {
 place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 1 -min_distance_in_tracks -corner_avoidance 0 \
     {*}$excluded
 
+# Cells keep clear of the pin ranges by pin_keepout, since a pin's shape at the edge can shut in the pins of a cell
+# in the edge row
+if {$pin_keepout > 0} {
+    set die [[block_of] getDieArea]
+    set depth [dbu $pin_keepout]
+    foreach side $pin_sides {
+        lassign $side patterns edge begin end
+        set begin [dbu $begin]
+        set end [dbu $end]
+        switch $edge {
+            bottom {set box [list $begin [$die yMin] $end [expr {[$die yMin] + $depth}]]}
+            top {set box [list $begin [expr {[$die yMax] - $depth}] $end [$die yMax]]}
+            left {set box [list [$die xMin] $begin [expr {[$die xMin] + $depth}] $end]}
+            right {set box [list [expr {[$die xMax] - $depth}] $begin [$die xMax] $end]}
+        }
+        odb::dbBlockage_create [block_of] {*}$box
+    }
+    puts "floorplan: cells keep $pin_keepout um clear of [llength $pin_sides] pin ranges"
+}
+
 report_design_area
 save_stage 1_floorplan

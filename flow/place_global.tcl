@@ -25,6 +25,7 @@ proc macro_count {net} {
 
 set block [block_of]
 set held {}
+set band_of {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK" || [lsearch $macros [[$inst getMaster] getName]] < 0} {
         continue
@@ -36,11 +37,12 @@ foreach inst [$block getInsts] {
             || [macro_count $net] != 1} {
             continue
         }
+        set pin [$iterm getBBox]
         foreach other [$net getITerms] {
             set cell [$other getInst]
             if {$cell ne $inst && [sequential $cell] && ![dict exists $held $cell]} {
                 lappend registers $cell
-                dict set held $cell 1
+                dict set held $cell [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
             }
         }
     }
@@ -75,6 +77,7 @@ foreach inst [$block getInsts] {
     set group [odb::dbGroup_create $region $name]
     foreach cell $registers {
         $group addInst $cell
+        dict set band_of $cell [list $side $band]
     }
     puts "place: [llength $registers] registers of [plain_name $inst] held in [lmap value $band {microns $value}]"
 }
@@ -82,5 +85,29 @@ foreach inst [$block getInsts] {
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 global_placement -density $place_density
+
+# Where the level asks for it, each register then moves along the band to the level of its own SRAM pin. The
+# placer leaves a register where its fanout pulls it, up to 680 um from the pin along a 784 um edge at the top, and
+# the SRAM output's own drive cannot carry that wire within the 0.6 ns that the read leaves (run r009).
+set moved 0
+if {!$registers_at_pins} {
+    set band_of {}
+}
+dict for {cell place} $band_of {
+    lassign $place side band
+    lassign [dict get $held $cell] pin_x pin_y
+    lassign [$cell getLocation] x y
+    set width [[$cell getMaster] getWidth]
+    set height [[$cell getMaster] getHeight]
+    lassign $band band_x1 band_y1 band_x2 band_y2
+    if {$side in {left right}} {
+        set y [expr {min(max($pin_y - $height / 2, $band_y1), $band_y2 - $height)}]
+    } else {
+        set x [expr {min(max($pin_x - $width / 2, $band_x1), $band_x2 - $width)}]
+    }
+    $cell setLocation $x $y
+    incr moved
+}
+puts "place: $moved registers moved level with their SRAM pins"
 
 save_stage 4_place_global

@@ -30,6 +30,7 @@ set macro_halo {4 4}
 set pin_sides {
     {{*} left 800 921 {Metal3}}
 }
+set pin_keepout 0
 
 # Power grid
 # Metal5 stripes of each net are centred on a rail of their own net, and their pattern is the same seen from either
@@ -63,6 +64,7 @@ set scan_first_stage {(^|[./])stage1($|[$\[_])}
 # Placement
 set place_density 0.65
 set port_register_depth 20
+set registers_at_pins 0
 set scan_enable_fanout 8
 
 # Clocks of the stand-in constraints, used while constraints/ has none for this level

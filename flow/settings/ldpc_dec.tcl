@@ -47,8 +47,10 @@ foreach row $bank_rows {
 
 # The descriptor queue in the west bay and the decoded-bit buffer in the east bay, at the ends of the spine and
 # next to their ports, pins down. In the spine, where they lay first, the pair closed the even bank's pin channels.
-# Each lies where Metal5 VDD stripes cross its VDD and VDDARRAY pins, 20 um below the north slice.
-lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_release[./]u_output[./]u_buffer} {{2430 1023.66 R0}}]
+# Each lies where Metal5 VDD stripes cross its VDD and VDDARRAY pins. The buffer keeps only its halo to the north slice,
+# so that the 75 um under its pin edge hold the output logic and every wire into the bay (run r009: 207% of what
+# detailed routing can fill at its pin edge, with 59 um).
+lappend macro_placement [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_release[./]u_output[./]u_buffer} {{2430 1039.66 R0}}]
 lappend macro_placement [list RM_IHPSG13_1P_64x64_c2_bm_bist {^u_release[./]u_bursts[./]u_queue} {{25.52 1150 R0}}]
 set macro_halo {4 4}
 
@@ -60,6 +62,8 @@ set pin_sides {
     {{out_*} right 1086 1114 {Metal3 Metal5}}
     {{h* irq t* test_mode scan_*} bottom 812 2428 {Metal2 Metal4}}
 }
+# One row under the pins stays free of cells (run r009: DRT-0073, a cell in the edge row under the AHB pins)
+set pin_keepout 3.78
 
 # Power grid
 # Metal5 stripes meet the slices' power pins, those of the south slices at y = 49.14 + 37.8k (VDD) and
@@ -112,6 +116,8 @@ set scan_first_stage {(^|[./])stage1($|[$\[_])}
 # Placement
 set place_density 0.60
 set port_register_depth 20
+# Registers at the SRAM outputs stay level with their pins
+set registers_at_pins 1
 set scan_enable_fanout 8
 
 # Clocks of the stand-in constraints, used while constraints/ has none for this level
