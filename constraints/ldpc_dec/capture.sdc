@@ -20,8 +20,13 @@ source constraints/ldpc_dec/scan_ports_unused.sdc
 source constraints/ldpc_dec/crossings.sdc
 
 # scan_en stays free here because its fall is the capture request. The capture controllers synchronize it and open
-# their gates two core cycles later, so it must settle at every scan enable within one core period. The top takes
-# 5 ns of it up to the slices' pins and every scan enable of its own, the slices the other 3 ns.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_en]
+# their gates two core cycles later, so it must settle at every scan enable within one core period.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_en]
+# The slices take 3 ns of that period from their own pins, so the top has 5 ns up to them. Read flat, with the
+# slices' netlists in place, the whole period runs on to their scan enables.
+set slice_scan_enable_pins [get_pins -quiet u_slice*/scan_en -filter "is_hierarchical == 0"]
+if {[llength $slice_scan_enable_pins]} {
+    set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_en] -to $slice_scan_enable_pins
+}
 # The synchronizers retime the fall of scan_en, so it has no hold check
 set_false_path -hold -from [get_ports scan_en]
