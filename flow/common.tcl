@@ -50,8 +50,9 @@ proc read_views {} {
     }
 }
 
-# The functional constraints, or a stand-in with the clocks alone while constraints/ has none for this level
-proc read_constraints {} {
+# The functional constraints, or a stand-in with the clocks alone while constraints/ has none for this level, and
+# then the level's own additions for the layout flow
+proc read_constraints {{flow_additions 1}} {
     set sdc constraints/$::level/func.sdc
     if {![file exists $sdc]} {
         set sdc $::build_dir/stand_in.sdc
@@ -70,6 +71,11 @@ proc read_constraints {} {
         puts "constraints: stand-in $sdc"
     }
     read_sdc $sdc
+    if {$flow_additions} {
+        foreach extra $::flow_constraints {
+            read_sdc $extra
+        }
+    }
 }
 
 proc load_stage {name} {

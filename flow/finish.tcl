@@ -28,10 +28,11 @@ foreach corner $repair_corners {
 }
 file delete $build_dir/final_nominal.spef
 
-read_constraints
+# The hand-off constraints are the functional ones alone
+read_constraints 0
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_constraints
+read_constraints 0
 set_propagated_clock [all_clocks]
 
 write_sdc $build_dir/final.sdc

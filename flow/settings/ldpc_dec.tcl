@@ -113,6 +113,9 @@ for {set chain 12} {$chain < 20} {incr chain} {
 set scan_enable scan_en
 set scan_first_stage {(^|[./])stage1($|[$\[_])}
 
+# Constraints that the flow reads after the functional ones: scan_en's tree is timed as capture mode bounds it
+set flow_constraints {constraints/ldpc_dec/flow_scan_enable.sdc}
+
 # Placement
 set place_density 0.60
 set port_register_depth 20
