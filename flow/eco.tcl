@@ -104,6 +104,32 @@ foreach inst [[block_of] getInsts] {
     }
 }
 puts "eco: $delayed block scan inputs behind delay cells"
+
+# A scan input port into the level's own first flop is timed against the mean arrival of both levels' registers in
+# the flat check, which comes later than this level's own (run r009: -0.041 ns of shift hold at the fast corner), so
+# it gets delay cells as well
+set delayed 0
+if {[info exists port_scan_in_delay_cells] && $port_scan_in_delay_cells > 0} {
+    foreach bterm [[block_of] getBTerms] {
+        set net [$bterm getNet]
+        if {![string match {scan_in*} [$bterm getName]] || $net eq "NULL"} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] in $blocks} continue
+            set iterm
+        }]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        for {set count 0} {$count < $port_scan_in_delay_cells} {incr count} {
+            insert_buffer -load_pins [get_pins [lmap iterm $loads {iterm_path $iterm}]] \
+                -buffer_cell $clock_long_delay_cell -buffer_name scan_hold -net_name scan_hold
+        }
+        incr delayed
+    }
+}
+puts "eco: $delayed scan input ports behind delay cells"
 puts "eco: [buffer_ports_one_by_one] more port buffers"
 
 # Sign-off's extraction can read the worst paths slower than this one, so setup keeps the level's extra margin

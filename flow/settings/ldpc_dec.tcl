@@ -138,6 +138,8 @@ set sram_hold_margin 0.1
 # Delay cells ahead of each slice's scan input, for hold in shift (run r008: 1.56 ns short at the slow corner before
 # the first three, 0.084 ns at the fast corner after them)
 set block_scan_in_delay_cells 4
+# and at each scan input port that goes into a top flop
+set port_scan_in_delay_cells 1
 # Setup margin added in the ECO on the routed layout: sign-off's extraction read the worst path 0.125 ns slower
 set eco_setup_extra 0.15
 
