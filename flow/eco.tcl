@@ -78,6 +78,42 @@ proc net_terminals {} {
     return $terminals
 }
 
+# Nets that are new or whose pins changed or moved lose their wires and are routed again, then fill, and the
+# extracted wires are read back
+proc route_changes {before after} {
+    set rerouted 0
+    foreach net [[block_of] getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr rerouted
+        }
+    }
+    puts "eco: $rerouted nets routed again"
+
+    global_route -end_incremental
+    detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -bottom_routing_layer [lindex $::signal_layers 0] \
+        -top_routing_layer [lindex $::signal_layers end] -droute_time_limit $::route_time_limit
+
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose
+    check_antennas
+
+    read_extracted eco_after
+    report_corner_slacks $::repair_corners
+}
+
+proc worst_setup {} {
+    return [tcl::mathfunc::min {*}[lmap corner $::repair_corners {worst_slack -max -scene $corner}]]
+}
+
 remove_fillers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -142,35 +178,23 @@ repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_extra}] -sk
 repair_timing -hold -hold_margin $hold_margin
 report_corner_slacks $repair_corners
 detailed_placement
-set after [net_terminals]
+route_changes $before [net_terminals]
 
-# Nets that are new or whose pins changed or moved lose their wires and are routed again
-set rerouted 0
-foreach net [[block_of] getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
+# Further rounds repair setup on the newly extracted wires while the slow corner misses the ECO's margin, since
+# rerouting the changed nets can take back part of what the repair gained
+if {![info exists eco_rounds]} {
+    set eco_rounds 3
 }
-puts "eco: $rerouted nets routed again"
-
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] -droute_time_limit $route_time_limit
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_antennas
-
-read_extracted eco_after
-report_corner_slacks $repair_corners
+for {set round 2} {$round <= $eco_rounds && [worst_setup] < $setup_margin + $eco_setup_extra} {incr round} {
+    puts "eco: round $round"
+    remove_fillers
+    global_route -start_incremental
+    set before [net_terminals]
+    repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_extra}] -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin
+    report_corner_slacks $repair_corners
+    detailed_placement
+    route_changes $before [net_terminals]
+}
 
 save_stage 11_eco
