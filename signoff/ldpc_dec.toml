@@ -48,7 +48,7 @@ name = "cn_slice"
 lef = "build/flow/cn_slice/cn_slice.lef"
 gds = "build/flow/cn_slice/final.gds"
 lib = { slow = "build/flow/cn_slice/cn_slice_slow.lib", typical = "build/flow/cn_slice/cn_slice_typ.lib", fast = "build/flow/cn_slice/cn_slice_fast.lib" }
-report = "build/signoff/cn_slice-func/report.json"
+report = "build/signoff/cn_slice-$workload/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
