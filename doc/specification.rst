@@ -564,3 +564,11 @@ in the south strip. The
 slices have their grid on Metal5 and TopMetal1 and their power pins at the ends of the Metal5 stripes on their inner
 edge, which the top's stripes abut. The IR-drop limit of 2% at 1.25 times the heavier load is 1.6% at the workload's
 own power; it is shared as 1.0% for the top and 0.6% for a slice, since the two drops add.
+
+RTL freeze
+----------
+
+The RTL in rtl/ is frozen at commit 7caa147, after the first full pass of both levels to GDS and sign-off. At that
+commit the testbench reaches 99.2% of the top's lines and 98.7% of its branches, and 97.5% and 96.8% of the slice's
+(sign-off runs of run r010). From the freeze on, a change to rtl/ needs a reason from a report, a review finding or
+a failing test, and its commit names that reason.
