@@ -44,8 +44,7 @@ First review
      - bench run capture (pulse count at the ports, and no pulse within four tck periods of a short request).
        The bench holds the RTL assertions on the pulse count off in test mode, with every other design assertion.
        Netlist shift, capture and shift again from four scan_en phases (make scan-capture): the same captured
-       values and two pulses at every flop after the fixes of L2, on the placed netlists of run r005; the routed
-       top is not run.
+       values and two pulses at every flop, on the routed netlists of runs r009 and r010.
    * - R5
      - Ingest could overwrite a freed half while the old codeword still writes it.
      - medium
@@ -71,24 +70,28 @@ First review
      - medium
      - West pins go one per track on Metal3 and Metal5, in the bay between the west slices where the top's Metal5
        stripes leave a gap (133 tracks between y 1,086 and 1,114 um).
-     - floorplan check (pin sides); global route of run r008 completes
+     - floorplan check (pin sides); global route of runs r008 to r010 completes (r009's first attempt overflowed
+       at the decoded-bit buffer's pins in the east bay, which now has 75 um below it)
    * - R10
      - SRAM input hold (0.8 to 1.05 ns) would take most of the 2% hold-buffer target.
      - medium
      - SRAM clock pins are tapped about 0.5 ns ahead of their port registers.
-     - clock and hold checks (make checks) and the flow's reports: SRAM clock pins 0.52 ns ahead of the top's
-       register mean, hold cells 1.12% of the routed top's cell area and 0.18% of the slice's (run r008)
+     - clock and hold checks (make checks) and the flow's reports: SRAM clock pins 0.45 ns ahead of the top's
+       register mean, hold cells 1.18% of the routed top's cell area and 0.18% of the slice's (run r010). The
+       skew over both levels, 0.926 ns, misses the 0.8 ns target, because the top's tree ends about 0.3 ns later
+       than the slices' after routing.
    * - R11
      - Tap landings over the slices would put top-level Metal5 inside a slice.
      - medium
      - All ten taps land on the central region's north and south edges; slices are fed at their inner edge.
-     - sign-off grid, routing and IR pass at both levels (run r008; the top's run left out the mutant step)
+     - sign-off grid and routing pass at both levels (slice run r008, top run r010)
    * - R12
      - One tap per rail cannot hold the top's share of the IR drop.
      - medium
      - Five VDD and five VSS taps with an edge bus per net.
-     - slice: sign-off IR 0.302% functional and 0.045% shift (limit 0.6%); top: functional IR within its 1.0%
-       share (run r008); the top's shift workload is not run
+     - slice: sign-off IR 0.302% functional and 0.045% shift (limit 0.6%, runs r008 and r010). Top: 1.33% VDD and 1.68%
+       VSS functional (run r010) now that each slice's own power is counted, against the 1.0% share, so five taps a
+       net do not hold it yet (see runs/r009-test-modes-and-ports.rst); shift workload 0.18% VDD and 0.24% VSS (run r010)
 
 Second review
 -------------

@@ -179,6 +179,56 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - none (22,132 edges at global route, route completes)
      - 0, 0 antenna faults
      - see record
+   * - r009a
+     - ceef798
+     - ldpc_dec
+     - global route (overflow)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 13,583 edges, 207% at the buffer's pins
+     - not routed
+     - same floorplan as r008
+   * - r009b
+     - ceef798, buffer moved
+     - ldpc_dec
+     - GDS after the timing ECO
+     - -0.208 (extracted)
+     - -3.662
+     - +0.065 (fast)
+     - none
+     - 0
+     - see record
+   * - r009c
+     - 7caa147, registers at the SRAM pins
+     - ldpc_dec
+     - detailed routing stopped (DRT-0073)
+     - -0.305 (global route)
+     - -1.060
+     - +0.214 (slow)
+     - none
+     - no pin access for one cell
+     - see record
+   * - r009
+     - 78d2bcc
+     - ldpc_dec
+     - GDS after the timing ECO; sign-off run stopped after LVS
+     - +0.017 (extracted); sign-off capture -4.748 (scan_en)
+     - 0.000
+     - +0.068 (fast)
+     - none (51,160 edges at the first pass)
+     - 0, 0 antenna faults
+     - see record
+   * - r010
+     - 4d50414
+     - ldpc_dec
+     - GDS after three ECO rounds; sign-off in both workloads
+     - +0.031 (extracted); sign-off -0.109
+     - 0.000 (extracted)
+     - +0.069 (fast)
+     - none (42,998 edges at the first pass)
+     - 0, 0 antenna faults
+     - see record
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -189,4 +239,5 @@ check (33 and 101 items) with its deliberate failure, and the early sign-off che
 runs/signoff.csv holds the figures that the sign-off command writes with --record.
 
 Records: r001-first-placement.rst, r003-placement-repair.rst, r004-first-full-pass.rst, r005-upright-banks.rst
-(with r006), r007-spine-congestion.rst (with the experiments r007a to r007j), r008-bays.rst.
+(with r006), r007-spine-congestion.rst (with the experiments r007a to r007j), r008-bays.rst,
+r009-test-modes-and-ports.rst (with r009a to r009c and r010).
