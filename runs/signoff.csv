@@ -27,3 +27,30 @@ cn_slice-shift,setup_slack_ns,0
 cn_slice-shift,synth_cells,18408
 cn_slice-shift,timed_endpoints,33375
 cn_slice-shift,wire_length_um,1.20324e+06
+ldpc_dec-func,bench_long_codeword_cycles,17664
+ldpc_dec-func,cell_area_um2,894577
+ldpc_dec-func,core_area_um2,6.99212e+06
+ldpc_dec-func,die_area_um2,6.9984e+06
+ldpc_dec-func,excepted_endpoints,16882
+ldpc_dec-func,exceptions,31
+ldpc_dec-func,hold_slack_ns,0.064848
+ldpc_dec-func,max_delays_ns,13
+ldpc_dec-func,period_ns,8
+ldpc_dec-func,setup_slack_ns,-0.109408
+ldpc_dec-func,synth_cells,44556
+ldpc_dec-func,timed_endpoints,67674
+ldpc_dec-func,wire_length_um,6.5049e+06
+ldpc_dec-shift,bench_long_codeword_cycles,17664
+ldpc_dec-shift,cell_area_um2,894577
+ldpc_dec-shift,core_area_um2,6.99212e+06
+ldpc_dec-shift,die_area_um2,6.9984e+06
+ldpc_dec-shift,excepted_endpoints,16882
+ldpc_dec-shift,exceptions,31
+ldpc_dec-shift,hold_slack_ns,0.064848
+ldpc_dec-shift,max_delays_ns,13
+ldpc_dec-shift,period_ns,8
+ldpc_dec-shift,power_mw,19.9277
+ldpc_dec-shift,setup_slack_ns,-0.109408
+ldpc_dec-shift,synth_cells,44556
+ldpc_dec-shift,timed_endpoints,67674
+ldpc_dec-shift,wire_length_um,6.5049e+06
