@@ -9,7 +9,7 @@
     "rtl/clock_buffer.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
-    "rtl/latch_cell.sv",
+    "rtl/latch_word.sv",
     "rtl/cn_slice_lane.sv",
     "rtl/cn_slice_qbuf.sv",
     "rtl/cn_slice_record.sv",

@@ -318,6 +318,17 @@ module cn_slice
         end
     end
 
+`ifndef SYNTHESIS
+    // verilator lint_off SYNCASYNCNET
+    // An entry opens at the edge after its write request. A read register loaded at that edge would take the new
+    // contents in simulation and the old ones in the netlist, so the two never meet on one entry.
+    qbuf_no_read_at_open: assert property (@(posedge clk) disable iff (!reset_n)
+        !((read_valid || bist_qbuf_write) && (entry_fetch || bist_qbuf_read)
+          && ((bist_busy ? bist_qbuf_index : read_slot) == (bist_busy ? bist_qbuf_index : next_entry))))
+        else $error("cn_slice: Q buffer entry read at the edge that opens it");
+    // verilator lint_on SYNCASYNCNET
+`endif
+
     // Lanes
     wire [SLICE_BITS-1:0] posterior_new;
     wire [ROWS-1:0]       changed;

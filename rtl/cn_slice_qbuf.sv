@@ -26,7 +26,6 @@ module cn_slice_qbuf
     wire [WIDTH-1:0] entry_selected[QBUF_ENTRIES];
 
     genvar entry;
-    genvar bit_index;
 
     generate
         for (entry = 0; entry < QBUF_ENTRIES; entry = entry + 1) begin : g_entry
@@ -40,13 +39,13 @@ module cn_slice_qbuf
                 .gated_clk   (gate)
             );
 
-            for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin : g_bit
-                latch_cell u_latch (
-                    .gate     (gate),
-                    .data_in  (write_data[bit_index]),
-                    .data_out (entry_data[entry][bit_index])
-                );
-            end
+            latch_word #(
+                .WIDTH (WIDTH)
+            ) u_word (
+                .gate     (gate),
+                .data_in  (write_data),
+                .data_out (entry_data[entry])
+            );
 
             assign entry_selected[entry] = entry_data[entry] & {WIDTH{read_index == SLOT_BITS'(entry)}};
         end

@@ -8,7 +8,7 @@ SEEDS   ?= 1 2 3
 PYTHON  ?= python3
 export TMPDIR := /tmp
 
-RTL := $(addprefix $(ROOT)/rtl/,ldpc_pkg.sv sram_1p.sv sram_2p.sv clock_gate.sv latch_cell.sv reset_sync.sv \
+RTL := $(addprefix $(ROOT)/rtl/,ldpc_pkg.sv sram_1p.sv sram_2p.sv clock_gate.sv latch_word.sv reset_sync.sv \
 	cn_slice_lane.sv cn_slice_qbuf.sv cn_slice_sign.sv cn_slice_record.sv cn_slice_bist.sv cn_slice.sv)
 MACROS := $(SRAM)/RM_IHPSG13_2P_512x16_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
