@@ -172,9 +172,11 @@ model-test:
 	python3 tests/model/run_all.py
 	python3 model/schedule_gen.py --check
 
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+
 signoff-function:
-	signoff run signoff/cn_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/cn_slice-function
-	signoff run signoff/ldpc_dec.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ldpc_dec-function
+	signoff run signoff/cn_slice.toml --only $(SIGNOFF_FUNCTION) --out $(SIGNOFF_OUT)/cn_slice-function
+	signoff run signoff/ldpc_dec.toml --only $(SIGNOFF_FUNCTION) --out $(SIGNOFF_OUT)/ldpc_dec-function
 
 signoff-early: flow
 	signoff run signoff/cn_slice.toml --early $(FLOW_DIR)/cn_slice/6_place_detail.def --out $(SIGNOFF_OUT)/cn_slice-early
