@@ -26,6 +26,7 @@ proc macro_count {net} {
 set block [block_of]
 set held {}
 set band_of {}
+set port_held {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK" || [lsearch $macros [[$inst getMaster] getName]] < 0} {
         continue
@@ -82,6 +83,61 @@ foreach inst [$block getInsts] {
     puts "place: [llength $registers] registers of [plain_name $inst] held in [lmap value $band {microns $value}]"
 }
 
+# Registers at the block's input pins
+# The level above spends the whole cycle on the wire up to the pin, so a register that an input port alone feeds is
+# held in a band along the pin's edge of the core. Left where its fanout pulls it, such a register sat up to 0.4 ns
+# of wire inside the slice, and that counted against every path from the top (run r011).
+set core [$block getCoreArea]
+set depth [dbu $port_register_depth]
+set port_bands {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set wanted 0
+    foreach pattern $port_registers {
+        if {[string match $pattern $name]} {
+            set wanted 1
+        }
+    }
+    if {!$wanted || [$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {$loads eq {} || [lsearch -exact [lmap cell $loads {sequential $cell}] 0] >= 0} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps [dict create \
+        left [expr {abs($pin_x - [$core xMin])}] right [expr {abs([$core xMax] - $pin_x)}] \
+        bottom [expr {abs($pin_y - [$core yMin])}] top [expr {abs([$core yMax] - $pin_y)}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    switch $side {
+        left {set band [list [$core xMin] [$core yMin] [expr {[$core xMin] + $depth}] [$core yMax]]}
+        right {set band [list [expr {[$core xMax] - $depth}] [$core yMin] [$core xMax] [$core yMax]]}
+        bottom {set band [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $depth}]]}
+        top {set band [list [$core xMin] [expr {[$core yMax] - $depth}] [$core xMax] [$core yMax]]}
+    }
+    if {![dict exists $port_bands $side]} {
+        set region [odb::dbRegion_create $block "ports_$side"]
+        odb::dbBox_create $region {*}$band
+        dict set port_bands $side [odb::dbGroup_create $region "ports_$side"]
+    }
+    foreach cell $loads {
+        if {![dict exists $held $cell]} {
+            [dict get $port_bands $side] addInst $cell
+            dict set held $cell [list $pin_x $pin_y]
+            dict set band_of $cell [list $side $band]
+            dict set port_held $cell 1
+        }
+    }
+}
+puts "place: [dict size $port_held] registers held at the input pins of [join $port_registers {, }]"
+
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 global_placement -density $place_density
@@ -91,7 +147,7 @@ global_placement -density $place_density
 # the SRAM output's own drive cannot carry that wire within the 0.6 ns that the read leaves (run r009).
 set moved 0
 if {!$registers_at_pins} {
-    set band_of {}
+    set band_of [dict filter $band_of script {cell place} {dict exists $port_held $cell}]
 }
 dict for {cell place} $band_of {
     lassign $place side band
@@ -108,6 +164,6 @@ dict for {cell place} $band_of {
     $cell setLocation $x $y
     incr moved
 }
-puts "place: $moved registers moved level with their SRAM pins"
+puts "place: $moved registers moved level with their pins"
 
 save_stage 4_place_global

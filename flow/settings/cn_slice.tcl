@@ -65,6 +65,7 @@ set scan_first_stage {(^|[./])stage1($|[$\[_])}
 set place_density 0.65
 set port_register_depth 20
 set registers_at_pins 0
+set port_registers {post_in_* ctl_*}
 set flow_constraints {}
 set scan_enable_fanout 8
 

@@ -121,6 +121,7 @@ set place_density 0.60
 set port_register_depth 20
 # Registers at the SRAM outputs stay level with their pins
 set registers_at_pins 1
+set port_registers {}
 set scan_enable_fanout 8
 
 # Clocks of the stand-in constraints, used while constraints/ has none for this level
