@@ -1355,7 +1355,13 @@ module ldpc_dec_tb;
                            MARCH_CYCLES + QBUF_CYCLES));
         end
 
-        // BIST from the TAP, with an AHB start while it runs
+        // decoding after the BIST leaves its results standing
+        counters_rebase();
+        segment_run(5);
+        bist_results("BIST results after decoding");
+
+        // BIST from the TAP, with an AHB start while it runs. It follows decoding, so that the March starts with
+        // the macros' outputs still holding the decoder's last reads.
         tap_bist_start();
         started = u_tap.update_time;
         fork
@@ -1378,10 +1384,7 @@ module ldpc_dec_tb;
         hclk_cycles(4);
         expect_irq(4'h0, "irq with the bist_done enable cleared");
 
-        // decoding after the BIST leaves its results standing; the core reset clears them
-        counters_rebase();
-        segment_run(5);
-        bist_results("BIST results after decoding");
+        // the core reset clears the results
         core_reset(1'b0);
         hclk_cycles(LOOP_BOUND + 4);
         bist_done_shadow = 0;

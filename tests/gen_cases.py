@@ -540,9 +540,15 @@ def build_registers():
             effective = limit if 1 <= limit <= 8 else 8
             burst(case, 0x30 + index, code, [make(case, code, k_prime, accept, max_iter=effective, beta=beta)])
 
-    case.begin("decoding after the memory BIST", control=control_word())
+    # The noise codeword comes last, so that the sign macros' last reads before the next BIST are not all zero.
+    case.begin("decoding after the memory BIST, ending with a noise codeword", control=control_word())
     burst(case, 0x38, "short", [make(case, "short", 840, SEVERAL)])
     burst(case, 0x39, "medium", [make(case, "medium", 2000, EARLY)])
+    code = get_code("short")
+    llrs = case.rng.integers(-31, 32, code.n)
+    result = decode_again("short", llrs, code.k)
+    assert result["fail"] and result["iterations"] == 8
+    burst(case, 0x3A, "short", [(llrs, result, code.k)])
     return case
 
 
