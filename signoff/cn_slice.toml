@@ -87,6 +87,18 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The slice's own bench drives its ports with slot spacings, changing data, lane masks and squashes that the top
+# never produces
+[[extra_bench]]
+top = "cn_slice_tb"
+files = ["tb/cn_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=layers +seed=1 +verilator+rand+reset+2",
+    "+test=masks +seed=2 +verilator+rand+reset+2",
+    "+test=squash +seed=3 +verilator+rand+reset+2",
+]
+
 [[allow]]
 what = "latch"
 names = ["u_qbuf.*"]
