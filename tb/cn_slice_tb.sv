@@ -110,6 +110,7 @@ module cn_slice_tb;
     int    seed;
     real   period;
     real   watchdog_us;
+    bit    clocks_on = 1'b0;
 
     // Scenario knobs
     int mask_percent;
@@ -165,6 +166,7 @@ module cn_slice_tb;
 
     // Clock
     initial begin : clock
+        wait (clocks_on);
         forever begin
             #(period / 2.0);
             clk = ~clk;
@@ -719,6 +721,7 @@ module cn_slice_tb;
             default: watchdog_us = 10.0;
         endcase
         $display("test %s, seed %0d: clk %0.3f ns", test_name, seed, period);
+        clocks_on = 1'b1;
 
         read_free = 0;
         write_end = 0;
