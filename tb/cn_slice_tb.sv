@@ -109,7 +109,7 @@ module cn_slice_tb;
     string test_name;
     int    seed;
     real   period;
-    real   watchdog_us;
+    int    watchdog_cycles;
     bit    clocks_on = 1'b0;
 
     // Scenario knobs
@@ -707,18 +707,18 @@ module cn_slice_tb;
         even_spacing_percent = 20;
         iterations_max = 4;
         case (test_name)
-            "layers": watchdog_us = 4000.0;
+            "layers": watchdog_cycles = 400000;
             "masks": begin
-                watchdog_us = 4000.0;
+                watchdog_cycles = 400000;
                 mask_percent = 90;
                 squash_percent = 10;
             end
             "squash": begin
-                watchdog_us = 4000.0;
+                watchdog_cycles = 250000;
                 mask_percent = 30;
                 squash_percent = 70;
             end
-            default: watchdog_us = 10.0;
+            default: watchdog_cycles = 1000;
         endcase
         $display("test %s, seed %0d: clk %0.3f ns", test_name, seed, period);
         clocks_on = 1'b1;
@@ -744,9 +744,9 @@ module cn_slice_tb;
     end
 
     initial begin : watchdog
-        #1;
-        #(watchdog_us * 1000.0 + 1.0);
-        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+        wait (clocks_on);
+        #(real'(watchdog_cycles) * period);
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
         finish_run();
     end
 
