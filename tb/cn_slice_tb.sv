@@ -155,7 +155,8 @@ module cn_slice_tb;
     task automatic finish_run();
         $display("test %s: %0d codewords, %0d layers written with %0d writes, %0d dropped by %0d squashes",
                  test_name, codewords, layers_written, writes_checked, layers_dropped, squashes);
-        $display("layer status: %0d unsat, %0d changed, %0d with neither", unsat_layers, changed_layers, quiet_layers);
+        $display("layer status: %0d unsat, %0d changed, %0d with neither; %0d clk cycles", unsat_layers, changed_layers,
+                 quiet_layers, cycle);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
