@@ -100,6 +100,13 @@ proc route_changes {before after} {
     global_route -end_incremental
     detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -bottom_routing_layer [lindex $::signal_layers 0] \
         -top_routing_layer [lindex $::signal_layers end] -droute_time_limit $::route_time_limit
+    # A route that stops with violations left goes on from its wires in a further call (run r013 stopped with 7,
+    # over the even bank 0's SRAM, and extraction then found shorts)
+    for {set call 2} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
+        puts "eco: [detailed_route_num_drvs] routing violations left, detailed route call $call"
+        detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -bottom_routing_layer [lindex $::signal_layers 0] \
+            -top_routing_layer [lindex $::signal_layers end] -droute_time_limit $::route_time_limit
+    }
 
     filler_placement $::fill_cells
     global_connect
@@ -172,10 +179,14 @@ puts "eco: [buffer_ports_one_by_one] more port buffers"
 if {![info exists eco_setup_extra]} {
     set eco_setup_extra 0.0
 }
-repair_design
+# Sign-off's extraction read SRAM input slews up to 21% above this one (runs r010 and r012), so the design repair
+# keeps a margin on every slew limit. It runs again after each hold repair, because a hold cell can be left
+# driving a long wire (a buf_1 with 400 um to a sign macro's address pin in r012).
+repair_design -slew_margin $eco_slew_margin
 puts "eco: [buffer_ports_one_by_one] more port buffers after the design repair"
 repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_extra}] -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $eco_slew_margin
 report_corner_slacks $repair_corners
 detailed_placement
 route_changes $before [net_terminals]
@@ -192,6 +203,7 @@ for {set round 2} {$round <= $eco_rounds && [worst_setup] < $setup_margin + $eco
     set before [net_terminals]
     repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_extra}] -skip_last_gasp
     repair_timing -hold -hold_margin $hold_margin
+    repair_design -slew_margin $eco_slew_margin
     report_corner_slacks $repair_corners
     detailed_placement
     route_changes $before [net_terminals]

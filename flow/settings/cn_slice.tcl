@@ -81,6 +81,7 @@ set sram_clock_lead 0.5
 set setup_margin 0.05
 set hold_margin 0.05
 set sram_hold_margin 0.1
+set eco_slew_margin 20
 
 # Routing
 # Metal2 carries most pin access, so it keeps the most room free at global route
