@@ -173,26 +173,6 @@ if {[info exists port_scan_in_delay_cells] && $port_scan_in_delay_cells > 0} {
     }
 }
 puts "eco: $delayed scan input ports behind delay cells"
-
-# A scan output port is held against the mean arrival of its shift group's registers. Group 0 holds both the core's
-# registers and the AHB side's, whose tree ends about 2 ns earlier in shift, so a chain that ends on an AHB register
-# reaches its port too soon (run r013: -1.31 ns of output hold at scan_out[19], slow corner). Each scan output port
-# gets delay cells after its driver; shift runs with a 25 ns output budget, so setup does not feel them.
-set delayed 0
-if {[info exists port_scan_out_delay_cells] && $port_scan_out_delay_cells > 0} {
-    foreach bterm [[block_of] getBTerms] {
-        set net [$bterm getNet]
-        if {![string match {scan_out*} [$bterm getName]] || $net eq "NULL"} {
-            continue
-        }
-        for {set count 0} {$count < $port_scan_out_delay_cells} {incr count} {
-            insert_buffer -net [$net getName] -buffer_cell $clock_long_delay_cell -buffer_name scan_hold \
-                -net_name scan_hold
-        }
-        incr delayed
-    }
-}
-puts "eco: $delayed scan output ports behind delay cells"
 puts "eco: [buffer_ports_one_by_one] more port buffers"
 
 # Sign-off's extraction can read the worst paths slower than this one, so setup keeps the level's extra margin

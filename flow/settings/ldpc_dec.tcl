@@ -142,9 +142,6 @@ set eco_slew_margin 20
 set block_scan_in_delay_cells 4
 # and at each scan input port that goes into a top flop
 set port_scan_in_delay_cells 1
-# and after the driver of each scan output port (run r013: -1.31 ns of shift output hold at the slow corner, -0.54 ns
-# at the fast one; a delay cell gives about 0.8 ns at the slow corner)
-set port_scan_out_delay_cells 2
 # Setup margin added in the ECO on the routed layout: sign-off's extraction read the worst path 0.125 ns slower
 set eco_setup_extra 0.15
 
