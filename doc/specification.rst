@@ -568,7 +568,14 @@ own power; it is shared as 1.0% for the top and 0.6% for a slice, since the two 
 RTL freeze
 ----------
 
-The RTL in rtl/ is frozen at commit 7caa147, after the first full pass of both levels to GDS and sign-off. At that
-commit the testbench reaches 99.2% of the top's lines and 98.7% of its branches, and 97.5% and 96.8% of the slice's
-(sign-off runs of run r010). From the freeze on, a change to rtl/ needs a reason from a report, a review finding or
-a failing test, and its commit names that reason.
+The RTL in rtl/ was frozen at commit 7caa147, after the first full pass of both levels to GDS and sign-off. At
+that commit the testbench reached 99.2% of the top's lines and 98.7% of its branches, and 97.5% and 96.8% of the
+slice's (sign-off runs of run r010). From the freeze on, a change to rtl/ needs a reason from a report, a review
+finding or a failing test, and its commit names that reason.
+
+One change has been made since. The bench took about 205 s against the 40 s that the sign-off command allows for
+it, and nearly all of that went to the Q buffers' 3,740 latch cells per slice, which the simulator ran as one
+process each. Commit dceec5c writes each Q-buffer entry as one latch word (latch_word), which synthesis maps to
+the same sg13g2_dlhrq_1 cells, and adds an assertion that no entry is read at the edge that opens it. The bench now
+runs in about 8 s of simulation. Both levels were laid out again (runs r011 to r013): the slice signs off in both
+workloads on layout r013, and the top's open items are those of signoff/pending.

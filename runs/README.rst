@@ -229,6 +229,106 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - none (42,998 edges at the first pass)
      - 0, 0 antenna faults
      - see record
+   * - r011
+     - a9f0745
+     - cn_slice
+     - GDS after the ECO; sign-off in both workloads
+     - 0.000 (sign-off, latches borrow)
+     - 0
+     - met (sign-off)
+     - none
+     - 0 (sign-off DRC)
+     - see record
+   * - r011
+     - a9f0745
+     - ldpc_dec
+     - GDS after three ECO rounds
+     - -1.434 (extracted)
+     - -221
+     - +0.071 (fast)
+     - none
+     - not recorded
+     - see record
+   * - r012
+     - 1c81bf4
+     - cn_slice
+     - GDS after the ECO; sign-off in both workloads (electrical failed)
+     - 0.000 (sign-off)
+     - 0
+     - met (sign-off)
+     - none
+     - 0 (sign-off DRC)
+     - see record
+   * - r012
+     - 1c81bf4
+     - ldpc_dec
+     - GDS after three ECO rounds
+     - +0.203 (extracted)
+     - 0
+     - +0.063 (fast)
+     - none
+     - 0
+     - see record
+   * - r013
+     - e34923f
+     - cn_slice
+     - GDS after the ECO; SIGNOFF PASS in both workloads
+     - 0.000 (sign-off)
+     - 0
+     - +0.076 (fast, sign-off)
+     - none
+     - 0 (sign-off DRC)
+     - 380,668 um2 cell area (sign-off)
+   * - r013
+     - e34923f
+     - ldpc_dec
+     - GDS after three ECO rounds; sign-off in both workloads
+     - -0.533 (extracted); sign-off -0.864
+     - -48.2 (extracted)
+     - +0.065 (fast); sign-off shift output hold -1.308
+     - none
+     - 0; sign-off DRC 0
+     - cell area 975,623 um2 by sign-off's figure (r010: 894,577)
+   * - r014
+     - e34923f + trial
+     - ldpc_dec
+     - ECO stopped: router violations, then shorts
+     - -0.695 after detailed routing
+     - -43
+     - not judged
+     - none
+     - 3 left after three calls
+     - see record
+   * - r015
+     - e34923f + trials
+     - ldpc_dec
+     - detailed placement failed (two trials)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - see record
+   * - r016
+     - c1d3d54 (CI)
+     - ldpc_dec
+     - ECO stopped: router violations, then shorts
+     - -0.584 (first ECO round, estimate)
+     - -48.7
+     - not judged
+     - none
+     - 7 left after three calls
+     - see record
+   * - r017a to r017c
+     - c138554 + trials
+     - ldpc_dec
+     - detailed placement (timing judged there)
+     - -3.82, -3.93, -3.47
+     - -2,177, -1,677, -2,176
+     - not judged
+     - not routed
+     - not routed
+     - see record
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -240,4 +340,6 @@ runs/signoff.csv holds the figures that the sign-off command writes with --recor
 
 Records: r001-first-placement.rst, r003-placement-repair.rst, r004-first-full-pass.rst, r005-upright-banks.rst
 (with r006), r007-spine-congestion.rst (with the experiments r007a to r007j), r008-bays.rst,
-r009-test-modes-and-ports.rst (with r009a to r009c and r010).
+r009-test-modes-and-ports.rst (with r009a to r009c and r010), r011-bench-speed-and-relayout.rst (r011 to r017).
+Sign-off excerpts: r005-signoff-excerpt.txt, r008-signoff-excerpt.txt, r010-signoff-excerpt.txt,
+r013-signoff-excerpt.txt.
