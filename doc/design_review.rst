@@ -89,9 +89,10 @@ First review
      - One tap per rail cannot hold the top's share of the IR drop.
      - medium
      - Five VDD and five VSS taps with an edge bus per net.
-     - slice: sign-off IR 0.302% functional and 0.045% shift (limit 0.6%, runs r008 and r010). Top: 1.33% VDD and 1.68%
-       VSS functional (run r010) now that each slice's own power is counted, against the 1.0% share, so five taps a
-       net do not hold it yet (see runs/r009-test-modes-and-ports.rst); shift workload 0.18% VDD and 0.24% VSS (run r010)
+     - slice: sign-off IR 0.303% functional and 0.049% shift (run r013), against the slice's share, 0.6% until RTL
+       freeze and 0.4% since. Top: 1.33% VDD and 1.66% VSS functional (run r013) with each slice's own power counted,
+       against the top's share of 1.0%, 1.2% since RTL freeze, so five taps a net on the present grid do not hold it
+       yet; shift workload 0.18% VDD and 0.27% VSS (run r013)
 
 Second review
 -------------

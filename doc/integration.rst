@@ -36,7 +36,7 @@ Power
 
 Supply enters at five VDD and five VSS taps on TopMetal1 along the north and south edges of the central region,
 where the chip's TopMetal2 straps must land. The IR-drop limit of 2% at 1.25 times the heavier load is 1.6% at the
-workload's own power. It is shared as 1.0% for the top level and 0.6% for a slice, and the chip's straps down to the
+workload's own power. It is shared as 1.2% for the top level and 0.4% for each slice, and the chip's straps down to the
 taps must stay within the chip's own share.
 
 Test

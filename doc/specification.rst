@@ -563,7 +563,10 @@ net) over the whole block but the slices, which also cross the SRAMs' Metal4 sup
 in the south strip. The
 slices have their grid on Metal5 and TopMetal1 and their power pins at the ends of the Metal5 stripes on their inner
 edge, which the top's stripes abut. The IR-drop limit of 2% at 1.25 times the heavier load is 1.6% at the workload's
-own power; it is shared as 1.0% for the top and 0.6% for a slice, since the two drops add.
+own power, since static drop scales with the load. It was first shared as 1.0% for the top and 0.6% for a slice,
+since the two drops add and the slice is fed from one edge. At RTL freeze, with the slice measured at 0.303% on
+layout r013, it is shared as 1.2% for the top and 0.4% for each slice, and the outlines are fixed at 3,240 x 2,160 um
+for the top and 810 x 925 um for the slice.
 
 RTL freeze
 ----------
