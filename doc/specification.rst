@@ -487,6 +487,16 @@ There are 20 chains of at most 1,500 flops: three in each slice (scan_in[3s+2:3s
 the chains. A chain crosses groups only from g_k into g_k+1, through a lockup latch (sg13g2_dllrq_1) that is
 transparent while the launching clock is low. No chain ends on a synchronizer's first stage.
 
+The slices' Q-buffer latches are off the chains. In test mode each entry's clock gate is held open by its test
+enable, so every high phase of the slice's clock, in shift and in capture, writes the Q buffer's write-data register
+into all 34 entries at once. After the first shift pulse every entry holds that register's scan-loaded value, and
+the launch pulse of a capture writes its new value there. At the capture edge the read multiplexer therefore
+passes a value that the pattern sets, whichever entry it selects, and the read register captures a known value.
+The entries open again at that edge, so the read register takes what they held before it. That is a hold path
+from the entry's clock gate through the latch, which sign-off times in the capture mode. No write gating is needed in test mode: it would leave the entries at unknown power-up values, which the
+capture would then read. What the Q buffer held before test mode is lost, as is every other register's state, and
+the BIST engine tests the entries' own storage.
+
 A chain's link from a flop's output to the next flop's scan input shares the functional net, which timing repair may
 buffer with inverter pairs. A link can therefore invert the shifted bit. The floorplan check (make flow-check)
 counts the inversions along each chain; in run r005 every chain has an even count, so a pattern leaves a chain as it

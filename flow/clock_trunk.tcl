@@ -112,7 +112,8 @@ if {[llength $early]} {
         $mean [tcl::mathfunc::min {*}[lmap path $early {clock_arrival $path slow}]] $count]
 }
 
-# Each block's registers are brought to the mean of the top's by delay cells ahead of its clock pin
+# Each block's registers are brought to the mean of the top's, with the allowance for the top's routing, by delay
+# cells ahead of its clock pin. The block's insertion comes from its routed timing view.
 foreach inst [[block_of] getInsts] {
     if {[[$inst getMaster] getName] ni $blocks} {
         continue
@@ -123,7 +124,7 @@ foreach inst [[block_of] getInsts] {
         if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || ![sta::is_clock [get_pins $path]]} {
             continue
         }
-        set count [delay_clock_pins [list $path] $insertion $mean]
+        set count [delay_clock_pins [list $path] $insertion [expr {$mean + $block_clock_allowance}]]
         puts [format "trunk: %s at %.3f ns, its registers %.3f ns from the top's mean, %d delay cells" $path \
             [clock_arrival $path slow] [expr {[clock_arrival $path slow] + $insertion - $mean}] $count]
     }

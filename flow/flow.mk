@@ -50,6 +50,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),1_floorplan,flow
 # Scripts that a stage sources for one level alone
 flow_sources_ldpc_dec_7_clock_tree := flow/clock_trunk.tcl
 flow_sources_ldpc_dec_9_route_global := flow/block_antennas.tcl
+flow_sources_ldpc_dec_6_place_detail := flow/reset_tree.tcl
 
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 1_floorplan,$(FLOW_STAGES)),\
 	$(eval $(call flow_step,$(level),$(stage),$(call flow_script,$(stage)),\

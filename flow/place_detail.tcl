@@ -7,6 +7,10 @@ source $rc_setup
 
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
+if {[info exists reset_trees]} {
+    source $flow_dir/reset_tree.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 

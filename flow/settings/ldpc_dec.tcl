@@ -55,12 +55,16 @@ lappend macro_placement [list RM_IHPSG13_1P_64x64_c2_bm_bist {^u_release[./]u_bu
 set macro_halo {4 4}
 
 # Pins by side. LLR and descriptor pins take one track each on Metal3 and Metal5 in the west bay, between the Metal5
-# stripes, and output pins the same in the east bay. The clock and core reset enter at the south-west corner.
+# stripes, and output pins the same in the east bay. The clock and core reset enter at the south-west corner. The
+# AHB and test pins sit at the mouths of the even bank's first two pin channels, where the host registers, TAP and
+# BIST control are placed. Spread over the whole south edge, 46 of them crowded into the 18 um west of the even bank's
+# first macro, and the ECO's routing over that macro's corner stayed short of Metal5 tracks (run r013).
 set pin_sides {
     {{clk_core rst_core_n} bottom 2 38 {Metal2 Metal4}}
     {{llr_* desc_*} left 1086 1114 {Metal3 Metal5}}
     {{out_*} right 1086 1114 {Metal3 Metal5}}
-    {{h* irq t* test_mode scan_*} bottom 812 2428 {Metal2 Metal4}}
+    {{h* irq} bottom 1030 1150 {Metal2 Metal4}}
+    {{t* test_mode scan_*} bottom 1560 1680 {Metal2 Metal4}}
 }
 # One row under the pins stays free of cells (run r009: DRT-0073, a cell in the edge row under the AHB pins)
 set pin_keepout 3.78
@@ -113,8 +117,9 @@ for {set chain 12} {$chain < 20} {incr chain} {
 set scan_enable scan_en
 set scan_first_stage {(^|[./])stage1($|[$\[_])}
 
-# Constraints that the flow reads after the functional ones: scan_en's tree is timed as capture mode bounds it
-set flow_constraints {constraints/ldpc_dec/flow_scan_enable.sdc}
+# Constraints that the flow reads after the functional ones: the trees of scan_en and of the core reset into the
+# slices are timed as the test modes bound them
+set flow_constraints {constraints/ldpc_dec/flow_scan_enable.sdc constraints/ldpc_dec/flow_core_reset.sdc}
 
 # Placement
 set place_density 0.60
@@ -123,6 +128,12 @@ set port_register_depth 20
 set registers_at_pins 1
 set port_registers {}
 set scan_enable_fanout 8
+# The core reset's loads split into regions of 540 um, each with a buffer of its own, ahead of the design repair.
+# Each row is: name, driver, its output pin, region size.
+set reset_trees {
+    {reset_core {^u_clock/u_reset_core/u_bypass$} X 540}
+}
+set reset_tree_buffer sg13g2_buf_16
 
 # Clocks of the stand-in constraints, used while constraints/ has none for this level
 set stand_in_clocks {clk_core 8.0 hclk 16.0 tck 50.0}
@@ -160,3 +171,7 @@ set clock_long_delay_cell sg13g2_dlygate4sd3_1
 set clock_long_delay 0.8
 set clock_balance_cells 12
 set clock_balance_step 0.15
+# The top's own tree grows by about 0.25 ns from the placement estimate to the routed extraction, the trunk up to the
+# slices' clock pins by 0.06 ns (run r013: slice registers 0.22 ns ahead of the top's mean after routing), so the
+# slices are balanced to the top's mean plus the difference
+set block_clock_allowance 0.2
