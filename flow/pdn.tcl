@@ -125,6 +125,11 @@ if {$power_pins ne {}} {
     }
 }
 
+# Straps beside the blocks, where the level's settings ask for them
+if {[info exists supply_straps]} {
+    source [file join [file dirname [info script]] supply_straps.tcl]
+}
+
 # Taps: pins on the ends of the straps nearest each wanted place
 foreach tap $taps {
     lassign $tap edge x name
