@@ -71,9 +71,8 @@ set pin_keepout 3.78
 # a rail of its own net. Each slice pin is bridged to its stripe's end. The south edge bus of each net is a comb of
 # 3 um fingers, one over each of its rails in the strip, and the outermost stripes serve as the north buses, since
 # the north slices reach the die's edge. Narrow Metal4 straps under the TopMetal1 straps take the rails up past
-# Metal5. Ten taps, five per net, stand on the north and south edges where the chip's TopMetal2 straps land.
-# Each row is: layer, net, width, centre of the first from the core's corner, pitch, count (0 for as many as fit),
-# extension.
+# Metal5. Each row is: layer, net, width, centre of the first from the core's corner, pitch, count (0 for as many as
+# fit), extension.
 set stripes {
     {Metal5 VDD 3 3.78 7.56 5 core}
     {Metal5 VSS 3 7.56 7.56 5 core}
@@ -90,9 +89,18 @@ set grid_connects {{Metal1 Metal4} {Metal4 Metal5} {Metal5 TopMetal1}}
 set macro_connects {{Metal4 Metal5} {Metal4 TopMetal1}}
 set power_pins {}
 set tap_length 10
+# Each slice is fed from its own corner: a TopMetal1 strap of each net runs the full height beside the slices'
+# inner edges, with a Metal5 stub from every slice power pin across it, and a tap on each end. Of the ten taps, five
+# per net on the north and south edges where the chip's TopMetal2 straps land, the fifth of each net feeds the middle
+# of the central region (run record grid-redesign: 0.93% VDD and 1.08% VSS solved with r013's
+# cells and power, against 1.33% and 1.66% on r013). Each row is: net, left and right edge.
+set supply_straps {
+    {VSS 811.64 826} {VDD 827.64 844}
+    {VDD 2384 2400.36} {VSS 2414 2428.36}
+}
 set taps {
-    {bottom 972 VDD} {bottom 1296 VSS} {bottom 1620 VDD} {bottom 1944 VSS} {bottom 2268 VDD}
-    {top 972 VSS} {top 1296 VDD} {top 1620 VSS} {top 1944 VDD} {top 2268 VSS}
+    {bottom 818.82 VSS} {bottom 835.82 VDD} {bottom 1620 VDD} {bottom 2392.18 VDD} {bottom 2421.18 VSS}
+    {top 818.82 VSS} {top 835.82 VDD} {top 1620 VSS} {top 2392.18 VDD} {top 2421.18 VSS}
 }
 
 # Scan
