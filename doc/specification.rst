@@ -557,16 +557,122 @@ area, which leaves the slice little margin (see signoff/pending).
 Power
 ~~~~~
 
-Supply enters at five VDD and five VSS taps on TopMetal1 along the north and south edges of the central region, where
-the chip's TopMetal2 straps land. The top's grid is TopMetal1 straps and Metal5 stripes (6 um at a 37.8 um pitch a
-net) over the whole block but the slices, which also cross the SRAMs' Metal4 supply pins, and an edge bus per net
-in the south strip. The
-slices have their grid on Metal5 and TopMetal1 and their power pins at the ends of the Metal5 stripes on their inner
-edge, which the top's stripes abut. The IR-drop limit of 2% at 1.25 times the heavier load is 1.6% at the workload's
-own power, since static drop scales with the load. It was first shared as 1.0% for the top and 0.6% for a slice,
-since the two drops add and the slice is fed from one edge. At RTL freeze, with the slice measured at 0.303% on
-layout r013, it is shared as 1.2% for the top and 0.4% for each slice, and the outlines are fixed at 3,240 x 2,160 um
-for the top and 810 x 925 um for the slice.
+Supply enters at five VDD and five VSS taps on TopMetal1 on the north and south edges of the central region, where
+the chip's TopMetal2 straps land. The top's grid is TopMetal1 straps (16 um at a 100 um pitch a net, vertical) and
+Metal5 stripes (6 um at a 37.8 um pitch a net, horizontal) over the whole block but the slices and the banks, an
+edge bus per net in the south strip, and Metal5 stripes across the SRAMs' Metal4 supply pins. The slices have their
+grid on Metal5 and TopMetal1 and their power pins at the ends of their Metal5 stripes on the inner edge.
+
+The IR-drop limit of 2% at 1.25 times the heavier load is 1.6% at the workload's own power, since static drop scales
+with the load. It was first shared as 1.0% for the top and 0.6% for a slice, since the two drops add and the slice is
+fed from one edge. At RTL freeze, with the slice measured at 0.303% on layout r013, it is shared as 1.2% for the top
+and 0.4% for each slice, and the outlines are fixed at 3,240 x 2,160 um for the top and 810 x 925 um for the slice.
+At 1.2 V the top's share is 14.4 mV a net.
+
+Load
+^^^^
+
+The functional workload is the heavier one (shift is 0.18% VDD and 0.27% VSS on r013). Figures are sign-off's power
+of layout r013, with each slice counted at its own run's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current a net
+   * - top cells and SRAMs
+     - 98.8 mW
+     - 82.3 mA
+   * - one slice
+     - 20.29 mW
+     - 16.9 mA
+   * - whole block
+     - 180.0 mW
+     - 150 mA
+
+Path to the slices
+^^^^^^^^^^^^^^^^^^
+
+Between a slice's inner edge (x 810 or 2,430 um) and the bank beside it lies a channel of 16 to 20 um, and the
+grid's stripes stop at the banks. Along most of a slice's edge, its Metal5 pins can therefore reach the top's grid
+only through the channel. In layout r013 the grid's channel repair drew a 2 to 4 um TopMetal1 strap there that ended
+with the bank, so most of each slice's current came through the four or five pins per net that face the spine or
+the bay, along 45 um (VDD) or 95 um (VSS) of 6 um Metal5 to the first TopMetal1 strap of the net, and then across
+the spine's Metal5 to taps up to 500 um away. A 95 um stripe is 1.63 ohm, four in parallel 0.41 ohm, and
+16.9 mA through them alone drops 6.9 mV. Sign-off read 1.33% (VDD) and 1.66% (VSS) on r013, both at the north
+slices.
+
+Each slice is now fed from its own corner. A TopMetal1 strap of each net runs the full height of the die beside the
+slices, a Metal5 stub crosses from every slice power pin of its net to the strap's far edge, each crossing has a
+TopVia1 array, and a tap stands on each end of each strap. The fifth tap of each net feeds the middle of the central
+region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strap
+     - net
+     - x (um)
+     - width (um)
+     - taps
+   * - west, beside the slices
+     - VSS
+     - 811.64 to 826
+     - 14.36
+     - north and south
+   * - west, over the bank's edge
+     - VDD
+     - 827.64 to 844
+     - 16.36
+     - north and south
+   * - east, over the bank's edge
+     - VDD
+     - 2,384 to 2,400.36
+     - 16.36
+     - north and south
+   * - east, beside the slices (with the grid's strap at 2,402 to 2,418)
+     - VSS
+     - 2,414 to 2,428.36
+     - 14.36
+     - north and south
+   * - middle
+     - VDD, VSS
+     - 1,652 to 1,668 and 1,602 to 1,618
+     - 16
+     - VDD south, VSS north
+
+From a corner tap the strap reaches the slice's first pin within 50 um (0.021 ohm a square, 0.06 ohm), each stub is
+0.3 to 0.8 ohm and its via array about 0.04 ohm, and the 24 or 25 stubs of a net on one slice lie in parallel. So a
+slice's own 16.9 mA drops about 2 mV on the way from its tap. Each corner tap also serves part of the central region:
+the grid solved alone gives about 30 mA at each corner tap and 11 to 20 mA at the middle ones.
+
+Predicted drop
+^^^^^^^^^^^^^^
+
+Solved with the grid alone, with the cells and power of layout r013 (run record "Top grid: straps beside the slices, taps at their ends", variant B). The same
+solution of r013's own grid gives exactly sign-off's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - r013
+     - worst slice
+     - worst in the central region
+   * - VDD
+     - 1.33%
+     - 4.9 mV (0.41%)
+     - 11.1 mV (0.93%), north, between the middle banks
+   * - VSS
+     - 1.66%
+     - 3.8 mV (0.32%)
+     - 13.0 mV (1.08%), south, between the middle banks
+
+The central region now sets the drop. Sign-off still judges the slice as one node joined to all its pins, so a
+slice fed from one end is not charged for the fall along its edge. Along the strap that fall would be up to 10 mV
+if the slice drew its current evenly and its own grid carried none of it along the edge, which its own IR run,
+fed at all pins at once, does not see either.
 
 RTL freeze
 ----------
