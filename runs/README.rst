@@ -329,6 +329,26 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - not routed
      - not routed
      - see record
+   * - grid A to C, S
+     - b18caeb + trials
+     - ldpc_dec
+     - power grid alone, solved with r013's cells and power
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - see record (B: 0.93% VDD, 1.08% VSS)
+   * - grid B
+     - b18caeb
+     - ldpc_dec
+     - global route
+     - -0.618
+     - -21.4
+     - +0.063 (fast)
+     - 44,400 (r013: 44,890)
+     - not routed
+     - see record
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -340,6 +360,7 @@ runs/signoff.csv holds the figures that the sign-off command writes with --recor
 
 Records: r001-first-placement.rst, r003-placement-repair.rst, r004-first-full-pass.rst, r005-upright-banks.rst
 (with r006), r007-spine-congestion.rst (with the experiments r007a to r007j), r008-bays.rst,
-r009-test-modes-and-ports.rst (with r009a to r009c and r010), r011-bench-speed-and-relayout.rst (r011 to r017).
+r009-test-modes-and-ports.rst (with r009a to r009c and r010), r011-bench-speed-and-relayout.rst (r011 to r017),
+grid-redesign.rst (grid A to C and S).
 Sign-off excerpts: r005-signoff-excerpt.txt, r008-signoff-excerpt.txt, r010-signoff-excerpt.txt,
 r013-signoff-excerpt.txt.
