@@ -650,8 +650,8 @@ the grid solved alone gives about 30 mA at each corner tap and 11 to 20 mA at th
 Predicted drop
 ^^^^^^^^^^^^^^
 
-Solved with the grid alone, with the cells and power of layout r013 (run record "Top grid: straps beside the slices, taps at their ends", variant B). The same
-solution of r013's own grid gives exactly sign-off's figures.
+Solved with the grid alone, with the cells and power of layout r013 (run record "Top grid: straps beside the slices,
+taps at their ends", variant B). The same solution of r013's own grid gives exactly sign-off's figures.
 
 .. list-table::
    :header-rows: 1
