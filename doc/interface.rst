@@ -267,6 +267,12 @@ bits in natural order, 64 bits a beat, ceil(K' / 64) beats; bits of the last bea
 out_status are constant over a codeword's beats, and out_data, out_last, out_tag and out_status are held while
 out_valid is high and out_ready is low.
 
+The beats leave through a two-entry output buffer beside the east pins. out_valid comes from a register, and out_data,
+out_last, out_tag and out_status from the buffer entry being offered, through one 2:1 multiplexer. out_ready goes
+only to the buffer's read side, four registers in all. With out_ready held high a beat leaves every cycle. When
+out_ready falls, the decoder keeps offering its beat, holds one more in the buffer and then waits, so no beat is
+lost at any pattern of out_ready.
+
 .. list-table:: out_status
    :header-rows: 1
 

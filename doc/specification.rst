@@ -576,9 +576,24 @@ that commit the testbench reached 99.2% of the top's lines and 98.7% of its bran
 slice's (sign-off runs of run r010). From the freeze on, a change to rtl/ needs a reason from a report, a review
 finding or a failing test, and its commit names that reason.
 
-One change has been made since. The bench took about 205 s against the 40 s that the sign-off command allows for
-it, and nearly all of that went to the Q buffers' 3,740 latch cells per slice, which the simulator ran as one
-process each. Commit dceec5c writes each Q-buffer entry as one latch word (latch_word), which synthesis maps to
-the same sg13g2_dlhrq_1 cells, and adds an assertion that no entry is read at the edge that opens it. The bench now
-runs in about 8 s of simulation. Both levels were laid out again (runs r011 to r013): the slice signs off in both
-workloads on layout r013, and the top's open items are those of signoff/pending.
+Two changes have been made since. First, the bench took about 205 s against the 40 s that the sign-off command allows
+for it, and nearly all of that went to the Q buffers' 3,740 latch cells per slice, which the simulator ran as one
+process each. Commit dceec5c writes each Q-buffer entry as one latch word (latch_word), which synthesis maps to the
+same sg13g2_dlhrq_1 cells, and adds an assertion that no entry is read at the edge that opens it. The bench now runs
+in about 8 s of simulation. Both levels were laid out again (runs r011 to r013): the slice signs off in both workloads
+on layout r013, and the top's open items are those of signoff/pending.
+
+Second, the top's sign-off on layout r013 failed setup at the slow corner by -0.864 ns from the port out_ready, with
+174 endpoints in the release's output stage, and slew at the port buffers of out_status[3], out_status[4] and
+out_tag[5] (2.808 ns against 2.507 ns). out_ready drove the enables of every output and skid register, and through the
+take of a last beat also the half's record and the counter pulses. The placer had pulled that record side 2,000 um
+west of the pins, towards the ingest and the scheduler that feed it. The output stage now ends in a two-entry buffer.
+The engine writes it, and out_ready reaches only its read side (out_valid, out_full, out_read and out_finish). The
+ports show the entry at out_read. The take of a last beat is registered (out_finish) before it frees the record, and
+the record inputs from the ingest and the scheduler are registered as they arrive (held_meta_* and held_dec_*), so the
+whole stage can be placed in the east bay next to the decoded-bit buffer. The scheduler registers dbuf_half_busy on
+its side, so that the path from the release's busy flags through cw_ready and meta_valid crosses the block once a
+cycle. Each of these delays is one cycle. A half is set busy after its last decoded-bit write, and the ingest starts
+to fill a bank half only after the scheduler frees it at dec_done, so the next handover into that half comes a whole
+codeword's beats later and the order of writes, dec_done, handover and flush is kept. Beats still leave one a cycle
+with out_ready high.

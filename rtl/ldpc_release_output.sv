@@ -3,8 +3,8 @@
 // Each bank half has one record, written at the handover and completed by dec_done. For a decoded half we read the
 // Zc words of a window (half a long column, a whole medium or short column) into a 180-bit register in natural bit
 // order, and move it out in chunks of up to 64 bits through a gearbox that packs the chunks into output beats. Buffer
-// reads use the cycles without a decoder write. The beats leave through a two-entry skid buffer, so out_ready only
-// steers the two output registers.
+// reads use the cycles without a decoder write. The beats leave through a two-entry output buffer whose read side
+// alone sees out_ready, and the registered take of a last beat frees the half's record a cycle later.
 `default_nettype none
 
 module ldpc_release_output
@@ -31,10 +31,10 @@ module ldpc_release_output
 
     output reg              out_valid,
     input  wire             out_ready,
-    output reg  [63:0]      out_data,
-    output reg              out_last,
-    output reg  [7:0]       out_tag,
-    output reg  [7:0]       out_status,
+    output wire [63:0]      out_data,
+    output wire             out_last,
+    output wire [7:0]       out_tag,
+    output wire [7:0]       out_status,
 
     output reg              cnt_codeword,
     output reg              cnt_failure,
@@ -97,21 +97,33 @@ module ldpc_release_output
     reg [7:0]             beat_tag;
     reg [7:0]             beat_status;
 
-    // Skid buffer behind out_*
-    reg        skid_valid;
-    reg [63:0] skid_data;
-    reg        skid_last;
-    reg [7:0]  skid_tag;
-    reg [7:0]  skid_status;
+    // Record inputs as they arrive
+    reg        held_meta_valid;
+    reg [7:0]  held_meta_tag;
+    reg [13:0] held_meta_info_length;
+    reg [1:0]  held_meta_code;
+    reg        held_meta_burst_last;
+    reg        held_dec_done;
+    reg        held_dec_fail;
+    reg [3:0]  held_dec_iterations;
+
+    // Output buffer
+    reg [63:0] out_entry_data [2];
+    reg        out_entry_last [2];
+    reg [7:0]  out_entry_tag [2];
+    reg [7:0]  out_entry_status [2];
+    reg        out_write;
+    reg        out_read;
+    reg        out_full;
+    reg        out_finish;
 
     reg  [7:0] chunk_length;
     reg  [7:0] gear_total;
     reg        engine_done;
 
     wire [2:0] zc         = words_per_column(code);
-    wire       room       = !skid_valid;
+    wire       room       = !out_full;
     wire       take       = out_valid && out_ready;
-    wire       finish     = take && out_last;
     wire       read_issue = (state == E_READ) && (issue_word != zc) && !dbuf_wr_valid;
     wire       start      = (state == E_IDLE) && decoded[engine_half] && !sent[engine_half];
     wire [63:0] buffer_read_data;
@@ -144,21 +156,42 @@ module ldpc_release_output
         .bist_fail    (bist_fail)
     );
 
-    // Records
-    always @(posedge clk) begin
-        if (meta_valid) begin
-            record_tag[push_half]        <= meta_tag;
-            record_length[push_half]     <= meta_info_length;
-            record_code[push_half]       <= meta_code;
-            record_burst_last[push_half] <= meta_burst_last;
-        end
-        if (dec_done) begin
-            record_fail[done_half]       <= dec_fail;
-            record_iterations[done_half] <= dec_iterations;
+    // The ingest and the scheduler lie about 1,500 um west, so the record inputs get a cycle of their own for the
+    // wire. All of them are delayed alike, which keeps their order, and flush drops what is in flight.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_meta_valid <= 1'b0;
+            held_dec_done   <= 1'b0;
+        end else begin
+            held_meta_valid <= meta_valid && !flush;
+            held_dec_done   <= dec_done && !flush;
         end
     end
 
-    // A half stays busy from its dec_done until the last beat of its codeword is taken.
+    always @(posedge clk) begin
+        held_meta_tag         <= meta_tag;
+        held_meta_info_length <= meta_info_length;
+        held_meta_code        <= meta_code;
+        held_meta_burst_last  <= meta_burst_last;
+        held_dec_fail         <= dec_fail;
+        held_dec_iterations   <= dec_iterations;
+    end
+
+    // Records
+    always @(posedge clk) begin
+        if (held_meta_valid) begin
+            record_tag[push_half]        <= held_meta_tag;
+            record_length[push_half]     <= held_meta_info_length;
+            record_code[push_half]       <= held_meta_code;
+            record_burst_last[push_half] <= held_meta_burst_last;
+        end
+        if (held_dec_done) begin
+            record_fail[done_half]       <= held_dec_fail;
+            record_iterations[done_half] <= held_dec_iterations;
+        end
+    end
+
+    // A half stays busy from its dec_done until the cycle after the last beat of its codeword is taken.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             record_valid <= 2'b00;
@@ -175,18 +208,18 @@ module ldpc_release_output
             done_half    <= 1'b0;
             finish_half  <= 1'b0;
         end else begin
-            if (meta_valid) begin
+            if (held_meta_valid) begin
                 record_valid[push_half] <= 1'b1;
                 push_half               <= !push_half;
             end
-            if (dec_done) begin
+            if (held_dec_done) begin
                 decoded[done_half] <= 1'b1;
                 done_half          <= !done_half;
             end
             if (engine_done) begin
                 sent[engine_half] <= 1'b1;
             end
-            if (finish) begin
+            if (out_finish) begin
                 record_valid[finish_half] <= 1'b0;
                 decoded[finish_half]      <= 1'b0;
                 sent[finish_half]         <= 1'b0;
@@ -376,61 +409,65 @@ module ldpc_release_output
         end
     end
 
-    // Skid buffer: the engine sees only the registered room, out_ready steers the two registers
+    // Output buffer: the engine writes at out_write while an entry is free, and out_ready moves out_read. The engine
+    // sees only the registered out_full, and the out_* ports come from the entry at out_read.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid    <= 1'b0;
-            skid_valid   <= 1'b0;
+            out_full     <= 1'b0;
+            out_write    <= 1'b0;
+            out_read     <= 1'b0;
+            out_finish   <= 1'b0;
             cnt_codeword <= 1'b0;
             cnt_failure  <= 1'b0;
         end else if (flush) begin
             out_valid    <= 1'b0;
-            skid_valid   <= 1'b0;
+            out_full     <= 1'b0;
+            out_write    <= 1'b0;
+            out_read     <= 1'b0;
+            out_finish   <= 1'b0;
             cnt_codeword <= 1'b0;
             cnt_failure  <= 1'b0;
         end else begin
-            cnt_codeword <= finish;
-            cnt_failure  <= finish && out_status[0];
-            if (!out_valid || out_ready) begin
-                out_valid  <= skid_valid || push;
-                skid_valid <= 1'b0;
-            end else if (push) begin
-                skid_valid <= 1'b1;
+            out_valid  <= push || out_full || (out_valid && !out_ready);
+            out_full   <= out_valid && !out_ready && (out_full || push);
+            out_finish <= take && out_last;
+            if (push) begin
+                out_write <= !out_write;
             end
+            if (take) begin
+                out_read <= !out_read;
+            end
+            cnt_codeword <= out_finish;
+            cnt_failure  <= out_finish && record_fail[finish_half];
         end
     end
 
     always @(posedge clk) begin
-        if (!out_valid || out_ready) begin
-            if (skid_valid) begin
-                out_data   <= skid_data;
-                out_last   <= skid_last;
-                out_tag    <= skid_tag;
-                out_status <= skid_status;
-            end else begin
-                out_data   <= push_data;
-                out_last   <= push_last;
-                out_tag    <= beat_tag;
-                out_status <= beat_status;
-            end
-        end
         if (push) begin
-            skid_data   <= push_data;
-            skid_last   <= push_last;
-            skid_tag    <= beat_tag;
-            skid_status <= beat_status;
+            out_entry_data[out_write]   <= push_data;
+            out_entry_last[out_write]   <= push_last;
+            out_entry_tag[out_write]    <= beat_tag;
+            out_entry_status[out_write] <= beat_status;
         end
     end
 
-    assign busy = (record_valid != 2'b00) || out_valid || skid_valid;
+    assign out_data   = out_entry_data[out_read];
+    assign out_last   = out_entry_last[out_read];
+    assign out_tag    = out_entry_tag[out_read];
+    assign out_status = out_entry_status[out_read];
+
+    assign busy = (record_valid != 2'b00) || out_valid;
 
 `ifndef SYNTHESIS
     // Immediate checks on the sampled values
     // verilator lint_off SYNCASYNCNET
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(meta_valid && record_valid[push_half])) else $error("ldpc_release_output: record of a half still in use");
-            assert (!(dec_done && !record_valid[done_half])) else $error("ldpc_release_output: dec_done without a record");
+            assert (!(held_meta_valid && record_valid[push_half])) else $error("ldpc_release_output: record of a half still in use");
+            assert (!(held_dec_done && !record_valid[done_half])) else $error("ldpc_release_output: dec_done without a record");
+            assert (!(dbuf_wr_valid && decoded[dbuf_wr_address[8]])) else $error("ldpc_release_output: decoder write into a half held for output");
+            assert (!(push && out_full)) else $error("ldpc_release_output: beat pushed into a full output buffer");
         end
     end
     // verilator lint_on SYNCASYNCNET

@@ -176,12 +176,26 @@ module ldpc_sched
 
     wire read_slot = !slot_phase;
 
+    // Decoded-bit halves held by the release. Its output stage lies at the east edge, so the flags are registered
+    // here to keep the round trip through cw_ready and meta_valid out of one cycle. A half is set busy at its
+    // dec_done and handed over again only after a whole codeword has been ingested into it, so the extra cycle
+    // costs nothing.
+    reg [1:0] dbuf_busy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dbuf_busy <= 2'b00;
+        end else begin
+            dbuf_busy <= dbuf_half_busy;
+        end
+    end
+
     // Handover from the ingest
     reg       waiting;
     reg       waiting_half;
     reg [1:0] waiting_code;
 
-    assign cw_ready = cfg_enable && !waiting && !dbuf_half_busy[cw_half] && !flush;
+    assign cw_ready = cfg_enable && !waiting && !dbuf_busy[cw_half] && !flush;
 
     wire accept = cw_valid && cw_ready;
 
@@ -211,7 +225,7 @@ module ldpc_sched
 
     wire [3:0] cfg_limit = (cfg_max_iterations >= 4'd1 && cfg_max_iterations <= 4'd8) ? cfg_max_iterations : 4'd8;
 
-    wire start = waiting && !reading && !stop_pending && cfg_enable && !dbuf_half_busy[waiting_half] &&
+    wire start = waiting && !reading && !stop_pending && cfg_enable && !dbuf_busy[waiting_half] &&
                  !flight_valid[flight_tail] && !flush;
 
     // Spacing from the last read of the codeword before, in read slots
