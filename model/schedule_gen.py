@@ -309,6 +309,7 @@ def package_text():
             "",
             f"    localparam int EDGE_BASE_{suffix} = {bases[name]};",
             f"    localparam int EDGES_{suffix} = {schedule.edges};",
+            f"    localparam int FIRST_EDGES_{suffix} = {len(schedule.layers[0].edges)};",
             f"    localparam int LAYERS_{suffix} = {len(schedule.layers)};",
             f"    localparam int ZC_{suffix} = {schedule.zc};",
             f"    localparam int LANES_{suffix} = {schedule.code_lanes};",

@@ -69,6 +69,9 @@ module ldpc_sched
     localparam int EDGES_LONG          = ldpc_sched_pkg::EDGES_LONG;
     localparam int EDGES_MEDIUM        = ldpc_sched_pkg::EDGES_MEDIUM;
     localparam int EDGES_SHORT         = ldpc_sched_pkg::EDGES_SHORT;
+    localparam int FIRST_EDGES_LONG    = ldpc_sched_pkg::FIRST_EDGES_LONG;
+    localparam int FIRST_EDGES_MEDIUM  = ldpc_sched_pkg::FIRST_EDGES_MEDIUM;
+    localparam int FIRST_EDGES_SHORT   = ldpc_sched_pkg::FIRST_EDGES_SHORT;
     localparam int LAYERS_LONG         = ldpc_sched_pkg::LAYERS_LONG;
     localparam int LAYERS_MEDIUM       = ldpc_sched_pkg::LAYERS_MEDIUM;
     localparam int LAYERS_SHORT        = ldpc_sched_pkg::LAYERS_SHORT;
@@ -80,11 +83,6 @@ module ldpc_sched
 
     localparam int QUEUE_DEPTH = ldpc_sched_pkg::MAX_DEGREE + 2;
     localparam int TURNAROUND_SLOTS = 4;
-
-    // Circulants in block row 0 of each base matrix, the first layer of a codeword, for the code change spacing
-    localparam int FIRST_EDGES_LONG = 33;
-    localparam int FIRST_EDGES_MEDIUM = 26;
-    localparam int FIRST_EDGES_SHORT = 15;
 
     // Code tables
     function automatic [10:0] edge_base(input [1:0] code);

@@ -6,6 +6,7 @@ package ldpc_sched_pkg;
 
     localparam int EDGE_BASE_LONG = 0;
     localparam int EDGES_LONG = 1014;
+    localparam int FIRST_EDGES_LONG = 33;
     localparam int LAYERS_LONG = 30;
     localparam int ZC_LONG = 6;
     localparam int LANES_LONG = 60;
@@ -14,6 +15,7 @@ package ldpc_sched_pkg;
 
     localparam int EDGE_BASE_MEDIUM = 1014;
     localparam int EDGES_MEDIUM = 393;
+    localparam int FIRST_EDGES_MEDIUM = 26;
     localparam int LAYERS_MEDIUM = 15;
     localparam int ZC_MEDIUM = 3;
     localparam int LANES_MEDIUM = 60;
@@ -22,6 +24,7 @@ package ldpc_sched_pkg;
 
     localparam int EDGE_BASE_SHORT = 1407;
     localparam int EDGES_SHORT = 79;
+    localparam int FIRST_EDGES_SHORT = 15;
     localparam int LAYERS_SHORT = 5;
     localparam int ZC_SHORT = 1;
     localparam int LANES_SHORT = 56;
