@@ -42,6 +42,12 @@ array set target {
     ldpc_dec,chains 8
     ldpc_dec,through_blocks {u_slice0 u_slice1 u_slice2 u_slice3}
 }
+# Units that must lie in given boxes: name pattern, boxes. The release's output stage lies in the east end of the
+# spine and the east bay under the decoded-bit buffer, next to its pins.
+set target(cn_slice,units) {}
+set target(ldpc_dec,units) {
+    {{^u_release/u_output/} {{2220 812 2432 1370} {2428 962 3240 1040}}}
+}
 set target(ldpc_dec,macros) [list \
     [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_banks[./].*even} {R90 MXR90} {}] \
     [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_banks[./].*odd} {R90 MXR90} {}] \
@@ -251,6 +257,31 @@ foreach region $target($level,keep_outs) {
         }
     }
     item keep_out:$region:supply [expr {$shapes == 0}] "$shapes supply shapes on Metal1 to Metal5"
+}
+
+# Units in their boxes
+foreach unit $target($level,units) {
+    lassign $unit pattern boxes
+    set cells 0
+    set outside {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK" || ![regexp -- $pattern [plain_name $inst]]} {
+            continue
+        }
+        incr cells
+        set box [$inst getBBox]
+        set inside 0
+        foreach region $boxes {
+            if {[within $box $region]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            lappend outside [plain_name $inst]
+        }
+    }
+    item unit:$pattern [expr {$cells > 0 && $outside eq {}}] \
+        "[expr {$cells - [llength $outside]}] of $cells cells in $boxes[expr {$outside eq {} ? "" : ", outside: [lrange $outside 0 2]"}]"
 }
 
 # Supply shapes: none above the top supply layer, and at the top none over a block beyond the depth of its pins

@@ -51,6 +51,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),1_floorplan,flow
 flow_sources_ldpc_dec_7_clock_tree := flow/clock_trunk.tcl
 flow_sources_ldpc_dec_9_route_global := flow/block_antennas.tcl
 flow_sources_ldpc_dec_6_place_detail := flow/reset_tree.tcl
+flow_sources_ldpc_dec_2_pdn := flow/supply_straps.tcl
 
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 1_floorplan,$(FLOW_STAGES)),\
 	$(eval $(call flow_step,$(level),$(stage),$(call flow_script,$(stage)),\

@@ -96,7 +96,7 @@ set tap_length 10
 # Each slice is fed from its own corner: a TopMetal1 strap of each net runs the full height beside the slices'
 # inner edges, with a Metal5 stub from every slice power pin across it, and a tap on each end. Of the ten taps, five
 # per net on the north and south edges where the chip's TopMetal2 straps land, the fifth of each net feeds the middle
-# of the central region (run record grid-redesign: 0.93% VDD and 1.08% VSS solved with r013's
+# of the central region (grid trials on the layout of r013: 0.93% VDD and 1.08% VSS solved with its
 # cells and power, against 1.33% and 1.66% on r013). Each row is: net, left and right edge.
 set supply_straps {
     {VSS 811.64 826} {VDD 827.64 844}
@@ -136,6 +136,12 @@ set port_register_depth 20
 set registers_at_pins 1
 set port_registers {}
 set scan_enable_fanout 8
+# The release's output stage in the east end of the spine and the east bay under the decoded-bit buffer, next to
+# its pins and its SRAM. Left free, its record side went 2,000 um west with the scheduler and out_ready missed by
+# 0.864 ns (run r013). Each row is: name, instance pattern, boxes.
+set placement_regions {
+    {release_output {^u_release/u_output/} {{2224 815 2428 1366} {2432 966 3236 1035}}}
+}
 # The core reset's loads split into regions of 540 um, each with a buffer of its own, ahead of the design repair.
 # Each row is: name, driver, its output pin, region size.
 set reset_trees {
