@@ -46,7 +46,7 @@ array set target {
 # spine and the east bay under the decoded-bit buffer, next to its pins.
 set target(cn_slice,units) {}
 set target(ldpc_dec,units) {
-    {{^u_release/u_output/} {{2220 812 2432 1370} {2428 962 3240 1040}}}
+    {{^u_release/u_output/} {{2326 812 2432 1370} {2428 962 3240 1018}}}
 }
 set target(ldpc_dec,macros) [list \
     [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_banks[./].*even} {R90 MXR90} {}] \
