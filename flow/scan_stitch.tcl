@@ -65,11 +65,32 @@ if {$length > $scan_chain_length} {
     error "scan: chains of $length flops exceed $scan_chain_length"
 }
 
+# Lockup latch on the chain after a flop, open while that flop's clock is low, so that the next stage sees each bit
+# half a shift period after the flop takes it
+proc add_lockup {name data_net flop} {
+    global block lockup_master tie_master
+    set latch [odb::dbInst_create $block $lockup_master $name]
+    set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_high]
+    set latch_net [odb::dbNet_create $block ${name}_q]
+    [$tie findITerm L_HI] connect $tie_net
+    [$latch findITerm RESET_B] connect $tie_net
+    [$latch findITerm D] connect $data_net
+    [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+    [$latch findITerm Q] connect $latch_net
+    place_beside $latch $flop
+    place_beside $tie $flop
+    return $latch_net
+}
+
 set scan_enable_net [[$block findBTerm $scan_enable] getNet]
 set tie_master [[ord::get_db] findMaster $tie_high_cell]
 set lockup_master [[ord::get_db] findMaster $scan_lockup_cell]
 set buffer_master [[ord::get_db] findMaster $buffer_cell]
 set lockups 0
+if {![info exists scan_end_lockup]} {
+    set scan_end_lockup 0
+}
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
@@ -103,21 +124,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach member $members {
         lassign $member order curve inst group
 
-        # Lockup latch where the chain passes into another group's clock tree, open while the launching clock is low
+        # Lockup latch where the chain passes into another group's clock tree
         if {$previous_group ne "" && $group ne $previous_group} {
             set name scan_lockup_$lockups
-            set latch [odb::dbInst_create $block $lockup_master $name]
-            set tie [odb::dbInst_create $block $tie_master ${name}_tie]
-            set tie_net [odb::dbNet_create $block ${name}_high]
-            set latch_net [odb::dbNet_create $block ${name}_q]
-            [$tie findITerm L_HI] connect $tie_net
-            [$latch findITerm RESET_B] connect $tie_net
-            [$latch findITerm D] connect $previous_net
-            [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
-            [$latch findITerm Q] connect $latch_net
-            place_beside $latch $previous_flop
-            place_beside $tie $previous_flop
-            set previous_net $latch_net
+            set previous_net [add_lockup $name $previous_net $previous_flop]
             incr lockups
             puts "scan: chain $chain passes from $previous_group to $group through $name"
         }
@@ -133,7 +143,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous_group $group
     }
 
-    # The output pin loses its tie and takes a buffer from the last flop
+    # With scan_end_lockup the chain ends on a lockup latch beside its last flop, so that the output pin changes at the
+    # falling edge of that flop's clock. The pin's budget follows the mean clock arrival of the group, which
+    # another tree of the group can lead by more than the flop's own delay (run r013: host tree 2 ns ahead of core).
+    if {$scan_end_lockup} {
+        set previous_net [add_lockup scan_lockup_end_$chain $previous_net $previous_flop]
+        puts "scan: chain $chain ends on scan_lockup_end_$chain"
+    }
+
+    # The output pin loses its tie and takes a buffer from the chain's end
     set out_net [$out_term getNet]
     foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
