@@ -88,8 +88,8 @@ set tie_master [[ord::get_db] findMaster $tie_high_cell]
 set lockup_master [[ord::get_db] findMaster $scan_lockup_cell]
 set buffer_master [[ord::get_db] findMaster $buffer_cell]
 set lockups 0
-if {![info exists scan_end_lockup]} {
-    set scan_end_lockup 0
+if {![info exists scan_end_tree]} {
+    set scan_end_tree ""
 }
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -143,12 +143,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous_group $group
     }
 
-    # With scan_end_lockup the chain ends on a lockup latch beside its last flop, so that the output pin changes at the
-    # falling edge of that flop's clock. The pin's budget follows the mean clock arrival of the group, which
-    # another tree of the group can lead by more than the flop's own delay (run r013: host tree 2 ns ahead of core).
-    if {$scan_end_lockup} {
+    # The output pin's budget follows the mean clock arrival of the group, which is that of the scan_end_tree. A
+    # chain that ends on another tree of the group ends on a lockup latch beside its last flop, so that the pin
+    # changes at the falling edge of that flop's clock (run r013: host tree 2 ns ahead, output hold -1.3 ns).
+    if {$scan_end_tree ne "" && $previous_group ne $scan_end_tree} {
         set previous_net [add_lockup scan_lockup_end_$chain $previous_net $previous_flop]
-        puts "scan: chain $chain ends on scan_lockup_end_$chain"
+        puts "scan: chain $chain ends on the $previous_group tree, behind scan_lockup_end_$chain"
     }
 
     # The output pin loses its tie and takes a buffer from the chain's end

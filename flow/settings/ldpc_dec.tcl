@@ -112,9 +112,10 @@ for {set chain 12} {$chain < 20} {incr chain} {
 }
 set scan_enable scan_en
 set scan_first_stage {(^|[./])stage1($|[$\[_])}
-# Each chain ends on a lockup latch beside its last flop, so scan_out changes at the fall of g0. A chain that ended
-# on a host flop missed output hold by 1.3 ns, since the host tree leads the core tree that the budget follows.
-set scan_end_lockup 1
+# Scan outputs are timed against the core tree, which the host tree leads by about 2 ns. A chain that ends on a host
+# flop ends on a lockup latch (run r013: -1.3 ns of output hold without). A latch at the end of every chain derailed
+# the placement's setup repair (-4.4 ns against -1.3 ns).
+set scan_end_tree core
 
 # Constraints that the flow reads after the functional ones: scan_en's tree is timed as capture mode bounds it
 set flow_constraints {constraints/ldpc_dec/flow_scan_enable.sdc}
