@@ -24,21 +24,31 @@ $(SCAN_DIR)/%.chains: $(SCAN_FLOW)/%/$(SCAN_STAGE).def tests/scan/chains.tcl flo
 		tests/scan/chains.tcl > $(@D)/$*.chains.log 2>&1 || { rm -f $@; tail -5 $(@D)/$*.chains.log; exit 1; }
 	@tail -1 $(@D)/$*.chains.log
 
+# The chain file, one line a flop, lockup latch and scan output in shift order, and the bench's probe of every
+# flop in it
 $(SCAN_DIR)/chains.txt: $(SCAN_TABLES) tests/scan/scan_table.py
-	python3 tests/scan/scan_table.py bench $(SCAN_TABLES) -o $@
+	python3 tests/scan/scan_table.py chains $(SCAN_TABLES) -o $@
+
+$(SCAN_DIR)/probes.sv: $(SCAN_DIR)/chains.txt tests/scan/scan_table.py
+	python3 tests/scan/scan_table.py probes $< -o $@
 
 SCAN_BENCH = tests/scan/scan_tb.sv
-scan_files = $(SIM_CELL_MODELS) $(1) $(SIM_SRAM_MACROS) $(2) $(SCAN_BENCH)
+scan_files = $(SIM_CELL_MODELS) $(1) $(SIM_SRAM_MACROS) $(2) $(or $(3),$(SCAN_DIR)/probes.sv) $(SCAN_BENCH)
 
-.PHONY: scan-shift scan-shift-broken scan-capture scan-doc scan-check
+.PHONY: scan-shift scan-shift-broken scan-shift-wrong-file scan-capture scan-doc scan-doc-check \
+	scan-doc-check-wrong scan-check
 
-# Shift flush of all 20 chains
-scan-shift: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt
-	$(call simulate_check,scan_tb,$(call scan_files,$(SIM_SRAM_CORES),$(SCAN_NETLISTS)),\
-		+chains=$(SCAN_DIR)/chains.txt,$(SCAN_DIR)/shift.log,SCAN PASS,netlist)
+# Shift flush of all 20 chains, which also finds each flop of the chain file at its place, and the chain tables of
+# the document held against the same chain file
+scan-shift: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt $(SCAN_DIR)/probes.sv
+	@status=0; \
+	( $(call simulate_check,scan_tb,$(call scan_files,$(SIM_SRAM_CORES),$(SCAN_NETLISTS)),\
+		+chains=$(SCAN_DIR)/chains.txt,$(SCAN_DIR)/shift.log,SCAN PASS,netlist) ) || status=1; \
+	python3 tests/scan/scan_table.py check $(SCAN_DIR)/chains.txt --doc $(SCAN_DOC) || status=1; \
+	exit $$status
 
 # The flush must fail on a slice netlist with one flop cut out of its chain 1
-scan-shift-broken: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt
+scan-shift-broken: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt $(SCAN_DIR)/probes.sv
 	@mkdir -p $(SCAN_DIR)/broken
 	python3 tests/scan/break_chain.py $(SCAN_DIR)/cn_slice.v $(SCAN_DIR)/cn_slice.chains \
 		-o $(SCAN_DIR)/broken/cn_slice.v
@@ -52,6 +62,24 @@ scan-shift-broken: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt
 		test "$$failed" = "1 4 7 10 " || { echo "the cut chain 1 of each slice, and no other, must fail"; exit 1; }
 	@echo "the flush caught the cut chain"
 
+# The flush must fail on a chain file that lists 32 flops of chain 12 in reverse order and leaves out the end latch
+# of chain 19
+scan-shift-wrong-file: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt
+	@mkdir -p $(SCAN_DIR)/wrong
+	python3 tests/scan/scan_table.py damage $(SCAN_DIR)/chains.txt -o $(SCAN_DIR)/wrong/chains.txt
+	python3 tests/scan/scan_table.py probes $(SCAN_DIR)/wrong/chains.txt -o $(SCAN_DIR)/wrong/probes.sv
+	@if ( $(call simulate_check,scan_tb,$(call scan_files,$(SIM_SRAM_CORES),$(SCAN_NETLISTS),\
+		$(SCAN_DIR)/wrong/probes.sv),+chains=$(SCAN_DIR)/wrong/chains.txt,$(SCAN_DIR)/wrong/shift.log,SCAN PASS,\
+		netlist) ) > /dev/null; then \
+		echo "the flush passed a wrong chain file"; exit 1; \
+	fi
+	@grep -E '^ERROR.*(differ from the chain file|do not fit)' $(SCAN_DIR)/wrong/shift.log
+	@grep -qE '^ERROR.*scan_in\[12\]: [0-9]+ of 727 flops differ from the chain file' $(SCAN_DIR)/wrong/shift.log \
+		|| { echo "the reversed flops of chain 12 were not found"; exit 1; }
+	@grep -qE '^ERROR.*scan_in\[19\]: .*do not fit a chain without an end latch' $(SCAN_DIR)/wrong/shift.log \
+		|| { echo "the missing end latch of chain 19 was not found"; exit 1; }
+	@echo "the flush caught the wrong chain file"
+
 # Shift, capture and shift again, with scan_en falling at several phases of tck, clk_core and hclk. The first
 # phase writes the reference capture, which every other one must equal. Each phase is
 # fall_offset:core_offset:hclk_offset in ns.
@@ -59,7 +87,7 @@ SCAN_PHASES := 0:1.3:5.1 29.1:1.3:5.1 13.7:4.9:11.0 37.3:6.2:2.7
 scan_phase_args = $(foreach phase,$(1),+fall_offset=$(word 1,$(subst :, ,$(phase))) \
 	+core_offset=$(word 2,$(subst :, ,$(phase))) +hclk_offset=$(word 3,$(subst :, ,$(phase))))
 
-scan-capture: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt
+scan-capture: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt $(SCAN_DIR)/probes.sv
 	@status=0; for phase in $(SCAN_PHASES); do \
 		set -- $$(echo $$phase | tr ':' ' '); name=capture_$$1_$$2_$$3; \
 		if [ $$phase = $(firstword $(SCAN_PHASES)) ]; then \
@@ -72,8 +100,23 @@ scan-capture: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt
 		grep -E '^rising edges' $(SCAN_DIR)/$$name.log; \
 	done; exit $$status
 
-# Chain and stagger definition for the test team
-scan-doc: $(SCAN_TABLES)
-	python3 tests/scan/scan_table.py doc $(SCAN_TABLES) -o doc/scan_chains.rst
+# Chain tables of the chain and stagger definition, written from the chain file
+SCAN_DOC := doc/scan_chains.rst
+scan-doc: $(SCAN_DIR)/chains.txt
+	python3 tests/scan/scan_table.py doc $< --doc $(SCAN_DOC)
 
-scan-check: scan-shift scan-shift-broken scan-capture
+scan-doc-check: $(SCAN_DIR)/chains.txt
+	python3 tests/scan/scan_table.py check $< --doc $(SCAN_DOC)
+
+# The check must fail on a copy of the document with one chain length wrong
+scan-doc-check-wrong: $(SCAN_DIR)/chains.txt
+	@mkdir -p $(SCAN_DIR)/wrong
+	sed -E '/^\.\. begin generated/,/^\.\. end generated/{0,/^     - [0-9]+$$/s/^(     - )([0-9]+)$$/\11\2/}' \
+		$(SCAN_DOC) > $(SCAN_DIR)/wrong/scan_chains.rst
+	@! cmp -s $(SCAN_DOC) $(SCAN_DIR)/wrong/scan_chains.rst || { echo "the copy was not changed"; exit 1; }
+	@if python3 tests/scan/scan_table.py check $< --doc $(SCAN_DIR)/wrong/scan_chains.rst > $(SCAN_DIR)/wrong/check.log 2>&1; \
+	then echo "the check passed a wrong chain table"; exit 1; fi
+	@cat $(SCAN_DIR)/wrong/check.log
+	@echo "the check failed on the wrong chain table, as it must"
+
+scan-check: scan-shift scan-shift-broken scan-shift-wrong-file scan-capture scan-doc-check-wrong

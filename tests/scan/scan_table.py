@@ -1,30 +1,42 @@
 #!/usr/bin/env python3
-"""Chain table of the decoder from the traced chains of both levels: the scan benches' table, or the chain document."""
+"""Chain file of the decoder from the traced chains of both levels, and what is made from it: the scan bench's flop
+probes and the chain tables of the chain document."""
 
 import argparse
-import os
+import difflib
 import re
 import sys
 from dataclasses import dataclass, field
 
+CHAINS = 20
+MAX_BITS = 4096
+SLICE_GROUPS = {"u_slice0": 1, "u_slice1": 2, "u_slice2": 3, "u_slice3": 4}
+DOC_BEGIN = ".. begin generated chain tables"
+DOC_END = ".. end generated chain tables"
+
 
 @dataclass
-class Segment:
-    group: str
+class Element:
+    kind: str
+    name: str
     tree: str
-    flops: int = 0
+    position: int
+    inversion: int
 
 
 @dataclass
 class Chain:
-    scan_in: str
-    scan_out: str
-    level: str
-    instance: str
-    flops: int
-    inverted: int
-    segments: list = field(default_factory=list)
-    lockups: list = field(default_factory=list)
+    scan_in: int
+    scan_out: int
+    group: int
+    block: str
+    elements: list = field(default_factory=list)
+
+    def flops(self):
+        return [element for element in self.elements if element.kind == "flop"]
+
+    def lockups(self):
+        return [element for element in self.elements if element.kind == "lockup"]
 
 
 def bit_of(port):
@@ -33,6 +45,8 @@ def bit_of(port):
         raise ValueError(f"not a scan port: {port}")
     return int(match.group(1))
 
+
+# Traced tables of the two levels (tests/scan/chains.tcl)
 
 def read_level(path):
     """Rows of one level's trace: groups, block ports and clocks, chains with their members in order."""
@@ -63,172 +77,269 @@ def read_level(path):
     return level
 
 
-def build_chains(slice_path, top_path):
+def group_number(name):
+    match = re.fullmatch(r"g([0-4])", name or "")
+    if not match:
+        raise ValueError(f"no stagger group: {name!r}")
+    return int(match.group(1))
+
+
+def trace_chains(slice_path, top_path):
     block = read_level(slice_path)
     top = read_level(top_path)
     chains = []
 
-    def add(level_name, instance, chain, scan_in, scan_out, inverted, group_of):
-        entry = Chain(scan_in, scan_out, level_name, instance, chain["flops"], inverted)
+    def add(chain, scan_in, scan_out, group, block_name, tree_group, out_inversion):
+        entry = Chain(bit_of(scan_in), bit_of(scan_out), group, block_name)
+        count = 0
+        tree = ""
         for member in chain["members"]:
-            kind, name = member[0], member[1]
+            kind, name, detail, inversion = member[0], member[1], member[2], int(member[3])
             if kind == "flop":
-                tree = member[2]
-                group = group_of(tree)
-                if not group:
-                    raise ValueError(f"{instance or level_name}: no stagger group for the clock tree {tree}")
-                if not entry.segments or entry.segments[-1].tree != tree:
-                    entry.segments.append(Segment(group, tree))
-                entry.segments[-1].flops += 1
+                count += 1
+                tree = detail
+                if tree_group(tree) != group:
+                    raise ValueError(f"chain {scan_in}: {name} shifts on {tree_group(tree)}, not g{group}")
+                entry.elements.append(Element("flop", name, tree, count, inversion))
             else:
-                entry.lockups.append((name, member[2], len(entry.segments)))
+                entry.elements.append(Element("lockup", name, tree, count, inversion))
+        if count != chain["flops"]:
+            raise ValueError(f"chain {scan_in}: {count} members, {chain['flops']} flops in its header")
+        entry.elements.append(Element("port", scan_out, "-", count, out_inversion))
         chains.append(entry)
 
     for chain in top["chains"]:
-        add("ldpc_dec", "", chain, chain["in"], chain["out"], chain["inverted"], lambda tree: top["groups"].get(tree))
+        trees = {member[2] for member in chain["members"] if member[0] == "flop"}
+        groups = {group_number(top["groups"].get(tree)) for tree in trees}
+        if len(groups) != 1:
+            raise ValueError(f"chain {chain['in']} crosses stagger groups {sorted(groups)}")
+        group = groups.pop()
+        add(chain, chain["in"], chain["out"], group, "-", lambda tree: group_number(top["groups"].get(tree)),
+            chain["inverted"])
 
-    for instance, group in sorted(top["block_clock"].items()):
+    for instance, group_name in sorted(top["block_clock"].items()):
+        group = group_number(group_name)
+        if SLICE_GROUPS.get(instance) != group:
+            raise ValueError(f"{instance} shifts on {group_name}")
         for chain in block["chains"]:
             pin_in, pin_out = chain["in"], chain["out"]
             if (instance, pin_in) not in top["block_in"] or (instance, pin_out) not in top["block_out"]:
                 raise ValueError(f"{instance}: chain {pin_in} is not wired to the top's scan ports")
             scan_in = top["block_in"][(instance, pin_in)]
             scan_out, inverted = top["block_out"][(instance, pin_out)]
-            add("cn_slice", instance, chain, scan_in, scan_out, chain["inverted"] ^ inverted, lambda tree: group)
+            add(chain, scan_in, scan_out, group, instance, lambda tree: group, chain["inverted"] ^ inverted)
 
-    chains.sort(key=lambda entry: bit_of(entry.scan_in))
-    return chains, block["source"], top["source"]
+    chains.sort(key=lambda entry: entry.scan_in)
+    return chains, [top["source"], block["source"]]
 
 
-def write_bench(chains, out):
+# Chain file: one line a flop, lockup latch and scan output, in shift order from each scan input
+
+def write_chain_file(chains, sources, out):
+    out.write("# Scan chains of ldpc_dec, one line a chain element in shift order, written by tests/scan/scan_table.py\n")
+    out.write(f"# from the chains traced in {' and '.join(sources)}\n")
+    out.write("# scan_in scan_out group block tree position kind inversion name\n")
     for chain in chains:
-        groups = {segment.group for segment in chain.segments}
-        if len(groups) != 1:
-            raise ValueError(f"chain {chain.scan_in} crosses stagger groups {sorted(groups)}")
-        out.write(f"{bit_of(chain.scan_in)} {bit_of(chain.scan_out)} {chain.flops} {groups.pop()[1:]} "
-                  f"{chain.inverted}\n")
-
-# Stagger of the shift clocks as the RTL makes it; the shift bench holds the netlist to every figure here
-TCK_PERIOD_NS = 50
-START_EDGES = 7
-GROUP_USERS = {"g0": "top (core and host clock trees)", "g1": "u_slice0", "g2": "u_slice1", "g3": "u_slice2",
-               "g4": "u_slice3"}
+        for element in chain.elements:
+            out.write(f"{chain.scan_in} {chain.scan_out} {chain.group} {chain.block} {element.tree} "
+                      f"{element.position} {element.kind} {element.inversion} {element.name}\n")
 
 
-def table(out, header, rows):
-    out.write(".. list-table::\n   :header-rows: 1\n\n")
+def read_chain_file(path):
+    chains = {}
+    sources = ""
+    with open(path) as rows:
+        for number, row in enumerate(rows, 1):
+            if row.startswith("# from "):
+                sources = row[len("# from the chains traced in "):].strip()
+            if row.startswith("#") or not row.strip():
+                continue
+            words = row.split()
+            if len(words) != 9:
+                raise ValueError(f"{path}:{number}: {len(words)} fields, 9 expected")
+            scan_in, scan_out, group = int(words[0]), int(words[1]), int(words[2])
+            chain = chains.setdefault(scan_in, Chain(scan_in, scan_out, group, words[3]))
+            if (chain.scan_out, chain.group, chain.block) != (scan_out, group, words[3]):
+                raise ValueError(f"{path}:{number}: chain {scan_in} changes its port, group or block")
+            chain.elements.append(Element(words[6], words[8], words[4], int(words[5]), int(words[7])))
+    if sorted(chains) != list(range(CHAINS)):
+        raise ValueError(f"{path}: chains {sorted(chains)}, 0 to {CHAINS - 1} expected")
+    for chain in chains.values():
+        positions = [element.position for element in chain.flops()]
+        if positions != list(range(1, len(positions) + 1)):
+            raise ValueError(f"{path}: chain {chain.scan_in} has its flops out of order")
+        if chain.elements[-1].kind != "port" or [e.kind for e in chain.elements].count("port") != 1:
+            raise ValueError(f"{path}: chain {chain.scan_in} does not end on one scan output")
+        if len(positions) >= MAX_BITS:
+            raise ValueError(f"{path}: chain {chain.scan_in} has {len(positions)} flops")
+    return [chains[bit] for bit in range(CHAINS)], sources
+
+
+# Flop probes for the shift bench: the output of every chain flop by its netlist name
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
+
+
+def write_probes(chains, path, out):
+    out.write(f"// Generated by tests/scan/scan_table.py from {path}; do not edit.\n")
+    out.write("// Output of each chain flop, indexed by its position from the scan input less one\n")
+    out.write("module scan_chain_probes;\n")
+    out.write(f"    wire [{MAX_BITS - 1}:0] q [{CHAINS}];\n")
+    for chain in chains:
+        scope = "scan_tb.dut" if chain.block == "-" else f"scan_tb.dut.{chain.block}"
+        for flop in chain.flops():
+            out.write(f"    assign q[{chain.scan_in}][{flop.position - 1}] = {scope}.{escaped(flop.name)}.Q;\n")
+    out.write("endmodule\n")
+
+
+# A wrong copy of the chain file for the check that the shift bench finds the damage: a run of flops of the first
+# top chain in reverse order, and every end latch left out
+
+def write_damaged(path, out, first=100, count=32):
+    rows = open(path).read().splitlines(True)
+    chain = None
+    picked = []
+    for index, row in enumerate(rows):
+        words = row.split()
+        if row.startswith("#") or len(words) != 9 or words[6] != "flop" or words[3] != "-":
+            continue
+        chain = chain or words[0]
+        if words[0] == chain and first <= int(words[5]) < first + count:
+            picked.append(index)
+    if len(picked) != count:
+        raise ValueError(f"{path}: chain {chain} has no flops {first} to {first + count - 1}")
+    names = [rows[index].split()[8] for index in picked]
+    for index, name in zip(picked, reversed(names)):
+        words = rows[index].split()
+        rows[index] = " ".join(words[:8] + [name]) + "\n"
+    for row in rows:
+        words = row.split()
+        if len(words) == 9 and words[6] == "lockup" and words[8].startswith("scan_lockup_end_"):
+            continue
+        out.write(row)
+
+
+# Chain tables of the chain document
+
+def literal(text):
+    return f"``{text}``"
+
+
+def full_name(chain, name):
+    return name if chain.block == "-" else f"{chain.block}/{name}"
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
         for index, cell in enumerate(row):
-            out.write(f"   {'* -' if index == 0 else '  -'} {cell}\n".rstrip() + "\n")
-    out.write("\n")
+            lines.append(f"   {'* -' if index == 0 else '  -'} {cell}".rstrip())
+    return lines + [""]
 
 
-def segment_text(chain):
-    parts = []
-    for index, segment in enumerate(chain.segments):
-        for name, gate, position in chain.lockups:
-            if position == index and index > 0:
-                parts.append(f"lockup {name}")
-        tree = f" ({segment.tree})" if chain.level == "ldpc_dec" else ""
-        parts.append(f"{segment.group}{tree} {segment.flops}")
-    return ", ".join(parts)
+def lockup_kind(chain, lockup):
+    if lockup.position == len(chain.flops()):
+        return "chain end"
+    after = chain.flops()[lockup.position]
+    return f"{lockup.tree} tree to {after.tree} tree"
 
 
-def lockup_count(count):
-    words = {0: "No lockup latch", 1: "One lockup latch"}
-    return words.get(count, f"{count} lockup latches")
-
-
-def write_doc(chains, slice_source, top_source, out):
-    stage = os.path.splitext(os.path.basename(top_source))[0]
-    out.write(".. Generated by tests/scan/scan_table.py (make scan-doc) from the scan chains traced in the layout; "
-              "do not edit.\n\n")
-    out.write("Scan chains and shift stagger\n=============================\n\n")
-    total = sum(chain.flops for chain in chains)
-    lockups = sum(len(chain.lockups) for chain in chains)
-    out.write(f"The decoder has {len(chains)} scan chains with {total:,} scan flops in all: three in each slice and "
-              f"eight in the top level. The chains were traced from scan input to scan output through the layout "
-              f"database of each level ({stage}), so lengths and groups are those of the stitched design. Shift mode "
-              f"is test_mode = 1 and scan_en = 1. Every flop shifts on the clock of its group, and a chain never "
-              f"leaves its group. {lockup_count(lockups)} (sg13g2_dllrq_1, transparent while the launching clock is "
-              f"low) {'joins' if lockups == 1 else 'join'} the two clock trees of group 0 where a top chain passes "
-              f"from one to the other.\n\n")
-
-    out.write("Chains\n------\n\n")
-    out.write("Lengths count scan flops, which is the number of shift cycles from scan input to scan output. "
-              "Segments are listed from the scan input.\n\n")
+def doc_tables(chains):
+    lines = [DOC_BEGIN, "", ".. Written by tests/scan/scan_table.py (make scan-doc) from the chain file. make scan-shift "
+                            "fails where they differ.", ""]
+    lines += ["Chains", "------", "",
+              "Lengths count scan flops, which is the number of shift cycles from scan input to scan output. The first "
+              "flop takes the scan input, and the last flop drives the scan output, through the end latch where the "
+              "chain has one. The three chains of every slice are the same, under the slice's instance name.", ""]
     rows = []
     for chain in chains:
-        where = chain.instance if chain.instance else "top"
-        rows.append([chain.scan_in, chain.scan_out, where, f"{chain.flops}",
-                     segment_text(chain) + (", inverted" if chain.inverted else "")])
-    table(out, ["scan input", "scan output", "level", "length", "segments (group, flops)"], rows)
+        flops = chain.flops()
+        trees = sorted({flop.tree for flop in flops})
+        level = "top" if chain.block == "-" else chain.block
+        lockups = ", ".join(literal(lockup.name) for lockup in chain.lockups()) or "none"
+        inverted = " (inverted)" if chain.elements[-1].inversion else ""
+        rows.append([f"scan_in[{chain.scan_in}]", f"scan_out[{chain.scan_out}]{inverted}",
+                     f"g{chain.group}, shift_clk_g{chain.group}", f"{level} ({', '.join(trees)})", f"{len(flops)}",
+                     literal(full_name(chain, flops[0].name)), literal(full_name(chain, flops[-1].name)), lockups])
+    lines += table(["scan input", "scan output", "group, shift clock", "level (clock tree)", "length",
+                    "first flop", "last flop", "lockup latches"], rows)
 
-    if lockups:
-        out.write("Lockup latches\n--------------\n\n")
-        rows = []
-        for chain in chains:
-            for name, gate, position in chain.lockups:
-                before = chain.segments[position - 1]
-                after = chain.segments[position]
-                rows.append([name, chain.scan_in, f"{before.group} ({before.tree}) to {after.group} ({after.tree})",
-                             f"{gate} (launching clock)"])
-        table(out, ["instance", "chain", "between", "gate"], rows)
-
-    out.write("Shift clocks\n------------\n\n")
-    out.write(f"In shift the stagger sequencer makes the five group clocks from tck ({TCK_PERIOD_NS} ns). Each has a "
-              f"period of three tck periods ({3 * TCK_PERIOD_NS} ns) and is high for {TCK_PERIOD_NS} ns, and their "
-              f"rising edges follow {TCK_PERIOD_NS // 2} ns apart in the order g0 to g4. Groups 0, 2 and 4 are "
-              f"launched by rising edges of tck and groups 1 and 3 by falling edges. Numbering the edges of tck "
-              f"from 1 at the rising edge on which g0 rises, group k rises on edge k + 1, falls on edge k + 3 "
-              f"and rises again on edge k + 7. Each clock is defined on the output X of its stagger buffer.\n\n")
+    lines += ["Lockup latch instances", "----------------------", ""]
     rows = []
-    for group in range(5):
-        edge = "rising" if group % 2 == 0 else "falling"
-        rise = group * TCK_PERIOD_NS // 2
-        rows.append([f"g{group}", GROUP_USERS[f"g{group}"], f"u_clock/u_stagger/u_shift_buf{group}/u_cell",
-                     edge, f"{rise}", f"{rise + TCK_PERIOD_NS}"])
-    table(out, ["group", "flops", "clock point", "tck edge", "rises (ns)", "falls (ns)"], rows)
-    out.write("Times are from the rise of g0 and repeat every 150 ns.\n\n")
+    for chain in chains:
+        for lockup in chain.lockups():
+            rows.append([literal(full_name(chain, lockup.name)), f"scan_in[{chain.scan_in}]",
+                         f"{lockup.position}", lockup_kind(chain, lockup), f"{lockup.tree} tree of g{chain.group}"])
+    if rows:
+        lines += table(["instance", "chain", "after flop", "between", "gate (GATE_N)"], rows)
+    else:
+        lines += ["No chain has a lockup latch.", ""]
+    lines.append(DOC_END)
+    return "\n".join(lines) + "\n"
 
-    out.write("A tester drives each scan input within 25 ns after the rise of its chain's group clock and samples "
-              "each scan output in the 25 ns before the next rise, as the shift constraints assume.\n\n")
 
-    out.write("Start and stop\n--------------\n\n")
-    out.write(f"A stopped sequencer holds every group clock low, which is phase 0. scan_en is synchronized to the "
-              f"rising edge of tck. When scan_en rises at least 15 ns before a rising edge of tck, g0 first rises on "
-              f"the {START_EDGES}th rising edge of tck after it, provided that clk_core and hclk run, because the "
-              f"capture controllers must first hand the group clock muxes to the shift clocks.\n\n")
-    out.write("When scan_en falls, the sequencer goes on for the two or three rising edges of tck that its "
-              "synchronizers take, and then stops at phase 0. scan_en must fall after the last rise of g4 and before "
-              "the next rise of g0. Because the flops see scan_en directly, the shift clock edges that follow are "
-              "captures: every group takes one more rising edge with scan_en low, and g4 takes it or not depending "
-              "on the phase of scan_en against tck and hclk. The capture controllers then give two pulses of "
-              "clk_core and hclk, so a capture has three edges in groups 0 to 3 and two or three in group 4. "
-              "This departs from the two-pulse rule of the specification and is an open item of the design.\n\n")
-    out.write("The SRAM macros are clocked in shift and capture, and their enables come from scan flops, so the "
-              "shift writes them. The read registers of the SRAM wrappers therefore capture memory contents that "
-              "a pattern generator must treat as unknown.\n")
+def split_doc(text, path):
+    begin = text.find(DOC_BEGIN)
+    end = text.find(DOC_END)
+    if begin < 0 or end < begin:
+        raise ValueError(f"{path} has no generated chain tables between '{DOC_BEGIN}' and '{DOC_END}'")
+    end = text.index("\n", end) + 1 if "\n" in text[end:] else len(text)
+    return text[:begin], text[begin:end], text[end:]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["bench", "doc"])
-    parser.add_argument("slice_table")
-    parser.add_argument("top_table")
-    parser.add_argument("-o", "--output", required=True)
+    commands = parser.add_subparsers(dest="command", required=True)
+    trace = commands.add_parser("chains", help="chain file from the traced tables of both levels")
+    trace.add_argument("slice_table")
+    trace.add_argument("top_table")
+    trace.add_argument("-o", "--output", required=True)
+    probes = commands.add_parser("probes", help="flop probes of the shift bench")
+    probes.add_argument("chain_file")
+    probes.add_argument("-o", "--output", required=True)
+    damage = commands.add_parser("damage", help="wrong copy of a chain file, which the shift bench must fail")
+    damage.add_argument("chain_file")
+    damage.add_argument("-o", "--output", required=True)
+    for name, text in (("doc", "write the chain tables into the document"),
+                       ("check", "fail where the document's chain tables differ from the chain file")):
+        command = commands.add_parser(name, help=text)
+        command.add_argument("chain_file")
+        command.add_argument("--doc", required=True)
     args = parser.parse_args()
+
     try:
-        chains, slice_source, top_source = build_chains(args.slice_table, args.top_table)
-    except (ValueError, KeyError) as error:
-        sys.exit(f"scan table: {error}")
-    if len(chains) != 20:
-        sys.exit(f"scan table: {len(chains)} chains, 20 expected")
-    with open(args.output, "w") as out:
-        if args.kind == "bench":
-            write_bench(chains, out)
+        if args.command == "chains":
+            chains, sources = trace_chains(args.slice_table, args.top_table)
+            if len(chains) != CHAINS:
+                raise ValueError(f"{len(chains)} chains, {CHAINS} expected")
+            with open(args.output, "w") as out:
+                write_chain_file(chains, sources, out)
+            return
+        if args.command == "damage":
+            with open(args.output, "w") as out:
+                write_damaged(args.chain_file, out)
+            return
+        chains, sources = read_chain_file(args.chain_file)
+        if args.command == "probes":
+            with open(args.output, "w") as out:
+                write_probes(chains, args.chain_file, out)
+            return
+        with open(args.doc) as document:
+            text = document.read()
+        before, current, after = split_doc(text, args.doc)
+        wanted = doc_tables(chains)
+        if args.command == "doc":
+            with open(args.doc, "w") as document:
+                document.write(before + wanted + after)
+        elif current != wanted:
+            sys.stdout.writelines(difflib.unified_diff(current.splitlines(True), wanted.splitlines(True),
+                                                       args.doc, args.chain_file, n=1))
+            sys.exit(f"scan table: the chain tables of {args.doc} differ from {args.chain_file} (make scan-doc)")
         else:
-            write_doc(chains, slice_source, top_source, out)
+            print(f"scan table: the chain tables of {args.doc} match {args.chain_file}")
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit(f"scan table: {error}")
 
 
 if __name__ == "__main__":

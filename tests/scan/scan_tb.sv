@@ -8,11 +8,14 @@ module scan_tb;
     localparam int GROUPS = 5;
     localparam int MAX_BITS = 4096;
 
-    // Chain table: scan_in bit, scan_out bit, flops, group, inversion
+    // Chains from the chain file: scan_out bit, flops, group, inversion at the scan output, whether a lockup latch
+    // ends the chain, and the inversion at each flop's scan input
     int chain_out [CHAINS];
     int chain_length [CHAINS];
     int chain_group [CHAINS];
     int chain_inverted [CHAINS];
+    bit chain_end_latch [CHAINS];
+    bit flop_inverted [CHAINS][MAX_BITS];
     int longest;
 
     real core_period = 8.0;
@@ -174,45 +177,82 @@ module scan_tb;
         end
     endtask
 
-    // Chain table
+    // Chain file: one line a flop, lockup latch or scan output, in shift order from each scan input
     task automatic read_chains();
         string path;
+        string line;
+        string block;
+        string tree;
+        string kind;
+        string name;
         int file;
+        int row;
         int in_bit;
         int out_bit;
-        int length;
         int group;
-        int inverted;
+        int position;
+        int inversion;
         int count;
-        bit seen [CHAINS];
+        bit started [CHAINS];
+        bit ended [CHAINS];
+        bit after_latch [CHAINS];
         if (!$value$plusargs("chains=%s", path)) begin
-            $fatal(1, "no chain table given (+chains=FILE)");
+            $fatal(1, "no chain file given (+chains=FILE)");
         end
         file = $fopen(path, "r");
         if (file == 0) begin
-            $fatal(1, "cannot open the chain table %s", path);
+            $fatal(1, "cannot open the chain file %s", path);
         end
-        count = 0;
-        longest = 0;
-        while ($fscanf(file, "%d %d %d %d %d\n", in_bit, out_bit, length, group, inverted) == 5) begin
-            if (in_bit < 0 || in_bit >= CHAINS || seen[in_bit] || length < 1 || length > MAX_BITS - 1
-                    || group < 0 || group >= GROUPS) begin
-                $fatal(1, "bad chain table row: %0d %0d %0d %0d %0d", in_bit, out_bit, length, group, inverted);
+        row = 0;
+        while ($fgets(line, file) != 0) begin
+            row++;
+            if (line.len() < 2 || line[0] == "#") begin
+                continue;
             end
-            seen[in_bit] = 1'b1;
-            chain_out[in_bit] = out_bit;
-            chain_length[in_bit] = length;
-            chain_group[in_bit] = group;
-            chain_inverted[in_bit] = inverted;
-            if (length > longest) begin
-                longest = length;
+            if ($sscanf(line, "%d %d %d %s %s %d %s %d %s", in_bit, out_bit, group, block, tree, position, kind,
+                        inversion, name) != 9) begin
+                $fatal(1, "%s:%0d: unreadable line: %s", path, row, line);
             end
-            count++;
+            if (in_bit < 0 || in_bit >= CHAINS || out_bit < 0 || out_bit >= CHAINS || group < 0 || group >= GROUPS
+                    || ended[in_bit] || (started[in_bit] && (chain_out[in_bit] != out_bit
+                    || chain_group[in_bit] != group))) begin
+                $fatal(1, "%s:%0d: bad chain element: %s", path, row, line);
+            end
+            if (!started[in_bit]) begin
+                started[in_bit] = 1'b1;
+                chain_out[in_bit] = out_bit;
+                chain_group[in_bit] = group;
+            end
+            if (kind == "flop") begin
+                if (position != chain_length[in_bit] + 1 || position > MAX_BITS - 1) begin
+                    $fatal(1, "%s:%0d: flop %0d of chain %0d out of order", path, row, position, in_bit);
+                end
+                chain_length[in_bit] = position;
+                flop_inverted[in_bit][position - 1] = inversion[0];
+                after_latch[in_bit] = 1'b0;
+            end else if (kind == "lockup") begin
+                after_latch[in_bit] = 1'b1;
+            end else if (kind == "port") begin
+                ended[in_bit] = 1'b1;
+                chain_inverted[in_bit] = inversion;
+                chain_end_latch[in_bit] = after_latch[in_bit];
+            end else begin
+                $fatal(1, "%s:%0d: unknown element kind %s", path, row, kind);
+            end
         end
         $fclose(file);
-        if (count != CHAINS) begin
-            $fatal(1, "the chain table has %0d chains, %0d expected", count, CHAINS);
+        count = 0;
+        longest = 0;
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            if (!ended[chain] || chain_length[chain] < 1) begin
+                $fatal(1, "the chain file has no complete chain from scan_in[%0d]", chain);
+            end
+            count++;
+            if (chain_length[chain] > longest) begin
+                longest = chain_length[chain];
+            end
         end
+        $display("chain file %s: %0d chains, the longest of %0d flops", path, count, longest);
     endtask
 
     // Stagger check: in shift, group k is high from tck edge k to edge k + 2 of every six, counted from the first
@@ -248,9 +288,15 @@ module scan_tb;
         end
     end
 
-    // Shift data
+    // Shift data, and the scan outputs sampled before each rise of the group clock and 25 ns after it
     logic shift_data [CHAINS][MAX_BITS];
     logic captured [2][CHAINS][MAX_BITS];
+    logic high_phase [CHAINS][MAX_BITS];
+
+    // Output of every chain flop, by its position in the chain file
+`ifndef RTL
+    scan_chain_probes probes ();
+`endif
 
     function automatic logic pattern_bit(input int chain, input int index, input int seed);
         int unsigned value;
@@ -288,9 +334,12 @@ module scan_tb;
                         #50.0;
                         for (int chain = 0; chain < CHAINS; chain++) begin
                             if (chain_group[chain] == shift_group) begin
+                                high_phase[chain][cycle] = scan_out[chain_out[chain]] ^ chain_inverted[chain][0];
                                 scan_in[chain] = shift_data[chain][cycle + 1];
                             end
                         end
+                    end else if (flush) begin
+                        check_flops(shift_group, cycle);
                     end
                 end
             join_none
@@ -302,10 +351,42 @@ module scan_tb;
         end
     endtask
 
+    // Before the last rise of a flush, flop k of a chain (k from 1 at the scan input) holds the bit that entered
+    // k rises earlier, so every flop of the chain file is found at its place in the netlist
+    task automatic check_flops(input int group, input int cycle);
+`ifndef RTL
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            int wrong;
+            if (chain_group[chain] != group) begin
+                continue;
+            end
+            wrong = 0;
+            for (int position = 1; position <= chain_length[chain]; position++) begin
+                logic expected;
+                expected = shift_data[chain][cycle - position] ^ flop_inverted[chain][position - 1];
+                if (probes.q[chain][position - 1] !== expected) begin
+                    wrong++;
+                    if (wrong <= 3) begin
+                        fail($sformatf("chain scan_in[%0d]: flop %0d of the chain file holds %b, %b expected", chain,
+                                       position, probes.q[chain][position - 1], expected));
+                    end
+                end
+            end
+            if (wrong > 0) begin
+                fail($sformatf("chain scan_in[%0d]: %0d of %0d flops differ from the chain file", chain, wrong,
+                               chain_length[chain]));
+            end else begin
+                $display("chain scan_in[%0d]: %0d flops in the order of the chain file", chain, chain_length[chain]);
+            end
+        end
+`endif
+    endtask
+
     task automatic check_flush(input int cycles, input int round);
         for (int chain = 0; chain < CHAINS; chain++) begin
             int wrong;
             int unknown;
+            int late;
             wrong = 0;
             unknown = 0;
             for (int cycle = chain_length[chain]; cycle < cycles; cycle++) begin
@@ -323,14 +404,29 @@ module scan_tb;
                                    chain, chain_out[chain], cycle - chain_length[chain], seen, cycle, expected));
                 end
             end
+            // A chain that ends on a lockup latch holds its output while the group clock is high; any other
+            // chain shows the next bit 25 ns after the rise
+            late = 0;
+            for (int cycle = chain_length[chain]; cycle + 2 < cycles; cycle++) begin
+                logic expected;
+                expected = chain_end_latch[chain] ? captured[round][chain][cycle] : captured[round][chain][cycle + 1];
+                if (high_phase[chain][cycle] !== expected) begin
+                    late++;
+                end
+            end
+            if (late > 0) begin
+                fail($sformatf("chain scan_in[%0d]: %0d of %0d bits at the scan output while the clock is high do not fit %s",
+                               chain, late, cycles - chain_length[chain] - 2,
+                               chain_end_latch[chain] ? "an end latch" : "a chain without an end latch"));
+            end
             if (wrong + unknown > 0) begin
                 fail($sformatf("chain scan_in[%0d] (%0d flops, group %0d): %0d wrong and %0d unknown of %0d bits",
                                chain, chain_length[chain], chain_group[chain], wrong, unknown,
                                cycles - chain_length[chain]));
             end else begin
-                $display("chain scan_in[%0d] to scan_out[%0d]: %0d flops, group %0d, %0d bits through",
+                $display("chain scan_in[%0d] to scan_out[%0d]: %0d flops, group %0d, %0d bits through%s",
                          chain, chain_out[chain], chain_length[chain], chain_group[chain],
-                         cycles - chain_length[chain]);
+                         cycles - chain_length[chain], chain_end_latch[chain] ? ", end latch" : "");
             end
         end
     endtask
