@@ -100,6 +100,25 @@ scan-capture: $(SCAN_NETLISTS) $(SCAN_DIR)/chains.txt $(SCAN_DIR)/probes.sv
 		grep -E '^rising edges' $(SCAN_DIR)/$$name.log; \
 	done; exit $$status
 
+# Shift-mode timing of the top's scan outputs and end latches, in a session for each corner: on the global route's
+# estimate for SCAN_PORT_STAGE=9_route_global, on the flow's extraction for final. The databases are read as they
+# stand, so that the check never starts the layout flow.
+SCAN_PORT_STAGE ?= final
+SCAN_PORT_DIR = $(BUILD)/scan/ports
+
+.PHONY: scan-ports
+scan-ports:
+	@mkdir -p $(SCAN_PORT_DIR)
+	@status=0; for corner in slow fast; do \
+		report=$(SCAN_PORT_DIR)/$(SCAN_PORT_STAGE)_$$corner.rpt; rm -f $$report; \
+		spef=$$([ $(SCAN_PORT_STAGE) = final ] && echo $(FLOW_DIR)/ldpc_dec/final_$$corner.spef); \
+		env FLOW_LEVEL=ldpc_dec FLOW_CORNER=$$corner FLOW_BLOCKS=$(FLOW_DIR) \
+			SCAN_DATABASE=$(FLOW_DIR)/ldpc_dec/$(SCAN_PORT_STAGE).odb SCAN_SPEF=$$spef SCAN_REPORT=$$report \
+			$(PNR) -no_init -threads 2 -exit tests/scan/port_timing.tcl > $${report%.rpt}.log 2>&1 \
+			|| { tail -3 $${report%.rpt}.log; status=1; }; \
+		cat $$report 2>/dev/null || status=1; \
+	done; exit $$status
+
 # Chain tables of the chain and stagger definition, written from the chain file
 SCAN_DOC := doc/scan_chains.rst
 scan-doc: $(SCAN_DIR)/chains.txt
