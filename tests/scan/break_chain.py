@@ -30,7 +30,8 @@ def instance_span(text, name):
 
 def scan_input(text, name):
     start, end = instance_span(text, name)
-    match = re.compile(r"\.SCD\(([^()]*?)\s*\)").search(text, start, end)
+    # The whole connection, with the space that ends an escaped name
+    match = re.compile(r"\.SCD\(([^()]*)\)").search(text, start, end)
     if not match:
         raise ValueError(f"instance {name} has no scan input")
     return match
@@ -60,7 +61,7 @@ def main():
     with open(args.output, "w") as out:
         out.write(text)
     print(f"break chain: {args.chain} bypasses {flops[cut]} (flop {cut} of {len(flops)}); "
-          f"{flops[cut + 1]} now takes {feed}")
+          f"{flops[cut + 1]} now takes {feed.strip()}")
 
 
 if __name__ == "__main__":
