@@ -233,8 +233,8 @@ There are two rules, both applied by the scan stitch:
   against the mean clock arrival of group 0, which is that of the core tree, so a chain that ends on a host flop
   gets an end latch. Chains that end on a core flop, and the slices' chains, have none.
 
-Without the end latch, scan_out[19] changed about 2 ns before the core registers clocked, and its output hold failed
-by 1.31 ns at the slow corner (run r013). With it, that output changes at the falling edge of g0, 50 ns after one
+Without the end latch, scan_out[19] changed on the host tree's edge, about 2 ns ahead of the core tree's, and its
+output hold failed by 1.31 ns at the slow corner (run r013). With it, that output changes at the falling edge of g0, 50 ns after one
 rising edge and 100 ns before the next.
 
 Shift clocks
