@@ -124,6 +124,10 @@ for {set chain 12} {$chain < 20} {incr chain} {
 }
 set scan_enable scan_en
 set scan_first_stage {(^|[./])stage1($|[$\[_])}
+# Scan outputs are timed against the core tree, which the host tree leads by about 2 ns. A chain that ends on a host
+# flop ends on a lockup latch (run r013: -1.3 ns of output hold without). A latch at the end of every chain derailed
+# the placement's setup repair (-4.4 ns against -1.3 ns).
+set scan_end_tree core
 
 # Constraints that the flow reads after the functional ones: the trees of scan_en and of the core reset into the
 # slices are timed as the test modes bound them
