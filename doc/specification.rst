@@ -485,7 +485,10 @@ Scan
 There are 20 chains of at most 1,500 flops: three in each slice (scan_in[3s+2:3s] for slice s) and eight in the top
 (scan_in[19:12]). The TAP, the stagger sequencer and the capture controllers run on tck or free clocks and are not on
 the chains. A chain crosses groups only from g_k into g_k+1, through a lockup latch (sg13g2_dllrq_1) that is
-transparent while the launching clock is low. No chain ends on a synchronizer's first stage.
+transparent while the launching clock is low. Within the top's group g0, a chain that passes between the core and
+host trees does so through a lockup latch, and a chain whose last flop is on the host tree ends on one, so that
+every scan output changes on the core tree's timing or half a shift period later. No chain ends on a synchronizer's
+first stage.
 
 The slices' Q-buffer latches are off the chains. In test mode each entry's clock gate is held open by its test
 enable, so every high phase of the slice's clock, in shift and in capture, writes the Q buffer's write-data register

@@ -59,7 +59,7 @@ reason = "scan flops and chains are added by the flow after synthesis"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where a top-level chain passes from the core clock's tree to the host clock's, added by the scan stitch"
+reason = "lockup latches added by the scan stitch: where a top-level chain passes from the core clock's tree to the host clock's, and at the end of a chain whose last flop is on the host tree (scan_lockup_end_*)"
 
 [[allow]]
 what = "constant_output"
