@@ -218,3 +218,5 @@ include checks/checks.mk
 # Scan and reset benches
 include tests/scan/scan.mk
 include tests/reset/reset.mk
+
+include flow/ir.mk
