@@ -218,3 +218,4 @@ include checks/checks.mk
 # Scan and reset benches
 include tests/scan/scan.mk
 include tests/reset/reset.mk
+include tests/bist/bist.mk
