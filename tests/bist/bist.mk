@@ -11,14 +11,14 @@ bist_netlist_files = $(SIM_CELL_MODELS) $(1) $(SIM_SRAM_MACROS) $(SCAN_NETLISTS)
 # Both start ports side by side, each a run of its own; every run must pass
 # $(call bist_runs,FILES,PLUSARGS,LOG_DIR,KIND)
 define bist_runs
-mkdir -p $(3); start=$$(date +%s); status=0; for port in $(BIST_PORTS); do \
+mkdir -p $(3); start=$$(date +%s); status=0; jobs=""; for port in $(BIST_PORTS); do \
 	( $(call simulate_check,bist_tb,$(1),+start=$$port $(2),$(3)/$$port.log,BIST PASS,$(4)) ) \
-		> $(3)/$$port.summary 2>&1 & \
+		> /dev/null 2>&1 & jobs="$$jobs $$!"; \
 done; \
-for port in $(BIST_PORTS); do wait -n || status=1; done; \
+for job in $$jobs; do wait $$job || status=1; done; \
 for port in $(BIST_PORTS); do \
-	echo "start from $$port: $(3)/$$port.log"; cat $(3)/$$port.summary; \
-	grep -E '^\[.*done read after|^BIST accesses at the macro pins' $(3)/$$port.log; \
+	echo "start from $$port: $(3)/$$port.log"; \
+	grep -E '^ERROR|^\[.*done read after|^BIST accesses at the macro pins|^BIST (PASS|FAIL)' $(3)/$$port.log; \
 done; \
 echo "wall time $$(( $$(date +%s) - start )) s"; exit $$status
 endef
