@@ -23,7 +23,7 @@ done; \
 echo "wall time $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 
-.PHONY: bist-rtl bist-netlist bist-bad bist-check
+.PHONY: bist-rtl bist-netlist bist-bad bist-short bist-check
 
 bist-rtl:
 	@$(call bist_runs,$(bist_rtl_files),,$(BIST_DIR)/rtl,rtl)
@@ -57,4 +57,27 @@ bist-bad: $(SCAN_NETLISTS) $(BIST_BAD_CORES)
 	done; exit $$status
 	@echo "the bench caught both stuck bits"
 
-bist-check: bist-rtl bist-netlist bist-bad
+# The top's last March element cut one word short, in a copy of its BIST controller: every fail bit stays 0, and the
+# access counts at the pins of the 13 top macros of 512 words (fail bits 0 to 12), and no other, must fail the run.
+BIST_SHORT_DIR = $(BIST_DIR)/short
+BIST_SHORT_BITS := 0 1 2 3 4 5 6 7 8 9 10 11 12
+
+bist-short:
+	@mkdir -p $(BIST_SHORT_DIR)
+	sed -E "s/: \(count == 9'd511\)\);/: (count == ((element == 3'd5) ? 9'd510 : 9'd511)));/" rtl/ldpc_bist.sv \
+		> $(BIST_SHORT_DIR)/ldpc_bist.sv
+	@! cmp -s rtl/ldpc_bist.sv $(BIST_SHORT_DIR)/ldpc_bist.sv || { echo "the March end was not found to cut"; exit 1; }
+	@if ( $(call bist_runs,$(patsubst rtl/ldpc_bist.sv,$(BIST_SHORT_DIR)/ldpc_bist.sv,$(bist_rtl_files)),,$(BIST_SHORT_DIR),rtl) ) \
+		> $(BIST_SHORT_DIR)/runs.txt; then \
+		cat $(BIST_SHORT_DIR)/runs.txt; echo "the bench passed a March one read short"; exit 1; \
+	fi; cat $(BIST_SHORT_DIR)/runs.txt
+	@status=0; for port in $(BIST_PORTS); do \
+		failed=$$(grep -E '^ ?[0-9]+ +FAIL +0 ' $(BIST_SHORT_DIR)/$$port.log | awk '{print $$1}' | tr '\n' ' '); \
+		echo "start from $$port: memories failed on their access counts alone: $$failed"; \
+		grep -qx "$$port reads running 0 done 1 fail 0 fail bits 00000000" $(BIST_SHORT_DIR)/$$port.log \
+			|| { echo "a fail bit was set"; status=1; }; \
+		test "$$failed" = "$(BIST_SHORT_BITS) " || { echo "memories $(BIST_SHORT_BITS), and no other, must fail"; status=1; }; \
+	done; exit $$status
+	@echo "the bench caught the missing reads"
+
+bist-check: bist-rtl bist-netlist bist-bad bist-short

@@ -211,6 +211,7 @@ module bist_tb;
             $display("BIST PASS");
         end else begin
             $display("BIST FAIL: %0d errors", errors);
+            $error("BIST bench failed");
         end
         $finish;
     endtask
