@@ -9,7 +9,7 @@ Q buffers), which the BIST_FAIL register and the TAP's BIST_STATUS register both
 sections Registers, Test access port and Memory BIST).
 
 This record shows the BIST passing on the routed netlists of both levels together, started once from the TAP and
-once from AHB, and failing on stuck read data bits. Bench and make rules are at commit 10590a4.
+once from AHB, and failing on stuck read data bits. Bench and make rules are at commit d0db1e5.
 
 The bench
 ---------
@@ -41,6 +41,9 @@ its latches are not monitored. The verdict is the last line, BIST PASS or BIST F
    * - ``make bist-rtl``
      - the RTL of both levels (the design description's file list)
      - +start=tap and +start=ahb
+   * - ``make bist-short``
+     - the RTL, with the top's last March element one word short in a copy of its BIST controller
+     - +start=tap and +start=ahb; both must fail on the access counts of fail bits 0 to 12 alone
 
 Netlists
 --------
@@ -67,8 +70,8 @@ the slice netlist's flattened names).
      - build/flow/cn_slice/final.def
      - 093cf199a2969824...
 
-The sorted instance lists (cell and name) of both netlists equal those of build/flow/{ldpc_dec,cn_slice}/final.v
-and of the layout netlists in the r013 sign-off outputs (/var/cache/tobago-ci/build/signoff-r013/*-func/layout/).
+The sorted instance lists (cell and name) of both netlists equal those of ``build/flow/{ldpc_dec,cn_slice}/final.v``
+and of the layout netlists in the r013 sign-off outputs (``/var/cache/tobago-ci/build/signoff-r013/*-func/layout/``).
 The runs were made with ``-o build/scan/final/cn_slice.v -o build/scan/final/ldpc_dec.v``, so that make took the
 netlists as they stood in the build folder and did not write them again.
 
@@ -133,19 +136,24 @@ a run is about 50 us.
      - CPU time
      - peak memory
    * - bist-netlist (two runs side by side)
-     - 8.4 s
+     - 8.4 s and 12.0 s
      - 22 s
      - 0.85 GB
    * - bist-bad (two runs side by side)
-     - 6.4 s
+     - 6.4 s and 10.6 s
      - 20 s
      - 0.84 GB
    * - bist-rtl (two runs side by side)
-     - 4.5 s
-     - 11 s
+     - 4.5 s and 7.8 s
+     - 11 s and 16 s
      - 0.43 GB
+   * - bist-short (two runs side by side)
+     - 7.3 s
+     - 15 s
+     - 0.41 GB
 
-Each simulation ran at two threads, on a 15-core machine whose load average was about 11 from other work.
+Each simulation ran at two threads, on a 15-core machine whose load average was about 11 from other work. The two
+figures are two repeats of the same target.
 
 Failure demonstration
 ---------------------
@@ -168,6 +176,21 @@ memories are exactly 9 and 23:
    BIST FAIL: 1 errors
 
 The TAP run gave the same fail bits and lines.
+
+The access counts were seen to fail on their own in ``make bist-short``, which runs the RTL with a copy of the top's
+BIST controller (build/bist/short/ldpc_bist.sv, written by sed from rtl/ldpc_bist.sv) whose last element, up r0,
+stops at address 510. Every fail bit read 0 through both ports, so a fail-bit check alone would have passed, but the
+13 top macros of 512 words each counted 2,559 reads, and both runs failed:
+
+::
+
+   ahb reads running 0 done 1 fail 0 fail bits 00000000
+    0   FAIL    0         dut.u_banks.u_even0.g_512x64.u_macro                     RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2559 reads (2560 each expected, 0 unknown)
+   ...
+   12   FAIL    0         dut.u_release.u_output.u_buffer.g_512x64.u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2559 reads (2560 each expected, 0 unknown)
+   13   pass    0         dut.u_release.u_bursts.u_queue.g_64x64.u_macro           RM_IHPSG13_1P_64x64_c2_bm_bist   320 writes, 320 reads
+   ERROR 48260000: 13 of 30 memories failed
+   BIST FAIL: 1 errors
 
 BIST in the other benches
 -------------------------
@@ -205,7 +228,7 @@ Not run or not checked
 * The netlist runs start from X only. Random starts, as the sign-off command's gatesim uses, were not run.
 * Only two of the 26 macros were given a fault, both with a stuck read data bit. No fault was put into the Q-buffer
   latches, so their four fail bits were never seen set, and their accesses are not counted.
-* The monitors' access-count check was not seen failing on a bad input; only the fail-bit path was.
+* The access-count check was seen failing on the RTL only (bist-short), not on a netlist.
 * A start while the BIST runs, the BIST after decoding and the core reset clearing the results are left to the
   registers run; this bench does neither.
 * The placed netlists (SCAN_STAGE=6_place_detail) were not run.
