@@ -204,8 +204,8 @@ help on hardened blocks says ("At the top, the block is simulated as its RTL"). 
 the same top bench with the top as RTL and the slice's flattened netlist ahead of rtl/cn_slice.sv on the file list;
 Verilator keeps the first of two definitions of a module (tried on two small files), so the four slices are
 netlists there. All eight registers runs of the r013 top and slice outputs passed, with the BIST taking
-about 44,397 ns from the AHB start. No run before this one had both levels' routed netlists together, printed a
-result per memory, or was seen to fail on a memory fault.
+about 44,397 ns from the AHB start. None of these runs has both levels' routed netlists together or prints a result
+per memory, and none puts a fault into a memory.
 
 Finding: a BIST_STATUS capture can show neither running nor done
 ----------------------------------------------------------------
@@ -230,7 +230,7 @@ Not run or not checked
   latches, so their four fail bits were never seen set, and their accesses are not counted.
 * The access-count check was seen failing on the RTL only (bist-short), not on a netlist.
 * A start while the BIST runs, the BIST after decoding and the core reset clearing the results are left to the
-  registers run; this bench does neither.
+  registers run; this bench does none of these.
 * The placed netlists (SCAN_STAGE=6_place_detail) were not run.
 * The RTL runs read the kit macros' timing view, as the other RTL benches do, and report 3,438 $hold warnings in
   each log, all with both events at the same time step, as zero-delay RTL gives.
