@@ -218,5 +218,7 @@ include checks/checks.mk
 # Scan and reset benches
 include tests/scan/scan.mk
 include tests/reset/reset.mk
+include tests/bist/bist.mk
 
+# IR tables and drop maps from a whole sign-off run
 include flow/ir.mk
