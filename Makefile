@@ -185,7 +185,7 @@ signoff-early: flow
 # Whole sign-off: both levels to GDS, the sign-off command on each for the functional and the shift workload, then
 # the project's own checks on the laid-out netlists. Every step runs, and the target fails if any of them failed.
 SHIFT_VARIANT := -D workload=shift -D power_mode=shift -D power_run=test=shift_workload,seed=2
-OWN_CHECKS := checks scan-shift scan-capture reset-rtl reset-netlist
+OWN_CHECKS := checks scan-shift scan-capture reset-rtl reset-netlist bist-netlist
 
 .PHONY: signoff
 signoff:
