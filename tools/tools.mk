@@ -82,5 +82,5 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_s
         RM_IHPSG13_2P_512x16_c2_bm_bist,$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 define simulate
 $(SIM) sim --timescale 1ns/1ps $(SIM_MODELS) $(2) --top $(1) --seed 1 $(3) > $(4) 2>&1; status=$$?; tail -3 $(4); \
-    test $$status -eq 0 && test "$$(tail -1 $(4))" = "BENCH PASS"
+    test $$status -eq 0 && grep -qx "BENCH PASS" $(4) && ! grep -qE "^(BENCH FAIL|ERROR|%Error)" $(4)
 endef
