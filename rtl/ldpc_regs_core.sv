@@ -3,7 +3,9 @@
 // When the synchronized request differs from the acknowledge, the core loads its configuration from the host's
 // transfer register, applies the error clear and BIST start carried with it, takes a snapshot of its status and
 // copies the request into the acknowledge. Copying rather than toggling lets the loop restart by itself after a
-// reset of either end.
+// reset of either end. A transfer that was pending across a core reset may already have been taken before it, so
+// the reload that the refilled synchronizer makes right after the reset takes the configuration and drops the BIST
+// start, which would otherwise run a second time.
 `default_nettype none
 
 module ldpc_regs_core (
@@ -42,6 +44,7 @@ module ldpc_regs_core (
 );
 
     wire        request_sync;
+    reg  [2:0]  primed;
     reg  [3:0]  error_flags;
     reg  [31:0] codewords;
     reg  [31:0] failures;
@@ -79,6 +82,15 @@ module ldpc_regs_core (
     wire       iterations_legal = (transfer_max_iterations != 4'd0) && (transfer_max_iterations <= 4'd8);
     wire [3:0] iterations       = iterations_legal ? transfer_max_iterations : 4'd8;
 
+    // Reloads within three cycles of the reset's release come from a request that was set before it
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            primed <= 3'd0;
+        end else begin
+            primed <= {primed[1:0], 1'b1};
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             loop_acknowledge   <= 1'b0;
@@ -93,7 +105,7 @@ module ldpc_regs_core (
                 cfg_enable         <= transfer_enable;
                 cfg_max_iterations <= iterations;
                 cfg_beta           <= transfer_beta;
-                bist_start         <= transfer_bist_start;
+                bist_start         <= transfer_bist_start & primed[2];
             end
         end
     end
