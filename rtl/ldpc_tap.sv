@@ -4,7 +4,7 @@
 // falling edge. A BIST start is a level request that the core end copies into its acknowledge, and the start pulse
 // is made in the core domain on the rising request. The BIST status comes back through synchronizers, and the
 // per-memory results are taken into a tck-domain register once the synchronized done has risen, when they no
-// longer change.
+// longer change. BIST_STATUS shows done one tck after that, and shows running until then.
 `default_nettype none
 
 module ldpc_tap (
@@ -59,9 +59,12 @@ module ldpc_tap (
     reg         start_acknowledge;
     reg  [2:0]  primed;
     wire        running_sync;
+    reg         running_late;
     wire        done_sync;
     reg         done_seen;
     reg  [30:0] result;
+    wire        status_running;
+    wire        status_done;
 
     // Controller
     always @(*) begin
@@ -114,7 +117,7 @@ module ldpc_tap (
     end
 
     // Data registers share one shift register, with TDI entering at the selected register's length
-    wire [32:0] status_capture = {result, done_seen, running_sync};
+    wire [32:0] status_capture = {result, status_done, status_running};
 
     always @(posedge tck) begin
         if (state == CAPTURE_DR) begin
@@ -182,10 +185,12 @@ module ldpc_tap (
 
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
-            done_seen <= 1'b0;
-            result    <= 31'd0;
+            running_late <= 1'b0;
+            done_seen    <= 1'b0;
+            result       <= 31'd0;
         end else begin
-            done_seen <= done_sync;
+            running_late <= running_sync;
+            done_seen    <= done_sync;
             if (!done_sync) begin
                 result <= 31'd0;
             end else if (!done_seen) begin
@@ -193,6 +198,12 @@ module ldpc_tap (
             end
         end
     end
+
+    // Running is shown until done is, so that a capture at the end of the test never reads neither. Running and done
+    // change on one clk edge but cross in separate synchronizers, which can take running down one tck ahead of done;
+    // the late copy of running covers that cycle.
+    assign status_done    = done_seen;
+    assign status_running = ~done_seen & (running_sync | running_late | done_sync);
 
     // Core end of the start request. The acknowledge follows the request while the synchronizer fills after a core
     // reset, so a request that was already served before the reset does not start the BIST a second time.
