@@ -390,6 +390,13 @@ The instruction register captures 0b0101. TDO changes on the falling edge of tck
      - 1 bit
      - bypass; every unused code selects it too
 
+BIST_STATUS reaches the tck domain through synchronizers. It reads running 0 and done 0 before the first start and
+after a core reset. A start from the TAP shows as running within six tck cycles of its Update-DR, which is sooner
+than BIST_STATUS can be selected and captured, and a start from AHB within 24 hclk and six tck cycles of the write's
+data phase. From then on every capture has exactly one of running and done set, until the next start or a core
+reset. Running stays set until done is shown, and a capture that shows done also holds the final fail bits. So
+software can poll BIST_STATUS while running reads 1 and take the result from the first capture that shows done.
+
 Memory BIST
 -----------
 
@@ -400,6 +407,11 @@ their contents. A start clears the decoder as a core reset does: codewords in fl
 descriptors are lost, and out_valid can fall without a transfer. llr_ready, desc_ready and out_valid stay low from
 the start until the BIST is done. Both the register and the TAP read the same running, done, fail and per-memory
 results, which stay until the next start or a core reset.
+
+A start runs the BIST at most once. A start that the core has taken does not run again, even when a reset meets the
+register loop or the TAP's start handshake before the side that sent the start has seen the acknowledge. A start
+that has not reached the core when a reset is asserted may be dropped, and so may one made during rst_core_n or in
+the 24 hclk cycles after its release. A later start is always taken.
 
 Resets
 ------
