@@ -576,9 +576,17 @@ that commit the testbench reached 99.2% of the top's lines and 98.7% of its bran
 slice's (sign-off runs of run r010). From the freeze on, a change to rtl/ needs a reason from a report, a review
 finding or a failing test, and its commit names that reason.
 
-One change has been made since. The bench took about 205 s against the 40 s that the sign-off command allows for
-it, and nearly all of that went to the Q buffers' 3,740 latch cells per slice, which the simulator ran as one
-process each. Commit dceec5c writes each Q-buffer entry as one latch word (latch_word), which synthesis maps to
+The first change since then made the bench faster. It took about 205 s against the 40 s that the sign-off command
+allows for it, and nearly all of that went to the Q buffers' 3,740 latch cells per slice, which the simulator ran as
+one process each. Commit dceec5c writes each Q-buffer entry as one latch word (latch_word), which synthesis maps to
 the same sg13g2_dlhrq_1 cells, and adds an assertion that no entry is read at the edge that opens it. The bench now
 runs in about 8 s of simulation. Both levels were laid out again (runs r011 to r013): the slice signs off in both
 workloads on layout r013, and the top's open items are those of signoff/pending.
+
+Two more changes came from new benches. In the register loop case of the reset cases bench, a BIST start written
+over AHB ran a second time when a core reset met the loop after the core had taken the start and before the host
+had seen the acknowledge. Commit 0551531 drops the BIST start of a reload made in the first three clk_core cycles
+after a core reset, as the TAP's start handshake already did. In the TAP run of the memory BIST bench, a capture of
+BIST_STATUS at the end of the test read neither running nor done. Commit 885ac0f keeps running shown until done is.
+Together they add 4 registers and 33 cells to the top's synthesized netlist (44,471 cells against 44,438 from
+make synth-ldpc_dec at commit 36e7117). Neither change has been laid out yet.
