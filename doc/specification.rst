@@ -695,7 +695,7 @@ that commit the testbench reached 99.2% of the top's lines and 98.7% of its bran
 slice's (sign-off runs of run r010). From the freeze on, a change to rtl/ needs a reason from a report, a review
 finding or a failing test, and its commit names that reason.
 
-Two changes have been made since. First, the bench took about 205 s against the 40 s that the sign-off command allows
+Four changes have been made since. First, the bench took about 205 s against the 40 s that the sign-off command allows
 for it, and nearly all of that went to the Q buffers' 3,740 latch cells per slice, which the simulator ran as one
 process each. Commit dceec5c writes each Q-buffer entry as one latch word (latch_word), which synthesis maps to the
 same sg13g2_dlhrq_1 cells, and adds an assertion that no entry is read at the edge that opens it. The bench now runs
@@ -716,3 +716,10 @@ cycle. Each of these delays is one cycle. A half is set busy after its last deco
 to fill a bank half only after the scheduler frees it at dec_done, so the next handover into that half comes a whole
 codeword's beats later and the order of writes, dec_done, handover and flush is kept. Beats still leave one a cycle
 with out_ready high.
+
+The other two came from new benches. In the register loop case of the reset cases bench, a BIST start written
+over AHB ran a second time when a core reset met the loop after the core had taken the start and before the host
+had seen the acknowledge. Commit 0551531 drops the BIST start of a reload made in the first three clk_core cycles
+after a core reset, as the TAP's start handshake already did. In the TAP run of the memory BIST bench, a capture of
+BIST_STATUS at the end of the test read neither running nor done. Commit 885ac0f keeps running shown until done is.
+Together they add 4 registers and 33 cells to the top's synthesized netlist.
