@@ -84,7 +84,7 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 $(addprefix equivalence-,$(LEVELS)): equivalence-%: $(EQUIV_DIR)/%/passed
 
 $(EQUIV_DIR)/%/inputs.sha256: $(SYNTH_DIR)/%/synth.v FORCE
-	$(call stamp,$@,$($*_DESIGN) $($*_FILES) $< $(call equivalence_job,$*) $(TOOL_FILES),\
+	$(call stamp,$@,$($*_DESIGN) $($*_FILES) $< $(call equivalence_files,$*,synth) $(TOOL_FILES),\
 		$(SYNTH_VERSION) $(EQUIV_VERSION) $($*_MACROS) $($*_BLOCKS))
 
 $(EQUIV_DIR)/%/passed: $(EQUIV_DIR)/%/inputs.sha256
@@ -92,8 +92,7 @@ $(EQUIV_DIR)/%/passed: $(EQUIV_DIR)/%/inputs.sha256
 	@rm -rf $(@D)/inputs && mkdir -p $(@D)/inputs
 	$(call reference,$*,$(@D)/inputs/reference.v,$($*_FILES),$($*_MACROS),$($*_BLOCKS))
 	cp $(SYNTH_DIR)/$*/synth.v $(@D)/inputs/synth.v
-	cp -r $(SYNTH_DIR)/$*/stages $(@D)/inputs/stages
-	$(call equivalence,$(@D),$(call equivalence_job,$*),$($*_MACROS))
+	$(call equivalence,$(@D),$*,synth,$(SYNTH_DIR)/$*,$($*_MACROS))
 	@touch $@
 
 # Equivalence of each level's laid-out netlist with its RTL. Scan shifts through the outputs, which the RTL ties
@@ -105,16 +104,15 @@ layout_netlist = $(FLOW_DIR)/$(1)/$(LAYOUT_NETLIST).v
 $(addprefix equivalence-layout-,$(LEVELS)): equivalence-layout-%: $(EQUIV_DIR)/layout-%/passed
 
 $(EQUIV_DIR)/layout-%/inputs.sha256: $(SYNTH_DIR)/%/synth.v FORCE
-	$(call stamp,$@,$($*_DESIGN) $($*_FILES) $(call layout_netlist,$*) tools/eqcheck_layout_$*.yaml flow/drop_ports.py \
-		$(TOOL_FILES),$(SYNTH_VERSION) $(EQUIV_VERSION) $($*_MACROS) $($*_BLOCKS))
+	$(call stamp,$@,$($*_DESIGN) $($*_FILES) $(call layout_netlist,$*) $(call equivalence_files,$*,layout) \
+		flow/drop_ports.py $(TOOL_FILES),$(SYNTH_VERSION) $(EQUIV_VERSION) $($*_MACROS) $($*_BLOCKS))
 
 $(EQUIV_DIR)/layout-%/passed: $(EQUIV_DIR)/layout-%/inputs.sha256
 	@rm -f $@
 	@rm -rf $(@D)/inputs && mkdir -p $(@D)/inputs
 	$(call reference,$*,$(@D)/inputs/reference.v,$($*_FILES),$($*_MACROS),$($*_BLOCKS),scan_out)
 	python3 flow/drop_ports.py $(call layout_netlist,$*) $* scan_out > $(@D)/inputs/netlist.v
-	cp -r $(SYNTH_DIR)/$*/stages $(@D)/inputs/stages
-	$(call equivalence,$(@D),tools/eqcheck_layout_$*.yaml,$($*_MACROS))
+	$(call equivalence,$(@D),$*,layout,$(SYNTH_DIR)/$*,$($*_MACROS))
 	@touch $@
 
 # RTL lint of both levels

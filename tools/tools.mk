@@ -45,17 +45,22 @@ $(SYNTH) ref --top $(1) --lib $(CELL_LIB) $(foreach macro,$(4),--lib $(call macr
     || { tail -20 $(2).log; exit 1; }
 endef
 
-# Equivalence of a synthesized netlist with its reference. The checker refuses links and inputs in its working
-# folder, so it runs in the real folder with the inputs one folder below.
-# $(call equivalence,WORK_DIR,JOB_TEMPLATE,MACROS)
+# Equivalence of a netlist with its reference: inputs/synth.v for synthesis (KIND synth), inputs/netlist.v for the
+# layout (KIND layout), each checked by its own job with the synthesis stage records as hints. The checker refuses
+# links and inputs in its working folder, so it runs in the real folder with the inputs one folder below.
+# $(call equivalence,WORK_DIR,LEVEL,KIND,SYNTH_LEVEL_DIR,MACROS)
 EQUIV_THREADS := 4
-equivalence_job = tools/eqcheck_$(1).yaml
+equivalence_job = tools/eqcheck_$(if $(filter layout,$(2)),layout_)$(1).yaml
 
-EQUIV_JOB_DIR := tools
+# Files of the checker that a level's equivalence stage depends on
+# $(call equivalence_files,LEVEL,KIND)
+equivalence_files = $(call equivalence_job,$(1),$(2))
+
 define equivalence
+cp -r $(4)/stages $(1)/inputs/stages
 work=$$(realpath $(1)) && cd $$work && sed -e 's|@CELL_LIB@|$(CELL_LIB)|' \
-    -e "s|@MACRO_LIBS@|$(foreach macro,$(3),, '$(call macro_lib,$(macro))')|" \
-    -e 's|@THREADS@|$(EQUIV_THREADS)|' $(CURDIR)/$(2) > job.yaml \
+    -e "s|@MACRO_LIBS@|$(foreach macro,$(5),, '$(call macro_lib,$(macro))')|" \
+    -e 's|@THREADS@|$(EQUIV_THREADS)|' $(CURDIR)/$(call equivalence_job,$(2),$(3)) > job.yaml \
     && $(EQUIV) --config job.yaml > equivalence.log 2>&1; status=$$?; \
     tail -3 $$work/equivalence.log; exit $$status
 endef
