@@ -131,7 +131,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_routed_image,$(level))))
 $(FLOW_DIR)/stub/%.v: flow/stub_netlist.py
 	python3 flow/stub_netlist.py $* $@
 
-.PHONY: flow flow-cn_slice flow-ldpc_dec flow-images flow-check flow-check-turned handoff
+.PHONY: flow flow-cn_slice flow-ldpc_dec flow-images flow-check flow-check-turned
 flow: flow-cn_slice flow-ldpc_dec
 
 # Each level's summary: slack after placement with ideal clocks, and the clock and slack figures of the routed layout
@@ -147,22 +147,6 @@ flow-ldpc_dec: $(FLOW_DIR)/ldpc_dec/reports/place_timing.rpt $(FLOW_DIR)/ldpc_de
 
 flow-images: $(FLOW_DIR)/cn_slice/placed.png $(FLOW_DIR)/ldpc_dec/placed.png $(FLOW_DIR)/cn_slice/layout.png \
 	$(FLOW_DIR)/ldpc_dec/layout.png
-
-# Hand-off views of both levels: GDS, netlist, SPEF and SDC, and the slice's abstract and timing models
-HANDOFF_DIR := $(BUILD)/handoff
-handoff_kinds := final.gds final.v final_slow.spef final_typ.spef final_fast.spef final.sdc
-handoff_views_cn_slice := $(addprefix $(FLOW_DIR)/cn_slice/,cn_slice.lef cn_slice_slow.lib cn_slice_typ.lib cn_slice_fast.lib)
-
-define flow_handoff
-.PHONY: handoff-$(1)
-handoff-$(1): $(addprefix $(FLOW_DIR)/$(1)/,$(handoff_kinds)) $(handoff_views_$(1))
-	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-	@for file in $(handoff_kinds); do cp $(FLOW_DIR)/$(1)/$$$$file $(HANDOFF_DIR)/$(1)/$$$${file/final/$(1)}; done
-	$(if $(handoff_views_$(1)),cp $(handoff_views_$(1)) $(HANDOFF_DIR)/$(1)/)
-	@ls -l $(HANDOFF_DIR)/$(1)
-endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_handoff,$(level))))
-handoff: $(addprefix handoff-,$(FLOW_LEVELS))
 
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),\
 	$(eval .PHONY: flow-$(level)-$(stage))$(eval flow-$(level)-$(stage): $(FLOW_DIR)/$(level)/$(stage).odb)))
@@ -191,3 +175,6 @@ flow-check-turned: $(FLOW_DIR)/cn_slice/6_place_detail.odb
 	fi
 	@grep -E '^FAIL' $(FLOW_DIR)/turned/check.log
 	@echo "the check failed on the turned macro, as it must"
+
+# Hand-off views for the level above
+include flow/handoff.mk
