@@ -1,0 +1,108 @@
+"""Figures of the integration notes from the hand-off views and a sign-off IR run, as reStructuredText tables."""
+
+import argparse
+import csv
+import re
+
+
+# Signal pins by edge and layer, from the LEF abstract
+def pin_table(lef, design):
+    text = open(lef).read()
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    width, height = float(size.group(1)), float(size.group(2))
+    groups = {}
+    for pin in re.finditer(r"^  PIN (\S+)(.*?)^  END \1", text, re.S | re.M):
+        name, body = pin.groups()
+        if re.search(r"USE (POWER|GROUND)", body):
+            continue
+        for layer, rect in re.findall(r"LAYER (\S+) ;\s*RECT\s+([-\d. ]+);", body):
+            x1, y1, x2, y2 = map(float, rect.split())
+            edge = "south" if y1 <= 0 else "north" if y2 >= height else "west" if x1 <= 0 else "east"
+            along = (x1 + x2) / 2 if edge in ("south", "north") else (y1 + y2) / 2
+            entry = groups.setdefault(edge, {"pins": set(), "layers": set(), "along": [], "ports": set()})
+            entry["pins"].add(name)
+            entry["layers"].add(layer)
+            entry["along"].append(along)
+            entry["ports"].add(re.sub(r"\[\d+\]$", "", name))
+    rows = []
+    for edge in ("west", "east", "south", "north"):
+        if edge in groups:
+            entry = groups[edge]
+            rows.append([edge, str(len(entry["pins"])), ", ".join(sorted(entry["layers"])),
+                         f"{min(entry['along']):.1f} to {max(entry['along']):.1f}", ", ".join(sorted(entry["ports"]))])
+    return (["edge", "pins", "layers", "span (um)", "ports"], rows, f"{width:g} x {height:g}")
+
+
+# Current through each supply tap: the grid segments that leave the tap's pin
+def tap_table(ir_dir, nets):
+    rows = []
+    for net in nets:
+        script = open(f"{ir_dir}/{net}.tcl").read()
+        sources = re.search(r"set ::so::sources \[list (.*)\]\s*$", script, re.M).group(1)
+        taps = [(layer, [float(v) / 1000 for v in re.findall(r'"(-?\d+)"', box)])
+                for layer, box in re.findall(r'\[list "(\w+)" \[list ([^\]]+)\]\]', sources)]
+        volts = float(re.search(r'set ::so::volts "([\d.]+)"', script).group(1))
+        currents = [0.0] * len(taps)
+        with open(f"{ir_dir}/{net}.current.csv") as table:
+            for row in csv.DictReader(table):
+                ends = [(row["Node0 Layer"], float(row["Node0 X location"]), float(row["Node0 Y location"])),
+                        (row["Node1 Layer"], float(row["Node1 X location"]), float(row["Node1 Y location"]))]
+                for index, (layer, box) in enumerate(taps):
+                    inside = [end[0] == layer and box[0] <= end[1] <= box[2] and box[1] <= end[2] <= box[3]
+                              for end in ends]
+                    if inside[0] != inside[1]:
+                        currents[index] += abs(float(row["Current"]))
+        for (layer, box), current in sorted(zip(taps, currents), key=lambda tap: (tap[0][1][1], tap[0][1][0])):
+            rows.append([net, "south" if box[1] <= 0 else "north", f"{(box[0] + box[2]) / 2:g}",
+                         f"{box[2] - box[0]:g} x {box[3] - box[1]:g}", layer, f"{current * 1000:.1f}"])
+        rows.append([net, "all", "", "", "", f"{sum(currents) * 1000:.1f}"])
+    return ["net", "edge", "centre x (um)", "pin (um)", "layer", "current (mA)"], rows, volts
+
+
+# Clock latency at each corner, from the timing sessions' reports
+def clock_table(reports):
+    rows = []
+    for report in reports:
+        for line in open(report):
+            if line.startswith("#") or not line.strip():
+                continue
+            clock, corner, registers, low, mean, high, reference, pin = line.split(maxsplit=7)
+            rows.append([clock, corner, registers, low, mean, high, reference, f"``{pin.strip()}``"])
+    order = {"slow": 0, "typ": 1, "fast": 2}
+    rows.sort(key=lambda row: (row[0], order.get(row[1], 3)))
+    return ["clock", "corner", "registers", "min (ns)", "mean (ns)", "max (ns)", "reference (ns)", "reference register"], rows
+
+
+def list_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", required=True, help="the run whose layout and sign-off the figures come from")
+    parser.add_argument("--design", default="ldpc_dec")
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--clocks", nargs="+", required=True, help="the timing sessions' clock reports")
+    parser.add_argument("--ir", required=True, help="the sign-off run's ir folder of the functional workload")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    header, rows, outline = pin_table(args.lef, args.design)
+    text = [f".. Generated by flow/handoff_figures.py (make handoff-figures) from run {args.run}: edit the generator, "
+            "not this file.", "", f".. |outline| replace:: {outline} um", f".. |run| replace:: {args.run}", ""]
+    text.append(list_table(f"Signal pins by edge, run {args.run}", header, rows))
+    header, rows, volts = tap_table(args.ir, ["VDD", "VSS"])
+    text.append(list_table(f"Supply taps and their currents with the functional workload at {volts:g} V, run {args.run}",
+                           header, rows))
+    header, rows = clock_table(args.clocks)
+    text.append(list_table(f"Clock latency of the routed block, run {args.run}", header, rows))
+    with open(args.out, "w") as out:
+        out.write("\n".join(text))
+
+
+if __name__ == "__main__":
+    main()
