@@ -312,6 +312,64 @@ Timing at the slice ports, in clk cycles:
   scheduler squashes only when no write of an earlier layer is still to come.
 * In the first iteration (ctl_first_iteration) the sign and record memories are not read.
 
+Layer overlap, squash and layer size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice holds two layers at a time: while the writes of one layer leave, the next layer is read. The limits below
+bound that overlap, and they are the limits that the slice is verified against. Here t is the edge that samples the
+posteriors of a layer's last read slot and d is that layer's number of edges, so its writes leave at t + 2 to t + 2d
+and its stat_valid at t + 2d + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot of the next layer
+     - sampled at
+   * - first read slot
+     - edge t + 8 or later
+   * - last read slot
+     - edge t + 2d or later
+
+The last read slot of a layer freezes that layer's record and its syndrome flag, which the layer before still uses
+for its last write and its stat_valid, hence the second limit. A layer four or more edges shorter than the one before
+therefore starts later than t + 8. Inside a code this never happens, because consecutive layers differ by one edge at
+most. Between codewords the top's code change spacing (section Pipeline and turnaround) puts the last read of the new
+codeword's first layer exactly at t + 2d.
+
+A layer has 15 to 34 edges, and the slice is built and verified for this range only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - edges of a layer
+   * - long
+     - 33 or 34
+   * - medium
+     - 26 or 27
+   * - short
+     - 15 or 16
+
+A squash drops what was read of the layer in progress, and the codeword with it. Its edge S is set by T, the edge
+that samples the posteriors of the last read slot sent before the squash, and by t and d of the layer before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - squash edge S
+   * - the layer was read to its last edge
+     - T - 1, T or T + 1, so before its first write at T + 2
+   * - the layer was cut short, or none of its slots was sent
+     - T - 1 or later
+   * - every case
+     - t + 2d + 1 or later, after the last write of the layer before, and an edge without ctl_valid
+
+No read slot of the dropped layer follows the squash. The next read slot has its posteriors sampled at S + 3 or later
+and at T + 8 or later, so its control comes after the squash. The squash leaves the sign and record memories partly
+updated, so that slot is the first read slot of a new codeword, with ctl_first_iteration. The same holds after a reset
+and after a memory test, which destroys the contents of the slice's memories and Q buffer.
+
 Top-level units and their interfaces
 ------------------------------------
 

@@ -12,7 +12,8 @@ module cn_slice_tb;
     localparam int SLOT_BITS = $clog2(QBUF_ENTRIES);
     localparam int EDGE_ADDRESSES = 1 << EDGE_BITS;
 
-    // Layer shape: the codes' block rows have 15 to 34 circulants
+    // Layer shape, overlap and squash timing as in the Tobago-LDPC specification, section Layer overlap, squash
+    // and layer size
     localparam int DEGREE_MIN = 15;
     localparam int DEGREE_MAX = MAX_DEGREE;
     localparam int LAYERS_PER_CODEWORD = 6;
@@ -345,8 +346,8 @@ module cn_slice_tb;
         d = degree[l];
         slots = (dropped && kept_slots < d) ? kept_slots : d;
 
-        // Slots at least two apart, the first a turnaround after the last read. The last read may not come
-        // before the writes of the layer ahead have all left, so a short layer waits inside.
+        // Slots at least two apart, the first a turnaround after the last read. The last read comes no earlier
+        // than the last write of the layer ahead, so a short layer waits inside.
         read_edge[0] = read_free + longint'(draw_gap());
         for (int j = 1; j < d; j++) begin
             read_edge[j] = read_edge[j-1] + longint'(draw_spacing(even_spacing));
@@ -435,7 +436,8 @@ module cn_slice_tb;
             posterior_plan[read_edge[j]] = word;
         end
 
-        // Squash: after the writes of the layer ahead, and before this layer's first write
+        // Squash: after the writes of the layer ahead, and before this layer's first write. The next slot's
+        // control follows the squash, and a new codeword starts there.
         if (dropped) begin
             longint squash_edge;
             control_t control;
