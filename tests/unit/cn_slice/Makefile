@@ -35,7 +35,7 @@ lint: $(BUILD)/cells.v
 
 # Four-state run: every output must be known from reset on
 $(BUILD)/tb.vvp: $(RTL) $(MACROS) $(CORE_1P) $(MODELS) $(BENCH)
-	iverilog -g2012 -DFUNCTIONAL -s tb_cn_slice -o $@ $(RTL) $(MACROS) $(CORE_1P) $(MODELS) $(BENCH)
+	iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s tb_cn_slice -o $@ $(RTL) $(MACROS) $(CORE_1P) $(MODELS) $(BENCH)
 
 sim: $(BUILD)/tb.vvp $(VECTORS)
 	for seed in $(SEEDS); do \
@@ -63,7 +63,7 @@ $(BUILD)/faulty/core_1p.v: make_faulty_core.py
 	$(PYTHON) make_faulty_core.py $(CORE_1P) $@
 
 $(BUILD)/faulty/tb.vvp: $(RTL) $(MACROS) $(BUILD)/faulty/core_1p.v $(MODELS) $(BENCH)
-	iverilog -g2012 -DFUNCTIONAL -s tb_cn_slice -o $@ $(RTL) $(MACROS) $(BUILD)/faulty/core_1p.v $(MODELS) $(BENCH)
+	iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s tb_cn_slice -o $@ $(RTL) $(MACROS) $(BUILD)/faulty/core_1p.v $(MODELS) $(BENCH)
 
 faults: $(BUILD)/tb.vvp $(BUILD)/faulty/tb.vvp $(BUILD)/vectors_1/length.txt
 	for plant in sign0:1 sign1:2 qbuf:8 limit:8; do \

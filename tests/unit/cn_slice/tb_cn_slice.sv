@@ -166,15 +166,15 @@ module tb_cn_slice;
             end
         end else if (plant == "qbuf") begin
             if (apply) begin
-                force dut.u_qbuf.g_entry[17].g_bit[42].u_latch.data_out = 1'b0;
+                force dut.u_qbuf.g_entry[17].u_word.data_out[42] = 1'b0;
             end else begin
-                release dut.u_qbuf.g_entry[17].g_bit[42].u_latch.data_out;
+                release dut.u_qbuf.g_entry[17].u_word.data_out[42];
             end
         end else if (plant == "limit") begin
             if (apply) begin
-                force dut.u_qbuf.g_entry[30].g_bit[QBUF_BITS + 3].u_latch.data_out = 1'b1;
+                force dut.u_qbuf.g_entry[30].u_word.data_out[QBUF_BITS + 3] = 1'b1;
             end else begin
-                release dut.u_qbuf.g_entry[30].g_bit[QBUF_BITS + 3].u_latch.data_out;
+                release dut.u_qbuf.g_entry[30].u_word.data_out[QBUF_BITS + 3];
             end
         end
 `endif
