@@ -59,21 +59,21 @@ module tb_bist;
     );
 
     sram_1p #(.DEPTH(512), .WIDTH(64)) u_bank0 (
-        .clk (clk), .rst_n (rst_n), .enable (1'b0), .write (1'b0), .address (9'd0), .write_data (64'd0),
+        .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .enable (1'b0), .write (1'b0), .address (9'd0), .write_data (64'd0),
         .write_mask (64'd0), .read_data (),
         .bist_enable (bist_enable), .bist_write (bist_write), .bist_read (bist_read), .bist_address (bist_address),
         .bist_data (bist_data), .bist_clear (bist_clear), .bist_fail (wrapper_fail[0])
     );
 
     sram_1p #(.DEPTH(512), .WIDTH(64)) u_bank11 (
-        .clk (clk), .rst_n (rst_n), .enable (1'b0), .write (1'b0), .address (9'd0), .write_data (64'd0),
+        .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .enable (1'b0), .write (1'b0), .address (9'd0), .write_data (64'd0),
         .write_mask (64'd0), .read_data (),
         .bist_enable (bist_enable), .bist_write (bist_write), .bist_read (bist_read), .bist_address (bist_address),
         .bist_data (bist_data), .bist_clear (bist_clear), .bist_fail (wrapper_fail[1])
     );
 
     sram_1p #(.DEPTH(64), .WIDTH(64)) u_queue (
-        .clk (clk), .rst_n (rst_n), .enable (1'b0), .write (1'b0), .address (6'd0), .write_data (64'd0),
+        .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .enable (1'b0), .write (1'b0), .address (6'd0), .write_data (64'd0),
         .write_mask (64'd0), .read_data (),
         .bist_enable (bist_enable), .bist_write (bist_write), .bist_read (bist_read), .bist_address (bist_address),
         .bist_data (bist_data), .bist_clear (bist_clear), .bist_fail (wrapper_fail[2])
