@@ -79,8 +79,9 @@ output registers is never used afterwards: a memory test is followed by the firs
 the edge signs are gated off and the record prefetch has been flushed. No port sequence can disturb a cell during the
 test, because bist_busy holds the datapath and the macros take only their BIST pins while the March runs. The
 survivor is answered only by a macro with a planted fault, which the sign-off bench cannot have (it may not reach
-into the design, and it runs the kit's models). The slice's unit test has such a run (tests/unit/cn_slice, target
-faults), but it does not build against the present RTL.
+into the design, and it runs the kit's models). The slice's unit test has such runs (tests/unit/cn_slice, make
+faults), which plant a stuck bit in each memory. With the March's reads removed from a copy of the RTL, the planted
+fault in sign macro 0 is not reported and that run fails, while all five pass on the RTL as it is.
 
 Slice 101. In the read stage of a slot the mutant writes the previous slot's signs to the new slot's edge, and the
 slot's own sign write follows one cycle later at the same address. In every other cycle the Q register holds the
@@ -127,4 +128,4 @@ wrong posteriors, and with 1 edge the Q buffer's assertion fires; with 5, 6, 7, 
 and squash runs passed (seeds 1 and 2). These probes are not part of the bench.
 
 Not done: no formal proof of the arguments above (the sign-off command's own proof did not show any of the six
-equivalent), and no planted-fault run for slice 92.
+equivalent). The unit test's planted faults count for neither bar of the sign-off command.
