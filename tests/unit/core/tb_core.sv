@@ -135,6 +135,7 @@ module tb_core;
     ldpc_banks u_banks (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (1'b0),
         .rd_valid       (rd_valid),
         .rd_bank        (rd_bank),
         .rd_address     (rd_address),
