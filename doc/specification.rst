@@ -333,8 +333,8 @@ and its stat_valid at t + 2d + 1.
 The last read slot of a layer freezes that layer's record and its syndrome flag, which the layer before still uses
 for its last write and its stat_valid, hence the second limit. A layer four or more edges shorter than the one before
 therefore starts later than t + 8. Inside a code this never happens, because consecutive layers differ by one edge at
-most. Between codewords the top's code change spacing (section Pipeline and turnaround) puts the last read of the new
-codeword's first layer exactly at t + 2d.
+most. Between codewords of different codes the top's code change spacing (section Pipeline and turnaround) delays
+the new codeword's first read where needed, so that the last read of its first layer falls at t + 2d.
 
 A layer has 15 to 34 edges, and the slice is built and verified for this range only:
 
