@@ -209,3 +209,108 @@ Layout findings
        of 14,461 rotate cycles of the bench run codes also carry a write), so one shared rotator would need the
        inverse rotation a cycle earlier.
      - run r007 (global route experiments)
+
+Reset cases
+-----------
+
+Each case that the requirements name for the resets was run on the RTL and on the routed netlists of layout r013
+(make reset-rtl reset-netlist CHECK_INPUTS=routed SCAN_STAGE=final, at commit ed8c641). The runs are cases of the
+reset cases bench (tests/reset), whose logs go to build/reset/cases_rtl_CASE.log and
+build/reset/cases_netlist_final_CASE.log. Before it, the bench run resets covered the mid-traffic cases and a sweep of
+the core and AHB resets in hclk steps on the RTL only; no run reached a random start state, the netlist, the TAP's
+BIST handshake or a BIST start over the register loop. Every pulse has the minimum length of the interface
+description (32, 64 and 100 ns), and each run's closing line counts its checks and pulses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - case
+     - run
+     - RTL
+     - netlist
+   * - rst_core_n alone in mid-traffic (LLR, descriptors and output under way, AHB reads and writes and TAP BYPASS
+       scans going on): no core port open up to the third edge after the release, no beat of the cut traffic
+       leaves, AHB and TAP traffic unchanged, CONTROL kept, counters and ERROR cleared
+     - alone; bench run resets
+     - pass
+     - pass
+   * - hresetn alone in mid-traffic: decoding goes on, a write in the reset has no effect, the next codeword decodes
+       at the reset CONTROL, the core's counters are kept
+     - alone, loop; bench run resets
+     - pass
+     - pass
+   * - trst_n alone in a scan and in mid-traffic: decoding and AHB traffic go on
+     - alone; bench run resets
+     - pass
+     - pass
+   * - first cycle after rst_core_n: a descriptor offered through the reset is taken on the fourth edge after the
+       release (its port rises on the third), and the codeword decodes; out_ready is high throughout
+     - alone, together
+     - pass
+     - pass
+   * - first cycle after hresetn: a write and a read with the address phase on the third edge after the release
+       take effect
+     - alone, together, loop (32 steps)
+     - pass
+     - pass
+   * - first cycle after trst_n: a scan whose first TMS step is on the third edge reads IDCODE
+     - alone, together, tap (10 steps)
+     - pass
+     - pass
+   * - all three together at minimum length, in mid-traffic with an AHB write and a TAP scan under way
+     - together; bench run resets
+     - pass
+     - pass
+   * - all three from a random start state (seed 11: the top in two states on the RTL, random cell states on the
+       netlist), then the first-cycle accesses and a codeword
+     - random
+     - pass
+     - pass
+   * - rst_core_n at each clk_core cycle after a CONTROL write (32 steps, every one of the loop's 8 states met):
+       the kept CONTROL reaches the core, shown by a codeword at max_iterations 1 or 2
+     - loop
+     - pass
+     - pass
+   * - hresetn at each clk_core cycle after a CONTROL write (32 steps): the write in the first cycle after it reaches
+       the core
+     - loop
+     - pass
+     - pass
+   * - rst_core_n over a BIST start over AHB (32 steps from the write, 64 from the start showing at desc_ready):
+       a start that the core has taken does not run again after the reset
+     - loop
+     - miss (steps 32 and 60)
+     - miss (steps 32 and 60)
+   * - rst_core_n at each clk_core cycle after the TAP's Update-DR of a BIST start (32 steps, 9 handshake states)
+     - tap
+     - pass
+     - pass
+   * - trst_n at each tck half cycle after the TAP's Update-DR of a BIST start (10 steps): a running BIST goes on,
+       and a later start from the TAP runs a whole BIST
+     - tap
+     - pass
+     - pass
+
+The miss is listed here and in the run, which fails until it is fixed. The host keeps a BIST start in the loop's
+transfer register until it sees the core's acknowledge. When rst_core_n asserts in the cycle after the core has taken
+the start, before the host's synchronizer has seen the acknowledge, the acknowledge returns to 0 while the request
+is 1, so the core reloads the same transfer register after its reset and the BIST starts a second time::
+
+    ERROR 354072.00 ns: BIST start over AHB ran again after core reset step 32
+    ERROR 383116.00 ns: BIST start over AHB ran again after core reset step 60
+    core reset swept over a BIST start over AHB: 96 steps, 2 ran a BIST again that had started, 1 took a start still on its way
+
+The TAP's start path has a guard against this (the acknowledge follows the request for three cycles after a core
+reset). An ERROR clear is replayed the same way, which does no harm after a reset that has cleared ERROR.
+
+Each check fails once on a bad input (make reset-cases-bad): a port forced to take transfers during the core reset
+(core port open in reset), AHB and TAP accesses one edge before the first cycle (CONTROL reads 00000000, IDCODE reads
+00000000, a write lost), and hresetn left out at power-on from a start state that holds no reset in the registers
+(seed 5). With every pulse one clock cycle shorter than the minimum (+shorten) the runs give the same results,
+because assertion is asynchronous and each synchronizer holds its reset for two edges after the release. The minimum
+lengths are therefore not shown to be needed by simulation; they are a margin for the reset network and the cells'
+pulse width, which timing sign-off must cover.
+
+Run times on one machine, two simulator threads each: RTL alone 3 s, together 2 s, loop 6 s, tap 4 s, random 2 s;
+netlist alone 7 s, together 6 s, loop 17 s, tap 11 s, random 6 s; the three bad inputs 15 s together.

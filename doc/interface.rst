@@ -433,7 +433,16 @@ assertion of rst_core_n until the first rising clk_core edge after its synchroni
 third or fourth rising edge after rst_core_n rises. llr_valid, desc_valid and out_ready are ignored over the same
 time. hreadyout stays 1 during hresetn, and a transfer has no
 effect until the synchronized release of hresetn, on the second or third rising hclk edge after hresetn rises. After a core reset the core reloads CONTROL from the hclk side within 24 hclk cycles, and
-until then uses the reset values (enable 1, max_iterations 8, beta 1).
+until then uses the reset values (enable 1, max_iterations 8, beta 1). After an AHB reset the core takes the reset
+values of CONTROL within 24 hclk cycles of the release; a codeword already started keeps the configuration it was
+started with, and ERROR, CODEWORDS and FAILURES keep counting in the core. The TAP stays in Test-Logic-Reset until
+the synchronized release of trst_n, so the first TMS value that it takes is the one at the third rising tck edge
+after trst_n rises (the fourth when the release meets a synchronizer edge).
+
+A BIST start, from the registers or the TAP, runs the BIST at most once. A start that the core has taken is not
+taken again after a core reset, and one that the core has not taken when either side is reset may be taken after the
+reset or be dropped. A later start is always taken. An ERROR clear may be taken again after a core reset, where it
+meets flags that the reset has already cleared.
 
 Test modes
 ----------
