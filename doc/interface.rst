@@ -457,10 +457,8 @@ started with, and ERROR, CODEWORDS and FAILURES keep counting in the core. The T
 the synchronized release of trst_n, so the first TMS value that it takes is the one at the third rising tck edge
 after trst_n rises (the fourth when the release meets a synchronizer edge).
 
-A BIST start, from the registers or the TAP, runs the BIST at most once. A start that the core has taken is not
-taken again after a core reset, and one that the core has not taken when either side is reset may be taken after the
-reset or be dropped. A later start is always taken. An ERROR clear may be taken again after a core reset, where it
-meets flags that the reset has already cleared.
+What a reset does to a BIST start is given with the memory BIST above. An ERROR clear may be taken again after a
+core reset, where it meets flags that the reset has already cleared.
 
 Test modes
 ----------
