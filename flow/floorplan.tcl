@@ -30,6 +30,19 @@ if {[$first_row getOrigin] ne [list [dbu $core_x] [dbu $core_y]]} {
     puts "floorplan: $count rows from y $core_y"
 }
 
+# Rows under the level's floor are left out: a row on the die's edge draws half its rail and the cells' wells past
+# the outline
+if {[info exists row_floor]} {
+    set dropped 0
+    foreach row [$block getRows] {
+        if {[lindex [$row getOrigin] 1] < [dbu $row_floor]} {
+            odb::dbRow_destroy $row
+            incr dropped
+        }
+    }
+    puts "floorplan: $dropped rows under y $row_floor left out"
+}
+
 # Tracks
 lassign $track_pitch x_pitch y_pitch
 lassign $track_offset x_offset y_offset

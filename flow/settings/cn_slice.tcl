@@ -10,7 +10,9 @@ set supply_top_layer TopMetal1
 set die_area {0 0 810 925}
 # Rows start 5.36 um up, so that the slice's rails continue the top's rail grid both at y = 40 (R0, MY) and
 # mirrored at y = 1235 (MX, R180): 40 + 5.36 is 6 rail pairs of 7.56 um, 2160 - 5.36 is 285 within 0.04 um.
-set core_area {0 5.36 810 925}
+# The rows start one site in, on the same 0.48 um grid, since the cells' wells reach 0.24 um past their own edge
+# and a cell at x = 0 drew them outside the outline.
+set core_area {0.48 5.36 810 925}
 
 # Horizontal tracks at 0.13 mod 0.42 land on the top's tracks both at y = 40 (R0, MY) and mirrored at y = 1235
 # (MX, R180). Vertical tracks at 0 mod 0.48 do so at x = 2430 and mirrored at x = 0.
@@ -40,12 +42,12 @@ set pin_keepout 0
 # Each row is: layer, net, width, centre of the first from the core's corner, pitch, count (0 for as many as fit),
 # extension.
 set stripes {
-    {Metal4 VDD 2.2 13.6 75.6 0 core}
-    {Metal4 VSS 2.2 51.4 75.6 0 core}
+    {Metal4 VDD 2.2 13.12 75.6 0 core}
+    {Metal4 VSS 2.2 50.92 75.6 0 core}
     {Metal5 VDD 6 3.78 37.8 0 boundary}
     {Metal5 VSS 6 22.68 37.8 0 boundary}
-    {TopMetal1 VDD 2.2 13.6 75.6 0 boundary}
-    {TopMetal1 VSS 2.2 51.4 75.6 0 boundary}
+    {TopMetal1 VDD 2.2 13.12 75.6 0 boundary}
+    {TopMetal1 VSS 2.2 50.92 75.6 0 boundary}
 }
 set grid_connects {{Metal1 Metal4} {Metal4 Metal5} {Metal5 TopMetal1}}
 set macro_connects {{Metal4 Metal5}}

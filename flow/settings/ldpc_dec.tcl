@@ -13,6 +13,9 @@ set supply_top_layer TopMetal1
 # region.
 set die_area {0 0 3240 2160}
 set core_area {0.24 0 3239.76 2160}
+# The row on the south edge would draw half its rail and its cells' wells below the outline, so the rows start one
+# row up
+set row_floor 3.78
 
 # Tracks through the cells' pins at x = 810 + 0.48k, and upright at 0.23 mod 0.42, where the slices' pin tracks
 # land in every orientation
