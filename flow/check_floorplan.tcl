@@ -42,11 +42,11 @@ array set target {
     ldpc_dec,chains 8
     ldpc_dec,through_blocks {u_slice0 u_slice1 u_slice2 u_slice3}
 }
-# Units that must lie in given boxes: name pattern, boxes. The release's output stage lies in the east end of the
-# spine and the east bay under the decoded-bit buffer, next to its pins.
+# Units that must lie in given boxes: name pattern, boxes. The release's output buffer, whose read side takes
+# out_ready, lies in the east end of the spine or the east bay under the decoded-bit buffer, next to its pins.
 set target(cn_slice,units) {}
 set target(ldpc_dec,units) {
-    {{^u_release/u_output/} {{2326 812 2432 1370} {2428 962 3240 1018}}}
+    {{^u_release/u_output/out_} {{2100 812 2432 1370} {2428 962 3240 1040}}}
 }
 set target(ldpc_dec,macros) [list \
     [list RM_IHPSG13_1P_512x64_c2_bm_bist {^u_banks[./].*even} {R90 MXR90} {}] \

@@ -138,32 +138,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [dict size $port_held] registers held at the input pins of [join $port_registers {, }]"
 
-# Units held by region
-# A unit that must sit by its pins or its SRAM, and that the placer would pull towards its other ends, is held in
-# the boxes that the level names. Cells already held in a band keep their band.
-if {[info exists placement_regions]} {
-    foreach unit $placement_regions {
-        lassign $unit name pattern boxes
-        set region [odb::dbRegion_create $block $name]
-        foreach box $boxes {
-            odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
-        }
-        set group [odb::dbGroup_create $region $name]
-        set count 0
-        foreach inst [find_instances * $pattern] {
-            if {[[$inst getMaster] getType] eq "BLOCK" || [dict exists $held $inst]} {
-                continue
-            }
-            $group addInst $inst
-            incr count
-        }
-        if {$count == 0} {
-            error "place: no cell matches $pattern for region $name"
-        }
-        puts "place: $count cells of $pattern held in region $name"
-    }
-}
-
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 global_placement -density $place_density

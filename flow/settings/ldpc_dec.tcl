@@ -143,13 +143,6 @@ set port_register_depth 20
 set registers_at_pins 1
 set port_registers {}
 set scan_enable_fanout 8
-# The release's output stage in the east end of the spine and the east bay under the decoded-bit buffer, next to
-# its pins and its SRAM. Left free, its record side went 2,000 um west with the scheduler and out_ready missed by
-# 0.864 ns (run r013). The boxes keep clear of the buffer's band of port registers, since regions may not
-# overlap. Each row is: name, instance pattern, boxes.
-set placement_regions {
-    {release_output {^u_release/u_output/} {{2330 815 2428 1366} {2432 966 3236 1014}}}
-}
 # The core reset's loads split into regions of 540 um, each with a buffer of its own, ahead of the design repair.
 # Each row is: name, driver, its output pin, region size.
 set reset_trees {
