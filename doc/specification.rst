@@ -505,6 +505,16 @@ for exactly two pulses (launch and capture) after a synchronized capture request
 never depends on the phase of scan_en. Each group's clock mux switches only while the capture gate is closed and the
 sequencer is stopped at phase 0.
 
+clk_core's tree starts with a trunk of three sg13g2_buf_16 on a rule of double width and spacing, from the corner
+pin along the south strip, north beside the west slices to the spine and east to the die centre, where the capture
+gate and the group muxes stand. The tree builder then builds a tree on each net that the trunk, the gate and the
+muxes feed. The SRAM clock pins are fed 0.5 ns ahead of their port registers (review finding R10), which takes 0.5 ns
+of the 0.8 ns skew target by design. Each slice's clock pin gets delay cells until its registers, counted with the
+insertion of the slice's routed timing view, come to the top's register mean plus 0.2 ns. That allowance is the
+difference in growth from the placement estimate to the routed extraction: about 0.25 ns for the top's own tree and
+0.06 ns for the trunk up to the slices' pins (run r013, where the slices' registers ended 0.22 ns ahead of the top's
+mean after routing).
+
 Clock points that constraints name (each is a kit cell in a wrapper):
 
 .. list-table::
@@ -536,6 +546,13 @@ Resets are rst_core_n, hresetn and trst_n, each asserted asynchronously and rele
 own domain (reset_sync), which test_mode bypasses so that scan controls the resets from the pins. The slices take
 rst_n from the top's synchronized core reset. What each reset does alone, and its minimum length, is in the interface
 description.
+
+The core reset reaches about a thousand register and block pins from its synchronizer. Left to the design repair as
+one net, it became a chain of buffers 40 deep, 5.3 ns from the synchronizer to the far slice (run r018a). The flow
+therefore splits its loads by a 540 um grid over the die ahead of the repair, one buffer to a region at the middle of
+its loads, and bounds the path from the synchronizer's bypass mux to the slices' rst_n pins at 4.5 ns. In the test
+modes the same tree carries rst_core_n straight from the pin, and crossings.sdc gives it 5 ns from the pin to the
+slices, so the flow's bound leaves 0.5 ns for the pin's own wire to the bypass mux.
 
 Scan
 ----
@@ -600,7 +617,23 @@ register cannot follow its fanout towards the spine. The rotator stage after it 
 
 Pins: the 125 LLR and descriptor nets enter the west bay, one pin per track on Metal3 and Metal5 between y 1,086 and
 1,114 um (133 tracks), where the top's Metal5 stripes leave a gap; the 83 output nets leave the east bay the same
-way; AHB, test and clock pins other than clk_core lie on the south edge of the central region.
+way. The AHB pins lie on the south edge at the mouth of the even bank's first pin channel (x 1,030 to 1,150 um),
+next to the host registers, the TAP and the BIST control in that channel, and the test pins at the mouth of the
+second (x 1,560 to 1,680 um). Spread over the whole south edge, 46 of them had crowded into the 18 um west of the
+first bank macro, and the ECO's routing over that macro's corner ran short of Metal5 tracks (run r013). clk_core and
+rst_core_n enter at the south-west corner.
+
+The rows stop short of the outline where a cell would draw past it. The kit's cells draw their N-well 0.24 um past
+their own edge and a row's rail is centred on its edge, so the slice's rows start one site in (x = 0.48 um, on the
+same 0.48 um grid) and the top's one row up (y = 3.78 um, on the same rail pattern). Before this, the slice's GDS
+reached 0.24 um west of its outline and the top's 0.22 um south of it (run r013).
+
+The release's output stage is placed where the placer puts it, without a region. Its output buffer (the two entries
+and their read side, which alone take out_ready) lies in the east bay under the decoded-bit buffer and at the spine's
+east end, next to the out_* pins, and the floorplan check holds it there. Its record side lies further west in the
+spine, by the scheduler, and reaches the buffer through registers. Every region that held the whole stage, or its
+record side, in the bay and the spine's east end crowded the bay's mouth beyond what routing can fill (runs r018d to
+r018o).
 
 Area
 ~~~~
