@@ -172,9 +172,9 @@ model-test:
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
-signoff-function:
-	signoff run signoff/cn_slice.toml --only $(SIGNOFF_FUNCTION) --out $(SIGNOFF_OUT)/cn_slice-function
-	signoff run signoff/ldpc_dec.toml --only $(SIGNOFF_FUNCTION) --out $(SIGNOFF_OUT)/ldpc_dec-function
+signoff-function: $(addprefix signoff-function-,$(LEVELS))
+$(addprefix signoff-function-,$(LEVELS)): signoff-function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out $(SIGNOFF_OUT)/$*-function
 
 signoff-early: flow
 	signoff run signoff/cn_slice.toml --early $(FLOW_DIR)/cn_slice/6_place_detail.def --out $(SIGNOFF_OUT)/cn_slice-early
@@ -194,6 +194,8 @@ signoff:
 	signoff run signoff/ldpc_dec.toml --record || status=1; \
 	signoff run signoff/ldpc_dec.toml --record $(SHIFT_VARIANT) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) CHECK_INPUTS=routed SCAN_STAGE=final || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) ir-maps || status=1; \
 	exit $$status
 
 # A step whose miss signoff/pending lists (own key, no colon) is reported and does not stop CI
@@ -204,10 +206,22 @@ ci-equivalence:
 	$(MAKE) equivalence-cn_slice
 	$(MAKE) equivalence-ldpc_dec || $(call listed_miss,equivalence_ldpc_dec)
 
-CI_STEPS := tool-check model-test lint signoff-function synth ci-equivalence flow flow-check flow-check-turned \
-	signoff-early equivalence-layout-cn_slice equivalence-layout-ldpc_dec
+# CI runs in two lanes side by side: the function checks, whose mutants take most of their time, and the layout,
+# whose steps follow one another
+CI_FUNCTION := model-test lint signoff-function-cn_slice signoff-function-ldpc_dec
+CI_LAYOUT := synth ci-equivalence flow flow-check flow-check-turned signoff-early equivalence-layout-cn_slice \
+	equivalence-layout-ldpc_dec
+CI_STEPS := tool-check $(CI_FUNCTION) $(CI_LAYOUT)
 
-ci: $(CI_STEPS)
+.PHONY: ci-function ci-layout
+ci-function:
+	@for step in $(CI_FUNCTION); do $(MAKE) --no-print-directory $$step || exit 1; done
+
+ci-layout:
+	@for step in $(CI_LAYOUT); do $(MAKE) --no-print-directory $$step || exit 1; done
+
+ci: tool-check
+	$(MAKE) -j2 ci-function ci-layout
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Timing checks of both levels together
