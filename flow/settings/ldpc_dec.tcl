@@ -60,16 +60,13 @@ set macro_halo {4 4}
 # Pins by side. LLR and descriptor pins take one track each on Metal3 and Metal5 in the west bay, between the Metal5
 # stripes, and output pins the same in the east bay. The clock and core reset enter at the south-west corner. The
 # AHB and test pins sit at the mouths of the even bank's first two pin channels, where the host registers, TAP and
-# BIST control are placed, and the scan pins of the west and east slices' chains at the first and third channel, on
-# the slices' side. From the middle channel the slices' scan inputs took 8.1 to 8.4 ns with their hold delay cells,
-# against the 8 ns bound outside shift (run r019). Spread over the whole south edge, 46 of them crowded into the 18 um west of the even bank's
+# BIST control are placed. Spread over the whole south edge, 46 of them crowded into the 18 um west of the even bank's
 # first macro, and the ECO's routing over that macro's corner stayed short of Metal5 tracks (run r013).
 set pin_sides {
     {{clk_core rst_core_n} bottom 2 38 {Metal2 Metal4}}
     {{llr_* desc_*} left 1086 1114 {Metal3 Metal5}}
     {{out_*} right 1086 1114 {Metal3 Metal5}}
-    {{h* irq scan_in\\[[0-5]\\] scan_out\\[[0-5]\\]} bottom 1030 1150 {Metal2 Metal4}}
-    {{scan_in\\[[6-9]\\] scan_out\\[[6-9]\\] scan_in\\[1[01]\\] scan_out\\[1[01]\\]} bottom 2090 2210 {Metal2 Metal4}}
+    {{h* irq} bottom 1030 1150 {Metal2 Metal4}}
     {{t* test_mode scan_*} bottom 1560 1680 {Metal2 Metal4}}
 }
 # One row under the pins stays free of cells (run r009: DRT-0073, a cell in the edge row under the AHB pins)
