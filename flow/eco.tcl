@@ -127,6 +127,60 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 set before [net_terminals]
+
+# Blocks' clocks, sized again on the extracted wires
+# The top's own tree grows from the placement estimate to the routed wires by an amount that differs from run to run
+# (run r013: 0.25 ns, run r019: 0.03 ns), so the delay cell ahead of each block's clock pin is sized again here, to
+# the master that brings the block's registers, at its routed timing view's insertion, nearest the top's register
+# mean.
+if {[info exists block_clock_masters] && [llength $blocks]} {
+    set corner [lindex $repair_corners 0]
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in [concat $macros $blocks]} {
+            continue
+        }
+        set late [clock_arrival [get_full_name $pin] $corner]
+        if {$late ne ""} {
+            lappend arrivals $late
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach inst [[block_of] getInsts] {
+        if {[[$inst getMaster] getName] ni $blocks} {
+            continue
+        }
+        set insertion [block_insertion [[$inst getMaster] getName] $corner]
+        foreach iterm [$inst getITerms] {
+            set path [iterm_path $iterm]
+            if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || ![sta::is_clock [get_pins $path]]} {
+                continue
+            }
+            set driver ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![string match clock_balance* [$driver getName]]} {
+                puts "eco: $path has no balance cell of its own"
+                continue
+            }
+            set best {}
+            foreach master $block_clock_masters {
+                replace_cell [get_cells [plain_name $driver]] $master
+                set offset [expr {[clock_arrival $path $corner] + $insertion - $mean}]
+                if {$best eq {} || abs($offset) < abs([lindex $best 1])} {
+                    set best [list $master $offset]
+                }
+            }
+            replace_cell [get_cells [plain_name $driver]] [lindex $best 0]
+            puts [format "eco: %s through %s, its registers %.3f ns from the top's mean %.3f ns" $path \
+                [lindex $best 0] [lindex $best 1] $mean]
+        }
+    }
+}
+
 # Shift mode: a top scan port reaches a slice's first scan flop behind the slice's own clock insertion, which the
 # shift constraints' hold check sees and the functional repair does not, so every scan input of a block gets a
 # chain of delay cells at its pin (shift runs at 150 ns, so setup does not feel them)

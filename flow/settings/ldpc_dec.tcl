@@ -133,8 +133,9 @@ set scan_first_stage {(^|[./])stage1($|[$\[_])}
 set scan_end_tree core
 
 # Constraints that the flow reads after the functional ones: the trees of scan_en and of the core reset into the
-# slices are timed as the test modes bound them
-set flow_constraints {constraints/ldpc_dec/flow_scan_enable.sdc constraints/ldpc_dec/flow_core_reset.sdc}
+# slices are timed as the test modes bound them, and the scan inputs into the slices leave the slices their share
+set flow_constraints {constraints/ldpc_dec/flow_scan_enable.sdc constraints/ldpc_dec/flow_core_reset.sdc
+    constraints/ldpc_dec/flow_scan_inputs.sdc}
 
 # Placement
 set place_density 0.60
@@ -190,3 +191,8 @@ set clock_balance_step 0.15
 # slices' clock pins by 0.06 ns (run r013: slice registers 0.22 ns ahead of the top's mean after routing), so the
 # slices are balanced to the top's mean plus the difference
 set block_clock_allowance 0.2
+# Masters that the ECO tries for the delay cell ahead of each slice's clock pin, once the wires are routed
+set block_clock_masters {
+    sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+}
