@@ -445,20 +445,7 @@ module ldpc_release_output
 
     always @(posedge clk) begin
         if (push) begin
-            out_entry_data[out_write] <= push_data;
-        end
-    end
-
-    // The entries' last, tag and status are reset, so that out_last, out_tag and out_status are known from the
-    // reset on, before the first beat is written
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int entry = 0; entry < 2; entry++) begin
-                out_entry_last[entry]   <= 1'b0;
-                out_entry_tag[entry]    <= 8'd0;
-                out_entry_status[entry] <= 8'd0;
-            end
-        end else if (push) begin
+            out_entry_data[out_write]   <= push_data;
             out_entry_last[out_write]   <= push_last;
             out_entry_tag[out_write]    <= beat_tag;
             out_entry_status[out_write] <= beat_status;
