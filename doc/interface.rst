@@ -271,7 +271,8 @@ The beats leave through a two-entry output buffer beside the east pins. out_vali
 out_last, out_tag and out_status from the buffer entry being offered, through one 2:1 multiplexer. out_ready goes
 only to the buffer's read side, four registers in all. With out_ready held high a beat leaves every cycle. When
 out_ready falls, the decoder keeps offering its beat, holds one more in the buffer and then waits, so no beat is
-lost at any pattern of out_ready.
+lost at any pattern of out_ready. While out_valid is low, out_last, out_tag and out_status read 0; out_data holds
+the last beat offered, and is unknown after a reset until the first beat.
 
 .. list-table:: out_status
    :header-rows: 1

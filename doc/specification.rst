@@ -813,4 +813,6 @@ over AHB ran a second time when a core reset met the loop after the core had tak
 had seen the acknowledge. Commit 0551531 drops the BIST start of a reload made in the first three clk_core cycles
 after a core reset, as the TAP's start handshake already did. In the TAP run of the memory BIST bench, a capture of
 BIST_STATUS at the end of the test read neither running nor done. Commit 885ac0f keeps running shown until done is.
-Together they add 4 registers and 33 cells to the top's synthesized netlist.
+Together they add 4 registers and 33 cells to the top's synthesized netlist. Last, the four-state reset bench
+(reset_tb) found out_last and out_status unknown after a reset with the two-entry output buffer, whose entries are
+written only by a beat; out_last, out_tag and out_status now read 0 while out_valid is low.

@@ -452,10 +452,11 @@ module ldpc_release_output
         end
     end
 
+    // Last, tag and status show 0 while nothing is offered, so that they are known from the reset on
     assign out_data   = out_entry_data[out_read];
-    assign out_last   = out_entry_last[out_read];
-    assign out_tag    = out_entry_tag[out_read];
-    assign out_status = out_entry_status[out_read];
+    assign out_last   = out_valid && out_entry_last[out_read];
+    assign out_tag    = out_valid ? out_entry_tag[out_read] : 8'd0;
+    assign out_status = out_valid ? out_entry_status[out_read] : 8'd0;
 
     assign busy = (record_valid != 2'b00) || out_valid;
 
