@@ -131,8 +131,27 @@ set before [net_terminals]
 # Blocks' clocks, sized again on the extracted wires
 # The top's own tree grows from the placement estimate to the routed wires by an amount that differs from run to run
 # (run r013: 0.25 ns, run r019: 0.03 ns), so the delay cell ahead of each block's clock pin is sized again here, to
-# the master that brings the block's registers, at its routed timing view's insertion, nearest the top's register
-# mean.
+# the master that brings the block's registers nearest the top's register mean. The block's insertion is read from
+# its routed timing view at the slew that reaches its pin: a delay gate's slow edge at the pin (0.86 ns in run
+# r023) took the slices' registers 0.15 ns past the top's latest.
+proc block_insertion_at {block corner pin_slew} {
+    set in [open $::env(FLOW_BLOCKS)/$block/${block}_$corner.lib]
+    set text [read $in]
+    close $in
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} \
+            $text -> template values]} {
+        error "eco: the timing view of $block gives no clock insertion"
+    }
+    regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"} $template] $text -> slews
+    set slews [split $slews ,]
+    set values [split $values ,]
+    for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $pin_slew} {incr index} {}
+    set low [lindex $slews [expr {$index - 1}]]
+    set fraction [expr {($pin_slew - $low) / ([lindex $slews $index] - $low)}]
+    set first [lindex $values [expr {$index - 1}]]
+    return [expr {$first + $fraction * ([lindex $values $index] - $first)}]
+}
+
 if {[info exists block_clock_masters] && [llength $blocks]} {
     set corner [lindex $repair_corners 0]
     set arrivals {}
@@ -150,7 +169,6 @@ if {[info exists block_clock_masters] && [llength $blocks]} {
         if {[[$inst getMaster] getName] ni $blocks} {
             continue
         }
-        set insertion [block_insertion [[$inst getMaster] getName] $corner]
         foreach iterm [$inst getITerms] {
             set path [iterm_path $iterm]
             if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || ![sta::is_clock [get_pins $path]]} {
@@ -169,7 +187,9 @@ if {[info exists block_clock_masters] && [llength $blocks]} {
             set best {}
             foreach master $block_clock_masters {
                 replace_cell [get_cells [plain_name $driver]] $master
-                set offset [expr {[clock_arrival $path $corner] + $insertion - $mean}]
+                set slew [get_property [get_pins $path] slew_max_rise]
+                set offset [expr {[clock_arrival $path $corner] + [block_insertion_at [[$inst getMaster] getName] \
+                    $corner $slew] - $mean}]
                 if {$best eq {} || abs($offset) < abs([lindex $best 1])} {
                     set best [list $master $offset]
                 }
