@@ -37,23 +37,23 @@ Lengths count scan flops, which is the number of shift cycles from scan input to
      - u_slice0 (slice)
      - 610
      - ``u_slice0/g_lane[11].u_lane/old_magnitude[1]$_DFFE_PP_``
-     - ``u_slice0/read_edge[5]$_DFFE_PP_``
+     - ``u_slice0/read_edge[1]$_DFFE_PP_``
      - none
    * - scan_in[1]
      - scan_out[1]
      - g1, shift_clk_g1
      - u_slice0 (slice)
      - 610
-     - ``u_slice0/g_lane[3].u_lane/final_record[7]$_DFFE_PP_``
      - ``u_slice0/g_lane[14].u_lane/old_magnitude[0]$_DFFE_PP_``
+     - ``u_slice0/g_lane[3].u_lane/final_record[2]$_DFFE_PP_``
      - none
    * - scan_in[2]
      - scan_out[2]
      - g1, shift_clk_g1
      - u_slice0 (slice)
      - 610
-     - ``u_slice0/g_lane[3].u_lane/run_min2[0]$_DFFE_PP_``
-     - ``u_slice0/u_sign/g_bank[1].u_sram/bist_wen_q$_DFF_PN0_``
+     - ``u_slice0/g_lane[3].u_lane/final_record[5]$_DFFE_PP_``
+     - ``u_slice0/u_bist/state[0]$_DFFE_PN0P_``
      - none
    * - scan_in[3]
      - scan_out[3]
@@ -61,23 +61,23 @@ Lengths count scan flops, which is the number of shift cycles from scan input to
      - u_slice1 (slice)
      - 610
      - ``u_slice1/g_lane[11].u_lane/old_magnitude[1]$_DFFE_PP_``
-     - ``u_slice1/read_edge[5]$_DFFE_PP_``
+     - ``u_slice1/read_edge[1]$_DFFE_PP_``
      - none
    * - scan_in[4]
      - scan_out[4]
      - g2, shift_clk_g2
      - u_slice1 (slice)
      - 610
-     - ``u_slice1/g_lane[3].u_lane/final_record[7]$_DFFE_PP_``
      - ``u_slice1/g_lane[14].u_lane/old_magnitude[0]$_DFFE_PP_``
+     - ``u_slice1/g_lane[3].u_lane/final_record[2]$_DFFE_PP_``
      - none
    * - scan_in[5]
      - scan_out[5]
      - g2, shift_clk_g2
      - u_slice1 (slice)
      - 610
-     - ``u_slice1/g_lane[3].u_lane/run_min2[0]$_DFFE_PP_``
-     - ``u_slice1/u_sign/g_bank[1].u_sram/bist_wen_q$_DFF_PN0_``
+     - ``u_slice1/g_lane[3].u_lane/final_record[5]$_DFFE_PP_``
+     - ``u_slice1/u_bist/state[0]$_DFFE_PN0P_``
      - none
    * - scan_in[6]
      - scan_out[6]
@@ -85,23 +85,23 @@ Lengths count scan flops, which is the number of shift cycles from scan input to
      - u_slice2 (slice)
      - 610
      - ``u_slice2/g_lane[11].u_lane/old_magnitude[1]$_DFFE_PP_``
-     - ``u_slice2/read_edge[5]$_DFFE_PP_``
+     - ``u_slice2/read_edge[1]$_DFFE_PP_``
      - none
    * - scan_in[7]
      - scan_out[7]
      - g3, shift_clk_g3
      - u_slice2 (slice)
      - 610
-     - ``u_slice2/g_lane[3].u_lane/final_record[7]$_DFFE_PP_``
      - ``u_slice2/g_lane[14].u_lane/old_magnitude[0]$_DFFE_PP_``
+     - ``u_slice2/g_lane[3].u_lane/final_record[2]$_DFFE_PP_``
      - none
    * - scan_in[8]
      - scan_out[8]
      - g3, shift_clk_g3
      - u_slice2 (slice)
      - 610
-     - ``u_slice2/g_lane[3].u_lane/run_min2[0]$_DFFE_PP_``
-     - ``u_slice2/u_sign/g_bank[1].u_sram/bist_wen_q$_DFF_PN0_``
+     - ``u_slice2/g_lane[3].u_lane/final_record[5]$_DFFE_PP_``
+     - ``u_slice2/u_bist/state[0]$_DFFE_PN0P_``
      - none
    * - scan_in[9]
      - scan_out[9]
@@ -109,88 +109,88 @@ Lengths count scan flops, which is the number of shift cycles from scan input to
      - u_slice3 (slice)
      - 610
      - ``u_slice3/g_lane[11].u_lane/old_magnitude[1]$_DFFE_PP_``
-     - ``u_slice3/read_edge[5]$_DFFE_PP_``
+     - ``u_slice3/read_edge[1]$_DFFE_PP_``
      - none
    * - scan_in[10]
      - scan_out[10]
      - g4, shift_clk_g4
      - u_slice3 (slice)
      - 610
-     - ``u_slice3/g_lane[3].u_lane/final_record[7]$_DFFE_PP_``
      - ``u_slice3/g_lane[14].u_lane/old_magnitude[0]$_DFFE_PP_``
+     - ``u_slice3/g_lane[3].u_lane/final_record[2]$_DFFE_PP_``
      - none
    * - scan_in[11]
      - scan_out[11]
      - g4, shift_clk_g4
      - u_slice3 (slice)
      - 610
-     - ``u_slice3/g_lane[3].u_lane/run_min2[0]$_DFFE_PP_``
-     - ``u_slice3/u_sign/g_bank[1].u_sram/bist_wen_q$_DFF_PN0_``
+     - ``u_slice3/g_lane[3].u_lane/final_record[5]$_DFFE_PP_``
+     - ``u_slice3/u_bist/state[0]$_DFFE_PN0P_``
      - none
    * - scan_in[12]
      - scan_out[12]
      - g0, shift_clk_g0
      - top (core)
-     - 727
-     - ``u_clock/u_reset_core/stage1$_DFF_PN0_``
-     - ``u_release/u_output/skid_status[1]$_DFFE_PP_``
+     - 732
+     - ``u_banks/g_port[3].data[24]$_DFFE_PP_``
+     - ``u_clock/u_reset_core/stage2$_DFF_PN0_``
      - none
    * - scan_in[13]
      - scan_out[13]
      - g0, shift_clk_g0
      - top (core)
-     - 727
-     - ``u_release/u_output/skid_status[3]$_DFFE_PP_``
-     - ``u_release/u_bursts/write_pointer[2]$_DFFE_PN0P_``
+     - 732
+     - ``u_banks/g_port[2].data[6]$_DFFE_PP_``
+     - ``u_release/u_bursts/lookup_error[0]$_DFFE_PN0P_``
      - none
    * - scan_in[14]
      - scan_out[14]
      - g0, shift_clk_g0
      - top (core)
-     - 727
-     - ``u_release/u_bursts/burst_info[3][3]$_DFFE_PP_``
-     - ``u_banks/u_odd0/read_data[1]$_DFF_P_``
+     - 732
+     - ``u_banks/g_port[8].data[37]$_DFFE_PP_``
+     - ``u_release/u_bursts/lookup_code[0]$_DFFE_PN0P_``
      - none
    * - scan_in[15]
      - scan_out[15]
      - g0, shift_clk_g0
      - top (core)
-     - 727
-     - ``u_banks/u_odd0/read_data[2]$_DFF_P_``
-     - ``u_banks/g_port[9].data[51]$_DFFE_PP_``
+     - 732
+     - ``u_banks/g_port[8].data[61]$_DFFE_PP_``
+     - ``u_ingest/u_ring/slot[1][43][2]$_DFFE_PP_``
      - none
    * - scan_in[16]
      - scan_out[16]
      - g0, shift_clk_g0
      - top (core)
-     - 727
-     - ``u_banks/g_port[9].data[50]$_DFFE_PP_``
-     - ``u_banks/g_port[7].data[9]$_DFFE_PP_``
+     - 732
+     - ``u_release/u_output/window_bits[43]$_DFFE_PP_``
+     - ``u_ingest/u_ring/slot[0][43][0]$_DFFE_PP_``
      - none
    * - scan_in[17]
      - scan_out[17]
      - g0, shift_clk_g0
      - top (core)
-     - 727
-     - ``u_banks/g_port[8].data[2]$_DFFE_PP_``
-     - ``u_sched/u_queue/entries[20][0]$_DFFE_PP_``
+     - 732
+     - ``u_banks/g_port[9].data[46]$_DFFE_PP_``
+     - ``u_release/u_output/window_bits[37]$_DFFE_PP_``
      - none
    * - scan_in[18]
      - scan_out[18]
      - g0, shift_clk_g0
      - top (core)
-     - 727
-     - ``u_sched/u_queue/entries[23][8]$_DFFE_PP_``
-     - ``u_banks/u_even3/read_data[47]$_DFF_P_``
+     - 732
+     - ``u_banks/capture[281]$_DFFE_PP_``
+     - ``u_banks/g_port[10].data[35]$_DFFE_PP_``
      - none
    * - scan_in[19]
      - scan_out[19]
      - g0, shift_clk_g0
      - top (core, host)
-     - 723
-     - ``u_banks/u_even3/read_data[46]$_DFF_P_``
-     - ``u_regs/u_host/codewords_copy[19]$_DFFE_PN0P_``
-     - ``scan_lockup_0``, ``scan_lockup_end_7``
+     - 728
+     - ``u_regs/u_host/u_acknowledge_sync/stage2$_DFF_PN0_``
+     - ``u_release/u_output/beat_status[6]$_DFFE_PN0P_``
+     - ``scan_lockup_0``
 
 Lockup latch instances
 ----------------------
@@ -205,13 +205,8 @@ Lockup latch instances
      - gate (GATE_N)
    * - ``scan_lockup_0``
      - scan_in[19]
-     - 573
-     - core tree to host tree
-     - core tree of g0
-   * - ``scan_lockup_end_7``
-     - scan_in[19]
-     - 723
-     - chain end
+     - 150
+     - host tree to core tree
      - host tree of g0
 
 .. end generated chain tables
