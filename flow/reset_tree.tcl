@@ -38,8 +38,9 @@ foreach tree $reset_trees {
             incr sum_x [lindex $load 1]
             incr sum_y [lindex $load 2]
         }
+        # The net takes the buffer's name with its pin's, since a netlist may not name a cell and a net alike
         set buffer [odb::dbInst_create $block $buffer_master ${name}_${column}_${row}]
-        set net [odb::dbNet_create $block ${name}_${column}_${row}]
+        set net [odb::dbNet_create $block ${name}_${column}_${row}_x]
         [$buffer findITerm A] connect $root_net
         [$buffer findITerm X] connect $net
         foreach load $loads {

@@ -349,6 +349,66 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - 44,400 (r013: 44,890)
      - not routed
      - see record
+   * - r018a to r018o
+     - 070c46a to 4441ad3 + trials
+     - ldpc_dec
+     - global route (timing judged there)
+     - -16.49 to +0.075 (r018l: +0.075)
+     - -3,809 to 0 (r018l: 0)
+     - r018l: +0.072 slow, -0.022 fast
+     - r018l: 177% at worst, 54 gcell edges short
+     - not routed
+     - see record
+   * - r019
+     - r018l's configuration
+     - ldpc_dec
+     - routed, ECO in one router call
+     - +0.293
+     - 0
+     - +0.227 slow, +0.067 fast
+     - none
+     - 0
+     - flat check: 5 scan inputs into the slices at -0.872; skew 1.010 ns
+   * - r019
+     - r018l's configuration
+     - cn_slice
+     - routed (rows one site in)
+     - -0.000 (latches borrow)
+     - 0
+     - +0.241 slow, +0.069 fast
+     - none
+     - 0
+     - sign-off: SIGNOFF PASS in both workloads
+   * - r020
+     - r019 + slices' scan pins at the side channels
+     - ldpc_dec
+     - global route, stopped in detailed routing
+     - -1.651
+     - -40.3
+     - +0.177 slow, +0.035 fast
+     - 168% at worst, 36 gcell edges short
+     - not routed
+     - see record
+   * - r021
+     - df4aba5
+     - ldpc_dec
+     - routed, ECO in one router call
+     - +0.332
+     - 0
+     - +0.237 slow, +0.071 fast
+     - none
+     - 0
+     - own checks: skew 0.715 ns, flat timing met; four-state reset bench failed on the RTL
+   * - r022
+     - 15a8baf
+     - ldpc_dec
+     - routed, ECO in one router call
+     - -1.121 (final extraction)
+     - -214 (ECO's estimate)
+     - +0.232 slow, +0.068 fast
+     - none
+     - 0
+     - see record
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -361,6 +421,6 @@ runs/signoff.csv holds the figures that the sign-off command writes with --recor
 Records: r001-first-placement.rst, r003-placement-repair.rst, r004-first-full-pass.rst, r005-upright-banks.rst
 (with r006), r007-spine-congestion.rst (with the experiments r007a to r007j), r008-bays.rst,
 r009-test-modes-and-ports.rst (with r009a to r009c and r010), r011-bench-speed-and-relayout.rst (r011 to r017),
-grid-redesign.rst (grid A to C and S).
+grid-redesign.rst (grid A to C and S), r018-closure-trials.rst (r018a to r018o), r019-closure.rst (r019 to r023).
 Sign-off excerpts: r005-signoff-excerpt.txt, r008-signoff-excerpt.txt, r010-signoff-excerpt.txt,
 r013-signoff-excerpt.txt.

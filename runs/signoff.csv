@@ -1,32 +1,32 @@
 name,figure,value
 cn_slice-func,bench_long_codeword_cycles,17664
-cn_slice-func,cell_area_um2,380668
-cn_slice-func,core_area_um2,560143
+cn_slice-func,cell_area_um2,381361
+cn_slice-func,core_area_um2,559811
 cn_slice-func,die_area_um2,749250
 cn_slice-func,excepted_endpoints,4656
 cn_slice-func,exceptions,14
-cn_slice-func,hold_slack_ns,0.075946
+cn_slice-func,hold_slack_ns,0.064483
 cn_slice-func,max_delays_ns,11
 cn_slice-func,period_ns,8
-cn_slice-func,power_mw,20.2942
+cn_slice-func,power_mw,20.368
 cn_slice-func,setup_slack_ns,0
 cn_slice-func,synth_cells,18571
 cn_slice-func,timed_endpoints,33375
-cn_slice-func,wire_length_um,1.24127e+06
+cn_slice-func,wire_length_um,1.25174e+06
 cn_slice-shift,bench_long_codeword_cycles,17664
-cn_slice-shift,cell_area_um2,380668
-cn_slice-shift,core_area_um2,560143
+cn_slice-shift,cell_area_um2,381361
+cn_slice-shift,core_area_um2,559811
 cn_slice-shift,die_area_um2,749250
 cn_slice-shift,excepted_endpoints,4656
 cn_slice-shift,exceptions,14
-cn_slice-shift,hold_slack_ns,0.075946
+cn_slice-shift,hold_slack_ns,0.064483
 cn_slice-shift,max_delays_ns,11
 cn_slice-shift,period_ns,8
-cn_slice-shift,power_mw,3.30757
+cn_slice-shift,power_mw,3.30844
 cn_slice-shift,setup_slack_ns,0
 cn_slice-shift,synth_cells,18571
 cn_slice-shift,timed_endpoints,33375
-cn_slice-shift,wire_length_um,1.24127e+06
+cn_slice-shift,wire_length_um,1.25174e+06
 ldpc_dec-func,bench_long_codeword_cycles,17664
 ldpc_dec-func,cell_area_um2,975623
 ldpc_dec-func,core_area_um2,6.99212e+06
