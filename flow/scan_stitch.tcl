@@ -118,30 +118,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lset members end [lindex $members $index]
     lset members $index $last
 
-    # Nor does a first stage launch into another group's lockup latch, which would be a second load on it (run r024:
-    # u_clock/u_reset_hclk/stage1 into scan_lockup_0, which sign-off's crossing check fails). Such a flop trades
-    # places with the nearest one before it in its own group that is not a first stage.
-    for {set index 0} {$index < [llength $members] - 1} {incr index} {
-        set member [lindex $members $index]
-        if {[lindex $member 3] eq [lindex $members [expr {$index + 1}] 3]
-            || ![regexp $scan_first_stage [plain_name [lindex $member 2]]]} {
-            continue
-        }
-        for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
-            set candidate [lindex $members $other]
-            if {[lindex $candidate 3] eq [lindex $member 3]
-                && ![regexp $scan_first_stage [plain_name [lindex $candidate 2]]]} {
-                break
-            }
-        }
-        if {$other < 0} {
-            error "scan: chain $chain leaves its group on a synchronizer first stage"
-        }
-        lset members $index $candidate
-        lset members $other $member
-        puts "scan: chain $chain leaves [lindex $member 3] on [plain_name [lindex $candidate 2]], not a first stage"
-    }
-
     set previous_net [$in_term getNet]
     set previous_flop ""
     set previous_group ""
