@@ -589,7 +589,7 @@ orientation the slice is drawn in). Their bus and clock pins therefore all sit o
 the spine. Under the south slices a 40 um strip (y 0 to 40 um) crosses the whole width, and between the north and
 south slice of each side lies a bay 270 um tall (y 965 to 1,235 um) that continues the spine to the block's edge.
 
-The slice height follows from its start utilization. At 925 um the slice's rows start 61.6% full (the plan's 62%)
+The slice height follows from its start utilization. At 925 um the slice's rows start 62.04% full (the plan's 62%; 61.997% before the rows moved one site in, run r019)
 and are 69.9% full after placement. The plan's slices were 1,065 um tall with 30 um channels between them; at that
 size a slice started about 52% full, and the descriptor queue and decoded-bit buffer had no place but the spine,
 where they closed the pin channels of a whole bank (design review L4, run r007). The south strip carries the clock
@@ -648,7 +648,7 @@ Area
    * - slice SRAMs (2 x 512x16 two-port, 1 x 256x32)
      - 0.226 mm2
    * - slice cells
-     - 0.33 mm2 synthesized, 61.6% of the slice's rows at the floorplan and 69.9% placed with scan flops
+     - 0.33 mm2 synthesized, 62.04% of the slice's rows at the floorplan and 69.94% placed with scan flops (run r024)
    * - top level: central region, two bays and the south strip
      - 3.50 + 0.44 + 0.06 mm2
    * - top SRAMs (13 x 512x64, 1 x 64x64)
