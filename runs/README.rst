@@ -409,6 +409,36 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - none
      - 0
      - see record
+   * - r023
+     - 74efd3c + 98e0a4c
+     - ldpc_dec
+     - routed, ECO in one router call
+     - +0.204
+     - 0
+     - +0.227 slow, +0.067 fast
+     - none
+     - 0
+     - sign-off's netlist reader stopped on a name shared by a cell and a net
+   * - r024
+     - f4614e1
+     - ldpc_dec
+     - routed, ECO in one router call; sign-off run
+     - +0.204
+     - 0
+     - +0.227 slow, +0.067 fast
+     - none
+     - 0
+     - own checks pass but the slice's start utilization; see record
+   * - r025
+     - 37b1d7b
+     - ldpc_dec
+     - global route overflowed, no detailed routing
+     - -0.250
+     - -0.330
+     - -0.108 slow, -0.162 fast
+     - 174% at worst, 78 gcell edges short
+     - not routed
+     - see record
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -421,6 +451,6 @@ runs/signoff.csv holds the figures that the sign-off command writes with --recor
 Records: r001-first-placement.rst, r003-placement-repair.rst, r004-first-full-pass.rst, r005-upright-banks.rst
 (with r006), r007-spine-congestion.rst (with the experiments r007a to r007j), r008-bays.rst,
 r009-test-modes-and-ports.rst (with r009a to r009c and r010), r011-bench-speed-and-relayout.rst (r011 to r017),
-grid-redesign.rst (grid A to C and S), r018-closure-trials.rst (r018a to r018o), r019-closure.rst (r019 to r023).
+grid-redesign.rst (grid A to C and S), r018-closure-trials.rst (r018a to r018o), r019-closure.rst (r019 to r025).
 Sign-off excerpts: r005-signoff-excerpt.txt, r008-signoff-excerpt.txt, r010-signoff-excerpt.txt,
 r013-signoff-excerpt.txt.

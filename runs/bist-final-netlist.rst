@@ -71,7 +71,7 @@ the slice netlist's flattened names).
      - 093cf199a2969824...
 
 The sorted instance lists (cell and name) of both netlists equal those of ``build/flow/{ldpc_dec,cn_slice}/final.v``
-and of the layout netlists in the r013 sign-off outputs (``/var/cache/tobago-ci/build/signoff-r013/*-func/layout/``).
+and of the layout netlists in the r013 sign-off outputs.
 The runs were made with ``-o build/scan/final/cn_slice.v -o build/scan/final/ldpc_dec.v``, so that make took the
 netlists as they stood in the build folder and did not write them again.
 
@@ -235,3 +235,46 @@ Not run or not checked
 * The RTL runs read the kit macros' timing view, as the other RTL benches do, and report 3,438 $hold warnings in
   each log, all with both events at the same time step, as zero-delay RTL gives.
 * bist-netlist is not among the steps of ``make signoff`` or ``make ci``.
+
+Final layout r024
+-----------------
+
+``make bist-netlist SCAN_STAGE=final`` ran again on the routed netlists of layout r024 (the release's commit, see the
+README), written from both levels' final DEF, the slice's netlist in all four slice positions. Both runs, started
+from the TAP and from AHB, ended in BIST PASS with every fail bit 0, and the port that did not start the test read
+the same results. The TAP run's table::
+
+     0   pass    0         dut.u_banks/u_even0/g_512x64.u_macro                     RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+     1   pass    0         dut.u_banks/u_even1/g_512x64.u_macro                     RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+     2   pass    0         dut.u_banks/u_even2/g_512x64.u_macro                     RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+     3   pass    0         dut.u_banks/u_even3/g_512x64.u_macro                     RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+     4   pass    0         dut.u_banks/u_even4/g_512x64.u_macro                     RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+     5   pass    0         dut.u_banks/u_even5/g_512x64.u_macro                     RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+     6   pass    0         dut.u_banks/u_odd0/g_512x64.u_macro                      RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+     7   pass    0         dut.u_banks/u_odd1/g_512x64.u_macro                      RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+     8   pass    0         dut.u_banks/u_odd2/g_512x64.u_macro                      RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+     9   pass    0         dut.u_banks/u_odd3/g_512x64.u_macro                      RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+    10   pass    0         dut.u_banks/u_odd4/g_512x64.u_macro                      RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+    11   pass    0         dut.u_banks/u_odd5/g_512x64.u_macro                      RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+    12   pass    0         dut.u_release/u_output/u_buffer/g_512x64.u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist  2560 writes, 2560 reads
+    13   pass    0         dut.u_release/u_bursts/u_queue/g_64x64.u_macro           RM_IHPSG13_1P_64x64_c2_bm_bist   320 writes, 320 reads
+    14   pass    0         dut.u_slice0.u_sign/g_bank[0].u_sram/g_512x16.u_macro    RM_IHPSG13_2P_512x16_c2_bm_bist  2560 writes, 2560 reads
+    15   pass    0         dut.u_slice0.u_sign/g_bank[1].u_sram/g_512x16.u_macro    RM_IHPSG13_2P_512x16_c2_bm_bist  2560 writes, 2560 reads
+    16   pass    0         dut.u_slice0.u_record/u_sram/g_256x32.u_macro            RM_IHPSG13_1P_256x32_c2_bm_bist  1280 writes, 1280 reads
+    17   pass    0         dut.u_slice0.u_qbuf                                      latch array                      not monitored
+    18   pass    0         dut.u_slice1.u_sign/g_bank[0].u_sram/g_512x16.u_macro    RM_IHPSG13_2P_512x16_c2_bm_bist  2560 writes, 2560 reads
+    19   pass    0         dut.u_slice1.u_sign/g_bank[1].u_sram/g_512x16.u_macro    RM_IHPSG13_2P_512x16_c2_bm_bist  2560 writes, 2560 reads
+    20   pass    0         dut.u_slice1.u_record/u_sram/g_256x32.u_macro            RM_IHPSG13_1P_256x32_c2_bm_bist  1280 writes, 1280 reads
+    21   pass    0         dut.u_slice1.u_qbuf                                      latch array                      not monitored
+    22   pass    0         dut.u_slice2.u_sign/g_bank[0].u_sram/g_512x16.u_macro    RM_IHPSG13_2P_512x16_c2_bm_bist  2560 writes, 2560 reads
+    23   pass    0         dut.u_slice2.u_sign/g_bank[1].u_sram/g_512x16.u_macro    RM_IHPSG13_2P_512x16_c2_bm_bist  2560 writes, 2560 reads
+    24   pass    0         dut.u_slice2.u_record/u_sram/g_256x32.u_macro            RM_IHPSG13_1P_256x32_c2_bm_bist  1280 writes, 1280 reads
+    25   pass    0         dut.u_slice2.u_qbuf                                      latch array                      not monitored
+    26   pass    0         dut.u_slice3.u_sign/g_bank[0].u_sram/g_512x16.u_macro    RM_IHPSG13_2P_512x16_c2_bm_bist  2560 writes, 2560 reads
+    27   pass    0         dut.u_slice3.u_sign/g_bank[1].u_sram/g_512x16.u_macro    RM_IHPSG13_2P_512x16_c2_bm_bist  2560 writes, 2560 reads
+    28   pass    0         dut.u_slice3.u_record/u_sram/g_256x32.u_macro            RM_IHPSG13_1P_256x32_c2_bm_bist  1280 writes, 1280 reads
+    29   pass    0         dut.u_slice3.u_qbuf                                      latch array                      not monitored
+    BIST PASS
+
+The AHB run printed the same 30 lines. The failure demonstration (``make bist-bad``) was not run again on r024.
+
