@@ -7,7 +7,7 @@ in the interface description, and the floorplan and clocking in the specificatio
 
 The figures in the tables below come from one layout run, named in each table. They are written by
 ``make handoff-figures`` into integration_figures.inc, which this page includes, so that a later layout only needs
-that command again (see Updating the figures). The final layout may be a later run than r013.
+that command again (see Updating the figures). They come from run r024, the layout of release 1.0.
 
 .. include:: integration_figures.inc
 
@@ -37,9 +37,9 @@ it, and cn_slice is the slice as the top level sees it.
    * - views.txt
      - result of the view check
 
-The views of run r013 are those of a layout that is not signed off. At the slow corner its worst setup path misses
-by 0.86 ns, so the slow model gives clk_core a minimum period of 8.49 ns against the 8 ns clock, and in shift mode
-the output hold at scan_out[19] misses by 1.31 ns. Both are among the open sign-off items.
+The views of run r024 are those of a layout that meets setup and hold in every mode at the three corners (worst
+setup slack +0.168 ns, worst hold slack +0.053 ns in sign-off). Its sign-off is open on one clock-domain-crossing item
+of the host reset's synchronizer in test mode; the README lists it.
 
 Each timing model is written in a session with its own corner loaded alone, so the fast model carries the fast
 clock-to-output times. The models are written from the functional constraints without their driving cells, because
@@ -85,20 +85,10 @@ The block is |outline|. It is filled to its edges by the slices at the corners a
 them, and its abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip can route across the block on
 TopMetal2 only, which is left to the chip's power straps.
 
-The layout of run r013 reaches 0.22 um below the south edge. The south row of cells sits on the die edge, so the
-lower half of its Metal1 rail, the substrate ties under it (Activ, pSD, Cont) and the via stacks of the Metal4 straps
-onto that rail lie outside the outline, on Metal1 to Metal4. The abstract's obstructions show the same 0.22 um. Until
-the floorplan starts the rows one rail pair or one flipped row higher, the chip must keep its own shapes on those
-layers at least 0.22 um plus the kit's spacing away from the south edge. The view check fails on this (extent/gds
-and extent/lef).
-
-Inside the block, each slice's layout reaches 0.24 um past the slice's west edge, where it faces the top's central
-region. The slice's rows start at the die edge (x = 0), and the kit's cells draw NWell 0.24 um and pSD up to 0.16 um
-beyond their own boundary, because NWell must enclose the N+ tie, which runs to the cell edge, by 0.24 um (rule NW.e).
-The top level sees this as a merge of the wells with its own cells, and the top's sign-off DRC of r013 passed. It is
-no hazard for the chip, but the slice's view check fails on it (extent/gds) until the slice's rows start half a site
-(0.24 um) in, as the top's do. Trimming the wells in the GDS instead would break NW.e and NW.c at the cells on the
-edge.
+Every drawn shape lies inside the outline at both levels (view check of run r024). The top's rows start one row up
+from the south edge and the slices' rows one site in from their west edge, because a row on the die edge draws half
+its rail, and its cells their N-well, past the outline. The chip needs no keep-out beyond the kit's spacing to the
+block's edge.
 
 Pins
 ----
@@ -216,18 +206,18 @@ latency. Each instance draws its own current through its own ten taps, so the ch
 both.
 
 The space between the instances, and between an instance and any neighbour, must hold the routes to the pins of the
-facing edges, and at the south edge the 0.22 um keep-out above.
+facing edges.
 
 Updating the figures
 --------------------
 
-The tables at the top of this page come from run r013. For a later layout, build its views and run::
+The tables at the top of this page come from run r024. For a later layout, build its views and run::
 
     make handoff-figures HANDOFF_RUN=rNNN HANDOFF_IR_DIR=PATH/ldpc_dec-func/ir
 
 with the IR folder of that run's functional sign-off of the top. This rewrites the pin table, the tap currents and
-the clock latencies. The keep-out figures (0.22 and 0.24 um) come from the view check (views.txt) and must be read
-from it again by hand, as must the block's size if it changes. The port budgets follow constraints/ldpc_dec/func.sdc
+the clock latencies. The view check (views.txt) confirms the outline and that nothing is drawn outside it; the
+block's size is fixed. The port budgets follow constraints/ldpc_dec/func.sdc
 and change only with it.
 
 Test

@@ -2,12 +2,12 @@ Static IR drop
 ==============
 
 Tobago-LDPC takes its supply at ten taps on TopMetal1, where the chip's TopMetal2 straps land on the north and south
-edges of the central region. VDD has three taps on the south edge (x = 960, 1,660 and 2,260 um) and two on the north
-edge (x = 1,260 and 1,960 um). VSS has two on the south edge (x = 1,310 and 1,910 um) and three on the north edge
-(x = 1,010, 1,610 and 2,310 um). Each tap is a pin shape of 16 x 10 um. The top's TopMetal1 straps and Metal5 stripes
-spread the current over the central region, the bays and the south strip. The slices' power pins are the ends of
-their own Metal5 stripes on their inner edges, where the top's stripes abut them, so every slice draws its whole
-current through the top's grid along its inner edge.
+edges of the central region. Each slice is fed from the taps at its own corner: a TopMetal1 strap of each net runs
+the die's full height beside the slices' inner edges (west: VSS at x = 819 um, VDD at 836 um; east: VDD at 2,392 um,
+VSS at 2,421 um), with a tap at both of its ends, and a Metal5 stub joins every slice power pin to the strap of its
+net. The fifth tap of each net feeds the middle of the central region (VDD south and VSS north at x = 1,620 um).
+Each tap is a pin shape of 16 x 10 um. The top's TopMetal1 straps and Metal5 stripes spread the current over the
+central region, the bays and the south strip.
 
 The requirement allows a static drop of 2% per rail at 1.25 times the heavier of the two workloads. Static drop is
 proportional to the load, so the two levels together may drop 1.6% at the load that was simulated. The Tobago-LDPC
@@ -51,17 +51,17 @@ load are the ones that the limit applies to.
    * - level
      - power (mW)
    * - top level alone
-     - 98.80
+     - 102.81
    * - u_slice0 (north-west)
-     - 20.29
+     - 20.37
    * - u_slice1 (south-west)
-     - 20.29
+     - 20.37
    * - u_slice2 (north-east)
-     - 20.29
+     - 20.37
    * - u_slice3 (south-east)
-     - 20.29
+     - 20.37
    * - total
-     - 179.98
+     - 184.28
 
 .. list-table:: Tap currents, functional workload
    :header-rows: 1
@@ -73,63 +73,63 @@ load are the ones that the limit applies to.
      - share (%)
    * - VDD
      - south
-     - 960
-     - 35.60
+     - 836
+     - 36.99
      - 24
    * - VDD
      - south
      - 1660
-     - 19.03
-     - 13
+     - 24.42
+     - 16
    * - VDD
      - south
-     - 2260
-     - 37.67
-     - 25
+     - 2392
+     - 34.53
+     - 22
    * - VDD
      - north
-     - 1260
-     - 28.50
-     - 19
+     - 836
+     - 30.29
+     - 20
    * - VDD
      - north
-     - 1960
-     - 29.19
-     - 19
+     - 2392
+     - 27.31
+     - 18
    * - VDD
      - all
      -
-     - 149.99
+     - 153.55
      - 100
    * - VSS
      - south
-     - 1310
-     - 35.29
+     - 819
+     - 37.17
      - 24
    * - VSS
      - south
-     - 1910
-     - 29.52
-     - 20
+     - 2421
+     - 35.12
+     - 23
    * - VSS
      - north
-     - 1010
-     - 32.33
-     - 22
+     - 819
+     - 32.90
+     - 21
    * - VSS
      - north
      - 1610
-     - 9.33
-     - 6
+     - 10.88
+     - 7
    * - VSS
      - north
-     - 2310
-     - 43.51
-     - 29
+     - 2421
+     - 37.51
+     - 24
    * - VSS
      - all
      -
-     - 149.98
+     - 153.58
      - 100
 
 .. list-table:: Worst static drop, functional workload
@@ -145,32 +145,32 @@ load are the ones that the limit applies to.
      - worst node (um)
    * - ldpc_dec
      - VDD
-     - 15.97
-     - 1.33
+     - 11.51
+     - 0.96
      - 1.2
-     - missed
-     - (2431, 1697) the supply pins of u_slice2 (north-east slice), 657 um from the nearest VDD tap
+     - met
+     - (2086, 1637) 4 um from u_banks/u_odd4/g_512x64.u_macro, 602 um from the nearest VDD tap
    * - ldpc_dec
      - VSS
-     - 19.91
-     - 1.66
+     - 13.35
+     - 1.11
      - 1.2
-     - missed
-     - (809, 1697) the supply pins of u_slice0 (north-west slice), 500 um from the nearest VSS tap
+     - met
+     - (1665, 348) 24 um from u_banks/u_even3/g_512x64.u_macro, 830 um from the nearest VSS tap
    * - cn_slice
      - VDD
-     - 3.45
-     - 0.29
+     - 3.32
+     - 0.28
      - 0.4
      - met
-     - (810, 909) at the far edge, 810 um from the fed (west) edge
+     - (806, 788) at the far edge, 806 um from the fed (west) edge
    * - cn_slice
      - VSS
      - 3.64
      - 0.30
      - 0.4
      - met
-     - (680, 837) 680 um from the fed (west) edge
+     - (740, 913) 740 um from the fed (west) edge
 
 .. list-table:: Both levels, functional workload (the heavier load)
    :header-rows: 1
@@ -183,29 +183,29 @@ load are the ones that the limit applies to.
      - limit (%)
      - result
    * - VDD
-     - 1.33
-     - 0.29
-     - 1.62
-     - 2.02
+     - 0.96
+     - 0.28
+     - 1.24
+     - 1.54
      - 2
-     - missed
+     - met
    * - VSS
-     - 1.66
+     - 1.11
      - 0.30
-     - 1.96
-     - 2.45
+     - 1.42
+     - 1.77
      - 2
-     - missed
+     - met
 
-The top level misses its 1.2% share on both rails, and the sums at 1.25 times the load miss the 2% limit, by 0.02%
-on VDD and 0.45% on VSS (see Open items). The taps do not share the current evenly: the north VSS tap at x = 1,610 um
-carries 9.3 mA while its neighbour at 2,310 um carries 43.5 mA.
+The top level meets its 1.2% share on both rails, and the sums at 1.25 times the load stay under the 2% limit, at
+1.55% on VDD and 1.77% on VSS. Each slice is fed from the taps at its own corner through the TopMetal1 straps beside
+the slices' inner edges, so the worst nodes of the top now lie in the central region, between the middle banks.
 
 .. figure:: images/ldpc_dec_ir_func.png
    :width: 640
 
-   Static drop of the top level in the functional workload, VDD above and VSS below, from sign-off run r013 (layout
-   r013). Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the
+   Static drop of the top level in the functional workload, VDD above and VSS below, from the sign-off run of layout
+   r024. Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the
    run's voltage files.
 
 Shift workload
@@ -220,7 +220,7 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
    * - level
      - power (mW)
    * - top level alone
-     - 7.09
+     - 8.02
    * - u_slice0 (north-west)
      - 3.31
    * - u_slice1 (south-west)
@@ -230,7 +230,7 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
    * - u_slice3 (south-east)
      - 3.31
    * - total
-     - 20.32
+     - 21.25
 
 .. list-table:: Tap currents, shift workload
    :header-rows: 1
@@ -242,63 +242,63 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
      - share (%)
    * - VDD
      - south
-     - 960
-     - 4.64
-     - 27
+     - 836
+     - 4.46
+     - 25
    * - VDD
      - south
      - 1660
-     - 1.79
-     - 11
+     - 2.20
+     - 12
    * - VDD
      - south
-     - 2260
-     - 4.51
-     - 27
+     - 2392
+     - 3.94
+     - 22
    * - VDD
      - north
-     - 1260
-     - 3.10
-     - 18
+     - 836
+     - 3.78
+     - 21
    * - VDD
      - north
-     - 1960
-     - 2.89
-     - 17
+     - 2392
+     - 3.34
+     - 19
    * - VDD
      - all
      -
-     - 16.93
+     - 17.71
      - 100
    * - VSS
      - south
-     - 1310
-     - 3.84
-     - 23
+     - 819
+     - 4.45
+     - 25
    * - VSS
      - south
-     - 1910
-     - 2.83
-     - 17
+     - 2421
+     - 3.96
+     - 22
    * - VSS
      - north
-     - 1010
-     - 4.15
-     - 24
+     - 819
+     - 4.08
+     - 23
    * - VSS
      - north
      - 1610
-     - 0.86
+     - 0.94
      - 5
    * - VSS
      - north
-     - 2310
-     - 5.25
-     - 31
+     - 2421
+     - 4.28
+     - 24
    * - VSS
      - all
      -
-     - 16.93
+     - 17.71
      - 100
 
 .. list-table:: Worst static drop, shift workload
@@ -314,32 +314,32 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
      - worst node (um)
    * - ldpc_dec
      - VDD
-     - 2.19
-     - 0.18
+     - 1.25
+     - 0.10
      - 1.2
      - met
-     - (2431, 1697) the supply pins of u_slice2 (north-east slice), 657 um from the nearest VDD tap
+     - (1137, 533) 22 um from u_banks/u_even1/g_512x64.u_macro, 608 um from the nearest VDD tap
    * - ldpc_dec
      - VSS
-     - 3.27
-     - 0.27
+     - 1.54
+     - 0.13
      - 1.2
      - met
-     - (572, 23) 17 um south of u_slice1 (south-west slice), 738 um from the nearest VSS tap
+     - (822, 847) 12 um east of u_slice1 (south-west slice), 842 um from the nearest VSS tap
    * - cn_slice
      - VDD
-     - 0.53
+     - 0.52
      - 0.04
      - 0.4
      - met
-     - (804, 614) at the far edge, 804 um from the fed (west) edge
+     - (733, 637) 733 um from the fed (west) edge
    * - cn_slice
      - VSS
      - 0.58
      - 0.05
      - 0.4
      - met
-     - (699, 618) 699 um from the fed (west) edge
+     - (395, 602) 395 um from the fed (west) edge
 
 .. list-table:: Both levels, shift workload
    :header-rows: 1
@@ -352,40 +352,36 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
      - limit (%)
      - result
    * - VDD
-     - 0.18
+     - 0.10
      - 0.04
-     - 0.23
-     - 0.28
+     - 0.15
+     - 0.18
      - 2
      - met
    * - VSS
-     - 0.27
+     - 0.13
      - 0.05
-     - 0.32
-     - 0.40
+     - 0.18
+     - 0.22
      - 2
      - met
 
-Both levels meet their shares, and the sums at 1.25 times the shift load are far under 2%. The top's worst VSS node
-lies in the south strip under u_slice1, among the clock trunk's buffers.
+Both levels meet their shares, and the sums at 1.25 times the shift load are far under 2%.
 
 .. figure:: images/ldpc_dec_ir_shift.png
    :width: 640
 
-   Static drop of the top level in the shift workload, VDD above and VSS below, from sign-off run r013 (layout r013).
+   Static drop of the top level in the shift workload, VDD above and VSS below, from the sign-off run of layout r024.
    Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the run's
    voltage files.
 
-Open items
-----------
+History
+-------
 
-The top level's functional drop, 1.33% on VDD and 1.66% on VSS, is over its 1.2% share, and with the slice's 0.29%
-and 0.30% the rails reach 2.02% and 2.45% at 1.25 times the load, over the 2% limit. This is open. The worst nodes
-are the slices' supply pins on their inner edges. On VSS they are those of the two west slices (19.9 mV at
-u_slice0 and 19.4 mV at u_slice1), and on VDD those of the north slices (16.0 mV at u_slice2 and 15.4 mV at
-u_slice0). The top's grid is being redesigned, and this document will be remade from the sign-off runs of the new
-layout. The r013 sign-off runs judged the top against its earlier share of 1.0%, and the tables here use the shares
-that are locked now.
+On layout r013 the top's functional drop was 1.33% on VDD and 1.66% on VSS, over its share, and with the slice the
+rails reached 2.02% and 2.45% at 1.25 times the load. Its worst nodes were the slices' supply pins on their inner
+edges, which drew their current through a few Metal5 stripes from taps up to 500 um away. The grid was redesigned
+(the specification's section Power gives the derivation), and the figures above are those of layout r024.
 
 Left out
 --------
@@ -408,4 +404,4 @@ build/ir/ir_tables.rst. FOLDER is build/signoff by default, where ``make signoff
 signoff-NAME gives the run's name by itself. The shares come from the levels' limit files in signoff/. The target
 fails when a folder or file is missing or cannot be read. It also fails when a rail's sum at 1.25 times the load is
 over 2%, unless signoff/pending lists that miss under the key ir_levels. The tables above are its output for the
-sign-off runs of layout r013, with the run's two PNG files.
+sign-off runs of layout r024 (the top's) and r019 (the slice's, which r024 keeps), with the run's two PNG files.
