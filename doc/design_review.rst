@@ -77,9 +77,10 @@ First review
      - medium
      - SRAM clock pins are tapped about 0.5 ns ahead of their port registers.
      - clock and hold checks (make checks) and the flow's reports: SRAM clock pins 0.45 ns ahead of the top's
-       register mean, hold cells 1.18% of the routed top's cell area and 0.18% of the slice's (run r010). The
-       skew over both levels, 0.926 ns, misses the 0.8 ns target, because the top's tree ends about 0.3 ns later
-       than the slices' after routing.
+       register mean, hold cells 1.18% of the routed top's cell area and 0.18% of the slice's (run r010). Run
+       r024: SRAM clock pins 0.51 ns ahead, hold cells 1.31% of the top's cell area and 0.22% of the slice's, and
+       skew over both levels 0.730 ns against 0.8 ns, once the ECO sizes each slice's clock cell on the routed
+       wires (skew 0.906 ns on r013, 1.010 ns on r019 before that step).
    * - R11
      - Tap landings over the slices would put top-level Metal5 inside a slice.
      - medium
@@ -92,7 +93,9 @@ First review
      - slice: sign-off IR 0.303% functional and 0.049% shift (run r013), against the slice's share, 0.6% until RTL
        freeze and 0.4% since. Top: 1.33% VDD and 1.66% VSS functional (run r013) with each slice's own power counted,
        against the top's share of 1.0%, 1.2% since RTL freeze, so five taps a net on the present grid do not hold it
-       yet; shift workload 0.18% VDD and 0.27% VSS (run r013)
+       yet; shift workload 0.18% VDD and 0.27% VSS (run r013). With the straps beside the slices and the taps at
+       their ends (layout r024): top 0.96% VDD and 1.11% VSS functional, 0.10% and 0.13% shift; both levels together
+       1.77% at 1.25 times the functional load, against 2%.
 
 Second review
 -------------
@@ -214,7 +217,8 @@ Reset cases
 -----------
 
 Each case that the requirements name for the resets was run on the RTL and on the routed netlists of layout r013
-(make reset-rtl reset-netlist CHECK_INPUTS=routed SCAN_STAGE=final, at commit ed8c641). The runs are cases of the
+(make reset-rtl reset-netlist CHECK_INPUTS=routed SCAN_STAGE=final, at commit ed8c641), and again, after the fix
+below, on the RTL and the routed netlists of layout r024, where every case passed. The runs are cases of the
 reset cases bench (tests/reset), whose logs go to build/reset/cases_rtl_CASE.log and
 build/reset/cases_netlist_final_CASE.log. Before it, the bench run resets covered the mid-traffic cases and a sweep of
 the core and AHB resets in hclk steps on the RTL only; no run reached a random start state, the netlist, the TAP's
@@ -280,8 +284,8 @@ description (32, 64 and 100 ns), and each run's closing line counts its checks a
    * - rst_core_n over a BIST start over AHB (32 steps from the write, 64 from the start showing at desc_ready):
        a start that the core has taken does not run again after the reset
      - loop
-     - miss (steps 32 and 60)
-     - miss (steps 32 and 60)
+     - miss on r013 (steps 32 and 60); pass after commit 0551531 (layout r024)
+     - miss on r013 (steps 32 and 60); pass on layout r024
    * - rst_core_n at each clk_core cycle after the TAP's Update-DR of a BIST start (32 steps, 9 handshake states)
      - tap
      - pass
@@ -292,7 +296,8 @@ description (32, 64 and 100 ns), and each run's closing line counts its checks a
      - pass
      - pass
 
-The miss is listed here and in the run, which fails until it is fixed. The host keeps a BIST start in the loop's
+The miss was found on r013 and is fixed by commit 0551531, which drops the BIST start of a reload made in the
+first three clk_core cycles after a core reset. The host keeps a BIST start in the loop's
 transfer register until it sees the core's acknowledge. When rst_core_n asserts in the cycle after the core has taken
 the start, before the host's synchronizer has seen the acknowledge, the acknowledge returns to 0 while the request
 is 1, so the core reloads the same transfer register after its reset and the BIST starts a second time::

@@ -773,6 +773,11 @@ taps at their ends", variant B). The same solution of r013's own grid gives exac
      - 3.8 mV (0.32%)
      - 13.0 mV (1.08%), south, between the middle banks
 
+Sign-off measured the built grid on layout r024 at 0.96% (VDD, 11.5 mV) and 1.11% (VSS, 13.4 mV) in the functional
+workload and 0.10% and 0.13% in the shift workload, against the top's 1.2%; the slice's own run read 0.28% and
+0.30% against its 0.4%, so the two levels together stay at 1.77% at 1.25 times the functional load, against 2%
+(the document Static IR drop gives the maps and the taps' currents).
+
 The central region now sets the drop. Sign-off still judges the slice as one node joined to all its pins, so a
 slice fed from one end is not charged for the fall along its edge. Along the strap that fall would be up to 10 mV
 if the slice drew its current evenly and its own grid carried none of it along the edge, which its own IR run,
