@@ -118,3 +118,47 @@ is a second load of that stage. A stitch rule that trades such a flop with the n
 that is not a first stage (commit 37b1d7b) swapped u_clock/u_reset_hclk/stage1 with its stage2, and the top's
 global route then overflowed (-0.250 ns, 174% at worst, 78 gcell edges short, and the flow refused detailed
 routing). The rule was taken back (commit 81b1247), r024 stands, and the crossing miss is open in signoff/pending.
+
+Port paths of every interface on r024
+-------------------------------------
+
+Worst slack of the paths that start or end at each interface's ports, from the sign-off run of layout r024 in
+functional mode (its timing table of the slowest and fastest corner; ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+     - worst setup path (slow)
+   * - LLR input (llr_*)
+     - +1.094
+     - +0.570
+     - +3.233
+     - +0.158
+     - llr_valid to u_ingest/err_tag
+   * - descriptors (desc_*)
+     - +0.233
+     - +0.626
+     - +2.105
+     - +0.228
+     - desc_valid to u_release/u_bursts/stage[4]
+   * - decoded output (out_*)
+     - +0.370
+     - +0.773
+     - +2.395
+     - +0.274
+     - u_bist/bist_active to out_valid
+   * - AHB-Lite (h*, irq)
+     - +5.432
+     - +0.239
+     - +7.247
+     - +0.053
+     - hready to u_regs/u_host/read_select[6]
+
+out_ready no longer appears among the worst: it reaches the output buffer's four read-side registers alone. On r013
+it missed by 0.864 ns into 174 registers, and the port buffers of out_status and out_tag missed their slew limit; on
+r024 the electrical item passes.
