@@ -218,7 +218,7 @@ Every lockup latch is an sg13g2_dllrq_1 with RESET_B tied high. Its GATE_N is on
 it, so it is transparent while that clock is low and holds while it is high. A bit that the flop takes at a rising
 edge therefore passes the latch at the following falling edge, 50 ns later.
 
-There are two rules, both applied by the scan stitch:
+There are two rules for lockup latches, both applied by the scan stitch:
 
 * A chain that passes from one clock tree to another within its group does so through a lockup latch. In the top,
   group 0 drives two trees, the core tree (u_clock/u_mux_core) and the host tree (u_clock/u_mux_hclk), whose shift
@@ -227,6 +227,15 @@ There are two rules, both applied by the scan stitch:
   that flop (scan_lockup_end_N, N counted from 0 for each level's first chain). The top's scan outputs are timed
   against the mean clock arrival of group 0, which is that of the core tree, so a chain that ends on a host flop
   gets an end latch. Chains that end on a core flop, and the slices' chains, have none.
+
+A third rule keeps the reset synchronizers sound with scan_en held low, as in functional mode. A synchronizer's
+first stage may then feed nothing but its second stage. A following flop's scan input is closed by scan_en, but a
+lockup latch, an end latch or a scan output buffer is not. The stitch orders flops by location, and on the top's
+layout it placed the host reset synchronizer's second stage directly ahead of its first stage at the end of the host
+tree's part of scan_in[19], so that the first stage fed scan_lockup_0. The layout ECO finds every such pair and lets
+the two stages trade places on their chain, which adds no cell, and stops with an error where the second stage is
+not the flop just ahead of the first. A chain that would end on a first stage is already ended on another flop by
+the stitch.
 
 Without the end latch, scan_out[19] changed on the host tree's edge, about 2 ns ahead of the core tree's, and its
 output hold failed by 1.31 ns at the slow corner (run r013). With it, that output changes at the falling edge of g0, 50 ns after one

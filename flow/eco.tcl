@@ -30,6 +30,67 @@ proc read_extracted {name} {
 read_extracted eco_before
 report_corner_slacks $repair_corners
 
+# A synchronizer's first stage may feed nothing but its second stage once scan_en is held low. A next flop's scan
+# input is then closed, but a lockup latch or a scan output buffer after it is not (run r024: the host reset's first
+# stage fed the lockup latch at its group's end, because the stitch, which orders flops by location, put the second
+# stage directly ahead of it). Such pairs trade places on the chain, which adds no cell.
+proc first_stage_swaps {} {
+    set swaps {}
+    foreach inst [[block_of] getInsts] {
+        set first_scan [$inst findITerm SCD]
+        set first_output [$inst findITerm Q]
+        if {$first_scan eq "NULL" || $first_output eq "NULL" || [$first_output getNet] eq "NULL" ||
+                ![regexp $::scan_first_stage [plain_name $inst]]} {
+            continue
+        }
+        set loads [lmap iterm [[$first_output getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set iterm
+        }]
+        set seconds [lmap iterm $loads {
+            if {[[$iterm getMTerm] getName] ne "D" || [[$iterm getInst] findITerm SCD] eq "NULL"} continue
+            $iterm getInst
+        }]
+        set second [expr {[llength $seconds] == 1 ? [lindex $seconds 0] : ""}]
+        set others [lmap iterm $loads {
+            if {$second ne "" && [$iterm getInst] eq $second} continue
+            if {[[$iterm getMTerm] getName] eq "SCD"} continue
+            set iterm
+        }]
+        if {![llength $others]} {
+            continue
+        }
+        if {$second eq "" || [$first_scan getNet] ne [[$second findITerm Q] getNet]} {
+            error "eco: [plain_name $inst] feeds more than its second stage, and that stage is not the flop ahead of it on\
+                its chain"
+        }
+        lappend swaps [list $inst $second $others]
+    }
+    return $swaps
+}
+
+proc swap_first_stages {swaps} {
+    foreach swap $swaps {
+        lassign $swap first second others
+        set first_scan [$first findITerm SCD]
+        set second_scan [$second findITerm SCD]
+        set chain_net [$second_scan getNet]
+        set first_net [[$first findITerm Q] getNet]
+        set second_net [[$second findITerm Q] getNet]
+        $first_scan disconnect
+        $second_scan disconnect
+        $first_scan connect $chain_net
+        $second_scan connect $first_net
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $second_net
+        }
+        puts "eco: [plain_name $first] now ahead of [plain_name $second] on its chain"
+    }
+}
+
+set first_stage_swaps [first_stage_swaps]
+
 # A layout that already meets setup and hold at every corner is kept as it is
 set met 1
 foreach corner $repair_corners {
@@ -38,7 +99,7 @@ foreach corner $repair_corners {
     }
 }
 # A level with blocks always goes on, for the delay cells at the blocks' scan inputs
-if {$met && ![llength $blocks]} {
+if {$met && ![llength $blocks] && ![llength $first_stage_swaps]} {
     puts "eco: setup and hold met at every corner, layout unchanged"
     save_stage 11_eco
     exit
@@ -262,6 +323,8 @@ repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_extra}] -sk
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $eco_slew_margin
 report_corner_slacks $repair_corners
+# After the repair, so that the swapped nets are routed with the repair's
+swap_first_stages [first_stage_swaps]
 detailed_placement
 route_changes $before [net_terminals]
 
