@@ -182,17 +182,27 @@ signoff-early: flow
 
 # Whole sign-off: both levels to GDS, the sign-off command on each for the functional and the shift workload, then
 # the project's own checks on the laid-out netlists. Every step runs, and the target fails if any of them failed.
+# The two workloads of a level run side by side, each on SIGNOFF_CORES, with their output in build/signoff; the
+# slice comes first, since the top's levels check reads its reports.
 SHIFT_VARIANT := -D workload=shift -D power_mode=shift -D power_run=test=shift_workload,seed=2
 OWN_CHECKS := checks scan-shift scan-capture reset-rtl reset-netlist bist-netlist
+SIGNOFF_CORES := 6
 
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) flow-cn_slice flow-ldpc_dec || status=1; \
-	signoff run signoff/cn_slice.toml --record || status=1; \
-	signoff run signoff/cn_slice.toml --record $(SHIFT_VARIANT) || status=1; \
-	signoff run signoff/ldpc_dec.toml --record || status=1; \
-	signoff run signoff/ldpc_dec.toml --record $(SHIFT_VARIANT) || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record > $(BUILD)/signoff/$$level-func.log 2>&1 & \
+		func=$$!; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record $(SHIFT_VARIANT) \
+			> $(BUILD)/signoff/$$level-shift.log 2>&1 & \
+		shift=$$!; \
+		wait $$func || status=1; \
+		wait $$shift || status=1; \
+		tail -n 25 $(BUILD)/signoff/$$level-func.log $(BUILD)/signoff/$$level-shift.log; \
+	done; \
 	$(MAKE) -k $(OWN_CHECKS) CHECK_INPUTS=routed SCAN_STAGE=final || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) ir-maps || status=1; \
