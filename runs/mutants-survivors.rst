@@ -129,3 +129,38 @@ and squash runs passed (seeds 1 and 2). These probes are not part of the bench.
 
 Not done: no formal proof of the arguments above (the sign-off command's own proof did not show any of the six
 equivalent). The unit test's planted faults count for neither bar of the sign-off command.
+
+Top 112, from layout r024
+-------------------------
+
+The top's control draw on layout r024 (sign-off runs of commit f4614e1) caught 18 of 20, with survivors 104 (above)
+and 112, which was new in that draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - file and line
+     - mutation
+     - verdict
+   * - top 112
+     - rtl/cn_slice_bist.sv, ``CLEAR: begin`` of the engine's state register, in u_slice2
+     - the CLEAR item's match inverted, in the logic of ``address``
+     - not equivalent at the engine's outputs; the macros see only a changed BIST address while they are idle
+
+Read from the RTL: the engine's case becomes a parallel multiplexer per register, so the inverted item selects
+address 0 in every state but CLEAR, alongside the item of that state. In MARCH the zero adds nothing to the MARCH item's
+address, so the March runs as before. In IDLE the address is forced to 0 where it held its last value, so the
+following CLEAR, which now holds the address, leaves it at 0 as the original does, and the March starts at 0. The
+address differs only from the second cycle of MARCH_DRAIN to the next start (0 against 511). In those cycles the
+engine makes no March access, so each wrapper's BIST enable register (bist_men_q, and the read and write enables of
+the two-port wrapper) is low: the macro's A_BIST_ADDR changes while the macro is idle, and nothing is read or written.
+No port of the slice, and no port of the top, can tell the two apart with the kit's macro models. This is the case
+of a RAM's pins changing while idle, which the sign-off command sets aside when its analysis finishes; on the top it
+did not finish and the mutant stayed a survivor.
+
+Supporting run: the mutated r024 bench (mutants/bench0 of the top's functional run) was run again with
+``+test=registers +seed=9 +signoff_mutant=112``, the run that starts BIST from AHB and from the TAP. It printed BENCH
+PASS, and its log equals that of the run without the mutant but for the simulator's own time lines (BIST from the
+AHB start in about 44,397 ns in both). The mutated netlist's multiplexer was not read, and no proof of this argument
+was run.
