@@ -90,16 +90,20 @@ check-flat: $(addprefix check-flat-,$(FLAT_SESSIONS))
 		setup_failing:HIGH hold_failing:HIGH unannotated:HIGH sdc_messages:HIGH,\
 		$(foreach session,$(FLAT_SESSIONS),$(CHECK_DIR)/flat/$(session).result))
 
-# Insertion delay and skew of clk_core over both levels, against the specification's limits
+# Insertion delay and skew of clk_core over both levels, against the specification's limits, at both corners (the
+# limits are the slow corner's, and the fast corner is held to them too)
 CLOCK_INSERTION_NS := 5.1
 CLOCK_SKEW_NS := 0.8
 
-check-clock: check-views
-	$(call check_session,checks/clock_tree.tcl,$(CHECK_DIR)/clock/clock_tree.log,$(call check_views,slow) \
+.PHONY: $(addprefix check-clock-,$(CHECK_CORNERS))
+$(addprefix check-clock-,$(CHECK_CORNERS)): check-clock-%: check-views
+	$(call check_session,checks/clock_tree.tcl,$(CHECK_DIR)/clock/$*.log,$(call check_views,$*) \
 		CHECK_SDC=constraints/ldpc_dec/func.sdc CHECK_INSERTION_NS=$(CLOCK_INSERTION_NS) CHECK_SKEW_NS=$(CLOCK_SKEW_NS) \
-		CHECK_REPORT=$(CHECK_DIR)/clock/clock_tree.rpt)
+		CHECK_REPORT=$(CHECK_DIR)/clock/$*.rpt)
+
+check-clock: $(addprefix check-clock-,$(CHECK_CORNERS))
 	@$(call check_summary,clock insertion and skew,$(CHECK_DIR)/clock_tree.rpt,insertion_ns:HIGH skew_ns:HIGH sinks:LOW,\
-		$(CHECK_DIR)/clock/clock_tree.result)
+		$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/clock/$(corner).result))
 
 # Hold repair cells against standard-cell area at each level
 HOLD_SHARE_PCT := 2
