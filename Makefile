@@ -181,12 +181,16 @@ signoff-early: flow
 	signoff run signoff/ldpc_dec.toml --early $(FLOW_DIR)/ldpc_dec/6_place_detail.def --out $(SIGNOFF_OUT)/ldpc_dec-early
 
 # Whole sign-off: both levels to GDS, the sign-off command on each for the functional and the shift workload, then
-# the project's own checks on the laid-out netlists. Every step runs, and the target fails if any of them failed.
+# the project's own checks (the floorplan check on the placed levels, the others on the laid-out netlists), the
+# hand-off views and the IR maps. Every step runs, and the target fails if any of them failed.
 # The two workloads of a level run side by side, each on SIGNOFF_CORES, with their output in build/signoff; the
 # slice comes first, since the top's levels check reads its reports.
 SHIFT_VARIANT := -D workload=shift -D power_mode=shift -D power_run=test=shift_workload,seed=2
-OWN_CHECKS := checks scan-shift scan-capture reset-rtl reset-netlist bist-netlist
+OWN_CHECKS := checks scan-shift scan-capture reset-rtl reset-netlist bist-netlist flow-check-cn_slice flow-check-ldpc_dec
 SIGNOFF_CORES := 6
+
+# The IR maps name their run: the checkout's commit, unless SIGNOFF_RUN names it
+SIGNOFF_RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
 .PHONY: signoff
 signoff:
@@ -205,7 +209,7 @@ signoff:
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) CHECK_INPUTS=routed SCAN_STAGE=final || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) ir-maps || status=1; \
+	$(MAKE) ir-maps IR_RUN=$(SIGNOFF_RUN) || status=1; \
 	exit $$status
 
 # A step whose miss signoff/pending lists (own key, no colon) is reported and does not stop CI
