@@ -80,7 +80,8 @@ First review
        register mean, hold cells 1.18% of the routed top's cell area and 0.18% of the slice's (run r010). Run
        r024: SRAM clock pins 0.51 ns ahead, hold cells 1.31% of the top's cell area and 0.22% of the slice's, and
        skew over both levels 0.730 ns against 0.8 ns, once the ECO sizes each slice's clock cell on the routed
-       wires (skew 0.906 ns on r013, 1.010 ns on r019 before that step).
+       wires (skew 0.906 ns on r013, 1.010 ns on r019 before that step). Run r026: the same hold shares, skew
+       0.723 ns at the slow corner and 0.285 ns at the fast corner.
    * - R11
      - Tap landings over the slices would put top-level Metal5 inside a slice.
      - medium
@@ -94,8 +95,8 @@ First review
        freeze and 0.4% since. Top: 1.33% VDD and 1.66% VSS functional (run r013) with each slice's own power counted,
        against the top's share of 1.0%, 1.2% since RTL freeze, so five taps a net on the present grid do not hold it
        yet; shift workload 0.18% VDD and 0.27% VSS (run r013). With the straps beside the slices and the taps at
-       their ends (layout r024): top 0.96% VDD and 1.11% VSS functional, 0.10% and 0.13% shift; both levels together
-       1.77% at 1.25 times the functional load, against 2%.
+       their ends (layouts r024 and r026): top 0.96% VDD and 1.11% VSS functional, 0.10% and 0.13% shift; both
+       levels together 1.77% at 1.25 times the functional load, against 2%.
 
 Second review
 -------------
@@ -218,7 +219,8 @@ Reset cases
 
 Each case that the requirements name for the resets was run on the RTL and on the routed netlists of layout r013
 (make reset-rtl reset-netlist CHECK_INPUTS=routed SCAN_STAGE=final, at commit ed8c641), and again, after the fix
-below, on the RTL and the routed netlists of layout r024, where every case passed. The runs are cases of the
+below, on the RTL and the routed netlists of layout r024, where every case passed, and once more in the clean
+``make signoff`` of commit c5a5f3d on layout r026, where every case passed too. The runs are cases of the
 reset cases bench (tests/reset), whose logs go to build/reset/cases_rtl_CASE.log and
 build/reset/cases_netlist_final_CASE.log. Before it, the bench run resets covered the mid-traffic cases and a sweep of
 the core and AHB resets in hclk steps on the RTL only; no run reached a random start state, the netlist, the TAP's

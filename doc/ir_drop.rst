@@ -51,7 +51,7 @@ load are the ones that the limit applies to.
    * - level
      - power (mW)
    * - top level alone
-     - 102.81
+     - 102.78
    * - u_slice0 (north-west)
      - 20.37
    * - u_slice1 (south-west)
@@ -61,7 +61,7 @@ load are the ones that the limit applies to.
    * - u_slice3 (south-east)
      - 20.37
    * - total
-     - 184.28
+     - 184.26
 
 .. list-table:: Tap currents, functional workload
    :header-rows: 1
@@ -104,7 +104,7 @@ load are the ones that the limit applies to.
    * - VSS
      - south
      - 819
-     - 37.17
+     - 37.16
      - 24
    * - VSS
      - south
@@ -114,7 +114,7 @@ load are the ones that the limit applies to.
    * - VSS
      - north
      - 819
-     - 32.90
+     - 32.89
      - 21
    * - VSS
      - north
@@ -124,12 +124,12 @@ load are the ones that the limit applies to.
    * - VSS
      - north
      - 2421
-     - 37.51
+     - 37.50
      - 24
    * - VSS
      - all
      -
-     - 153.58
+     - 153.55
      - 100
 
 .. list-table:: Worst static drop, functional workload
@@ -152,7 +152,7 @@ load are the ones that the limit applies to.
      - (2086, 1637) 4 um from u_banks/u_odd4/g_512x64.u_macro, 602 um from the nearest VDD tap
    * - ldpc_dec
      - VSS
-     - 13.35
+     - 13.34
      - 1.11
      - 1.2
      - met
@@ -198,14 +198,14 @@ load are the ones that the limit applies to.
      - met
 
 The top level meets its 1.2% share on both rails, and the sums at 1.25 times the load stay under the 2% limit, at
-1.55% on VDD and 1.77% on VSS. Each slice is fed from the taps at its own corner through the TopMetal1 straps beside
+1.54% on VDD and 1.77% on VSS. Each slice is fed from the taps at its own corner through the TopMetal1 straps beside
 the slices' inner edges, so the worst nodes of the top now lie in the central region, between the middle banks.
 
 .. figure:: images/ldpc_dec_ir_func.png
    :width: 640
 
    Static drop of the top level in the functional workload, VDD above and VSS below, from the sign-off run of layout
-   r024. Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the
+   r026. Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the
    run's voltage files.
 
 Shift workload
@@ -318,7 +318,7 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
      - 0.10
      - 1.2
      - met
-     - (1137, 533) 22 um from u_banks/u_even1/g_512x64.u_macro, 608 um from the nearest VDD tap
+     - (1135, 533) 24 um from u_banks/u_even1/g_512x64.u_macro, 607 um from the nearest VDD tap
    * - ldpc_dec
      - VSS
      - 1.54
@@ -371,7 +371,7 @@ Both levels meet their shares, and the sums at 1.25 times the shift load are far
 .. figure:: images/ldpc_dec_ir_shift.png
    :width: 640
 
-   Static drop of the top level in the shift workload, VDD above and VSS below, from the sign-off run of layout r024.
+   Static drop of the top level in the shift workload, VDD above and VSS below, from the sign-off run of layout r026.
    Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the run's
    voltage files.
 
@@ -381,7 +381,7 @@ History
 On layout r013 the top's functional drop was 1.33% on VDD and 1.66% on VSS, over its share, and with the slice the
 rails reached 2.02% and 2.45% at 1.25 times the load. Its worst nodes were the slices' supply pins on their inner
 edges, which drew their current through a few Metal5 stripes from taps up to 500 um away. The grid was redesigned
-(the specification's section Power gives the derivation), and the figures above are those of layout r024.
+(the specification's section Power gives the derivation), and the figures above are those of layout r026.
 
 Left out
 --------
@@ -404,4 +404,5 @@ build/ir/ir_tables.rst. FOLDER is build/signoff by default, where ``make signoff
 signoff-NAME gives the run's name by itself. The shares come from the levels' limit files in signoff/. The target
 fails when a folder or file is missing or cannot be read. It also fails when a rail's sum at 1.25 times the load is
 over 2%, unless signoff/pending lists that miss under the key ir_levels. The tables above are its output for the
-sign-off runs of layout r024 (the top's) and r019 (the slice's, which r024 keeps), with the run's two PNG files.
+sign-off runs of layout r026 from the clean ``make signoff`` of commit c5a5f3d (the slice in them is r019's, which
+r026 keeps), with the run's two PNG files.

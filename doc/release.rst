@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 of Tobago-LDPC is the block as it stands at the commit that the README's status names, laid out as run
-r024. It is the hand-off to the node chip's integration: the RTL and its testbench, the reference model, the
+r026. It is the hand-off to the node chip's integration: the RTL and its testbench, the reference model, the
 constraints of every mode, the layout flow that rebuilds both levels from a clean checkout, and the documents in
 doc/.
 
@@ -40,5 +40,9 @@ pins, macro placements).
 Status
 ------
 
-See the README, section Status, for the sign-off result of this release, its figures and the open items, each with
-its run. The open items stand in signoff/pending with their figures.
+The sign-off command passes both levels in both workloads: one ``make signoff`` from a fresh clone of commit c5a5f3d
+gave SIGNOFF PASS for cn_slice and ldpc_dec in the functional and the shift workload, and the project's own checks
+that it ran passed (runs/r026-release.rst, runs/r026-signoff-excerpt.txt). The release is not signed off, because the
+floorplan check misses one target: the slice's rows start 62.038% full against the specification's 62%. That miss
+stands in signoff/pending with its cause. The README's section Status gives the figures of the release, each with its
+run.

@@ -648,7 +648,7 @@ Area
    * - slice SRAMs (2 x 512x16 two-port, 1 x 256x32)
      - 0.226 mm2
    * - slice cells
-     - 0.33 mm2 synthesized, 62.04% of the slice's rows at the floorplan and 69.94% placed with scan flops (run r024)
+     - 0.33 mm2 synthesized, 62.04% of the slice's rows at the floorplan and 69.94% placed with scan flops (runs r024 and r026)
    * - top level: central region, two bays and the south strip
      - 3.50 + 0.44 + 0.06 mm2
    * - top SRAMs (13 x 512x64, 1 x 64x64)
@@ -773,7 +773,7 @@ taps at their ends", variant B). The same solution of r013's own grid gives exac
      - 3.8 mV (0.32%)
      - 13.0 mV (1.08%), south, between the middle banks
 
-Sign-off measured the built grid on layout r024 at 0.96% (VDD, 11.5 mV) and 1.11% (VSS, 13.4 mV) in the functional
+Sign-off measured the built grid on layout r026 at 0.96% (VDD, 11.5 mV) and 1.11% (VSS, 13.3 mV) in the functional
 workload and 0.10% and 0.13% in the shift workload, against the top's 1.2%; the slice's own run read 0.28% and
 0.30% against its 0.4%, so the two levels together stay at 1.77% at 1.25 times the functional load, against 2%
 (the document Static IR drop gives the maps and the taps' currents).

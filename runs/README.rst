@@ -439,6 +439,26 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - 174% at worst, 78 gcell edges short
      - not routed
      - see record
+   * - r026
+     - e7cb615
+     - ldpc_dec
+     - routed, ECO in one router call; crossings passes (--only run)
+     - +0.211
+     - 0
+     - +0.227 slow, +0.067 fast
+     - none
+     - 0
+     - r024 with the first-stage swap in the ECO; see record
+   * - r026
+     - c5a5f3d
+     - both
+     - clean make signoff: SIGNOFF PASS at both levels in both workloads, own checks pass, IR maps stopped
+     - +0.183 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - none
+     - 0
+     - same GDS as the run above (top 5534ec67, slice 692ded8f); top cell area 1,044,520 um2 in sign-off
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -451,6 +471,7 @@ runs/signoff.csv holds the figures that the sign-off command writes with --recor
 Records: r001-first-placement.rst, r003-placement-repair.rst, r004-first-full-pass.rst, r005-upright-banks.rst
 (with r006), r007-spine-congestion.rst (with the experiments r007a to r007j), r008-bays.rst,
 r009-test-modes-and-ports.rst (with r009a to r009c and r010), r011-bench-speed-and-relayout.rst (r011 to r017),
-grid-redesign.rst (grid A to C and S), r018-closure-trials.rst (r018a to r018o), r019-closure.rst (r019 to r025).
+grid-redesign.rst (grid A to C and S), r018-closure-trials.rst (r018a to r018o), r019-closure.rst (r019 to r025),
+r026-release.rst (r026 and the clean sign-off runs).
 Sign-off excerpts: r005-signoff-excerpt.txt, r008-signoff-excerpt.txt, r010-signoff-excerpt.txt,
-r013-signoff-excerpt.txt.
+r013-signoff-excerpt.txt, r024-signoff-excerpt.txt, r026-signoff-excerpt.txt.

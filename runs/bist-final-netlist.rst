@@ -234,7 +234,8 @@ Not run or not checked
 * The placed netlists (SCAN_STAGE=6_place_detail) were not run.
 * The RTL runs read the kit macros' timing view, as the other RTL benches do, and report 3,438 $hold warnings in
   each log, all with both events at the same time step, as zero-delay RTL gives.
-* bist-netlist is not among the steps of ``make signoff`` or ``make ci``.
+* bist-netlist was not among the steps of ``make signoff`` or ``make ci`` then. ``make signoff`` has run it since
+  commit 7abe379; ``make ci`` does not.
 
 Final layout r024
 -----------------
@@ -278,3 +279,12 @@ the same results. The TAP run's table::
 
 The AHB run printed the same 30 lines. The failure demonstration (``make bist-bad``) was not run again on r024.
 
+
+Final layout r026
+-----------------
+
+The clean ``make signoff`` of commit c5a5f3d ran ``make bist-netlist`` on the routed netlists of layout r026 as one
+of its own checks. Both runs ended in BIST PASS with all 30 lines of the table passing and every fail bit 0 (the
+summary lines ``tap reads running 0 done 1 fail 0 fail bits 00000000`` and the same for ``ahb``), with the March's
+accesses at the macro pins over 5,120 clk_core cycles (42.1 us from the start). The failure demonstration was not
+run again.
