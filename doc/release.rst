@@ -40,9 +40,12 @@ pins, macro placements).
 Status
 ------
 
-The sign-off command passes both levels in both workloads: one ``make signoff`` from a fresh clone of commit c5a5f3d
-gave SIGNOFF PASS for cn_slice and ldpc_dec in the functional and the shift workload, and the project's own checks
-that it ran passed (runs/r026-release.rst, runs/r026-signoff-excerpt.txt). The release is not signed off, because the
-floorplan check misses one target: the slice's rows start 62.038% full against the specification's 62%. That miss
-stands in signoff/pending with its cause. The README's section Status gives the figures of the release, each with its
-run.
+The design and flow of release 1.0 are those of commit 7b86616; later commits change only records and documents.
+One ``make signoff`` from a fresh clone of that commit rebuilt both levels to GDS (layout r026) and gave SIGNOFF PASS
+for cn_slice and ldpc_dec in the functional and the shift workload. The project's own checks, the hand-off views
+and the IR maps passed, but for the slice's floorplan check (runs/r026-release.rst, runs/r026-signoff-excerpt.txt).
+
+The release is therefore not signed off. The one open item is the slice's start utilization: its rows start 62.038%
+full against the specification's 62%, because they start one site in so that no cell draws its N-well past the
+outline. It stands in signoff/pending with that cause. The README's section Status gives the figures of the release,
+each with its run.

@@ -459,6 +459,17 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - none
      - 0
      - same GDS as the run above (top 5534ec67, slice 692ded8f); top cell area 1,044,520 um2 in sign-off
+   * - r026
+     - 7b86616
+     - both
+     - clean make signoff: SIGNOFF PASS at both levels in both workloads, own checks and IR maps pass, slice
+       floorplan check fails (start utilization)
+     - +0.183 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - none
+     - 0
+     - same GDS again; the target fails on the listed start utilization alone
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every

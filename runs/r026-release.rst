@@ -117,3 +117,21 @@ on VSS over both levels at 1.25 times the functional load. Commit 7b86616 gives 
 the run name, and adds the floorplan check of both placed levels to its own checks, where the slice's start
 utilization (62.038% of its rows against 62%, listed in signoff/pending) fails it. The excerpts are in
 r026-signoff-excerpt.txt.
+
+Clean make signoff of commit 7b86616
+------------------------------------
+
+With the run name and the floorplan checks in place, ``make signoff`` ran again from another fresh clone (commit
+7b86616, 1 hour 46 minutes). It built the same GDS at both levels, the four sign-off runs gave SIGNOFF PASS again
+with the same figures, the own checks, the hand-off views and the IR maps (run 7b86616) passed, and the clock check
+gave its new fast-corner figure (1.706 ns insertion, 0.285 ns skew). The target failed on one step only, the slice's
+floorplan check::
+
+    FAIL utilization:floorplan: 62.0% of the rows, limit 62%
+    32 passed, 1 failed
+
+The check prints one decimal; the rows start 62.038% full. The top's floorplan check passed all 86 items. This is
+the run that the README's status names.
+
+Not run in either clean run: CI's own steps (lint, equivalence, the early sign-off check, the floorplan check's
+deliberate failure), which ``make signoff`` does not include and CI runs on landing.
