@@ -21,8 +21,10 @@ set track_offset {0.0 0.13}
 # Sign macros side by side along the south edge with their pins up, the record macro above them with its pins down,
 # so that the three share one pin channel. Each row is: master, name, then one {x y orientation} per instance in
 # name order.
+# The sign macros sit 0.84 um (two horizontal track pitches) under the first row's origin, so that their top plus
+# the halo, 228.29 um, stays under the row at 228.38 um and that row is kept whole. At 5.36 um it was lost.
 set macro_placement {
-    {RM_IHPSG13_2P_512x16_c2_bm_bist {^u_sign[./]} {{0 5.36 MX} {407.15 5.36 MX}}}
+    {RM_IHPSG13_2P_512x16_c2_bm_bist {^u_sign[./]} {{0 4.52 MX} {407.15 4.52 MX}}}
     {RM_IHPSG13_1P_256x32_c2_bm_bist {^u_record[./]} {{393.12 305.13 R0}}}
 }
 set macro_halo {4 4}
