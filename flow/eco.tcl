@@ -30,6 +30,26 @@ proc read_extracted {name} {
 read_extracted eco_before
 report_corner_slacks $repair_corners
 
+# Inputs that a net reaches, through the buffers that repairs put on it. A buffer that drives a port counts as a
+# load itself.
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set cell [$iterm getInst]
+        set output [$cell findITerm X]
+        if {[string match sg13g2_buf_* [[$cell getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+                && ![llength [[$output getNet] getBTerms]]} {
+            lappend loads {*}[net_loads [$output getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 # A synchronizer's first stage may feed nothing but its second stage once scan_en is held low. A next flop's scan
 # input is then closed, but a lockup latch or a scan output buffer after it is not (run r024: the host reset's first
 # stage fed the lockup latch at its group's end, because the stitch, which orders flops by location, put the second
@@ -43,10 +63,7 @@ proc first_stage_swaps {} {
                 ![regexp $::scan_first_stage [plain_name $inst]]} {
             continue
         }
-        set loads [lmap iterm [[$first_output getNet] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set iterm
-        }]
+        set loads [net_loads [$first_output getNet]]
         set seconds [lmap iterm $loads {
             if {[[$iterm getMTerm] getName] ne "D" || [[$iterm getInst] findITerm SCD] eq "NULL"} continue
             $iterm getInst
