@@ -14,6 +14,7 @@ array set target {
     }
     cn_slice,region {0 0 810 925}
     cn_slice,keep_outs {}
+    cn_slice,cell_free {}
     cn_slice,pins {{{*} left 765 925 {Metal3 Metal5}}}
     cn_slice,power_pins {Metal5 left}
     cn_slice,taps {}
@@ -29,6 +30,7 @@ array set target {
     }
     ldpc_dec,region {0 0 3240 2160}
     ldpc_dec,keep_outs {}
+    ldpc_dec,cell_free {{40 0 810 40} {2430 0 3240 40}}
     ldpc_dec,pins {
         {{clk_core rst_core_n} bottom 0 40 {Metal2 Metal4}}
         {{llr_* desc_*} left 1085 1115 {Metal3 Metal5}}
@@ -257,6 +259,17 @@ foreach region $target($level,keep_outs) {
         }
     }
     item keep_out:$region:supply [expr {$shapes == 0}] "$shapes supply shapes on Metal1 to Metal5"
+}
+
+# Areas free of cells, which the flow holds with placement blockages
+foreach region $target($level,cell_free) {
+    set cells 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK" && [overlaps [$inst getBBox] $region]} {
+            incr cells
+        }
+    }
+    item cell_free:$region [expr {$cells == 0}] "$cells instances"
 }
 
 # Units in their boxes

@@ -140,7 +140,16 @@ puts "place: [dict size $port_held] registers held at the input pins of [join $p
 
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
-global_placement -density $place_density
+# Areas that the level keeps free of cells
+foreach box $placement_blockages {
+    odb::dbBlockage_create [block_of] {*}[lmap value $box {dbu $value}]
+}
+
+set placement_options {}
+if {$place_timing_driven} {
+    lappend placement_options -timing_driven
+}
+global_placement -density $place_density {*}$placement_options
 
 # Where the level asks for it, each register then moves along the band to the level of its own SRAM pin. The
 # placer leaves a register where its fanout pulls it, up to 680 um from the pin along a 784 um edge at the top, and
@@ -165,5 +174,40 @@ dict for {cell place} $band_of {
     incr moved
 }
 puts "place: $moved registers moved level with their pins"
+
+# Units held in boxes. A cell that the placer left outside its unit's boxes moves to the nearest place two rows
+# inside one of them, so that legalization keeps it there. A region would keep every other cell out of the boxes.
+set margin [dbu 7.56]
+foreach unit $unit_boxes {
+    lassign $unit pattern boxes
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK" || ![regexp -- $pattern [plain_name $inst]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set width [$box dx]
+        set height [$box dy]
+        set best {}
+        foreach region $boxes {
+            lassign [lmap value $region {dbu $value}] x1 y1 x2 y2
+            if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+                set best {}
+                break
+            }
+            set x [expr {min(max([$box xMin], $x1 + $margin), $x2 - $width - $margin)}]
+            set y [expr {min(max([$box yMin], $y1 + $margin), $y2 - $height - $margin)}]
+            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $x $y]
+            }
+        }
+        if {$best ne {}} {
+            $inst setLocation [lindex $best 1] [lindex $best 2]
+            incr moved
+        }
+    }
+    puts "place: $moved cells of $pattern moved into $boxes"
+}
 
 save_stage 4_place_global

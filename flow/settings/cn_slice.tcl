@@ -67,6 +67,9 @@ set scan_first_stage {(^|[./])stage1($|[$\[_])}
 
 # Placement
 set place_density 0.65
+set place_timing_driven 0
+set placement_blockages {}
+set unit_boxes {}
 set port_register_depth 20
 set registers_at_pins 0
 set port_registers {post_in_* ctl_*}

@@ -139,6 +139,19 @@ set flow_constraints {constraints/ldpc_dec/flow_scan_enable.sdc constraints/ldpc
 
 # Placement
 set place_density 0.60
+# The placer weights the nets of late paths. On wire length alone it spread the cone of the BIST's decoder flush
+# over 1.2 mm of the spine once the slice's views changed (run r027: -4.6 ns at placement, -1.55 ns after the ECO).
+set place_timing_driven 1
+# The strips under the south slices carry the corner pins' wires, the clock trunk and the south pins' routes to the
+# slices, so they hold no cells east of the corner pins. Timing-driven placement filled them (run r028: 1,525 cells,
+# global route overflow at the central region's south-east corner).
+set placement_blockages {{40 0 810 40} {2430 0 3240 40}}
+# The release's output buffer, whose read side takes out_ready, stays in the spine's east end and under the
+# decoded-bit buffer, next to its pins. Timing-driven placement left two of its registers outside (run r029).
+# Each row is: name pattern, boxes.
+set unit_boxes {
+    {{^u_release/u_output/out_} {{2100 812 2432 1370} {2428 962 3240 1040}}}
+}
 set port_register_depth 20
 # Registers at the SRAM outputs stay level with their pins
 set registers_at_pins 1
