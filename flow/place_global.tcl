@@ -140,6 +140,16 @@ puts "place: [dict size $port_held] registers held at the input pins of [join $p
 
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
+# Cells that placement must keep as they are, such as the buffers on whose outputs the constraints define clocks.
+# Timing-driven placement takes out buffers (run r030 lost the five shift clock buffers).
+foreach inst [$block getInsts] {
+    foreach pattern $kept_cells {
+        if {[regexp -- $pattern [plain_name $inst]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # Areas that the level keeps free of cells
 foreach box $placement_blockages {
     odb::dbBlockage_create [block_of] {*}[lmap value $box {dbu $value}]
@@ -175,8 +185,9 @@ dict for {cell place} $band_of {
 }
 puts "place: $moved registers moved level with their pins"
 
-# Units held in boxes. A cell that the placer left outside its unit's boxes moves to the nearest place two rows
-# inside one of them, so that legalization keeps it there. A region would keep every other cell out of the boxes.
+# Units held in boxes. A cell that the placer left outside its unit's boxes, or within two rows of their edges,
+# moves to the nearest place two rows inside one of them, so that legalization keeps it there (run r031: a register
+# 0.6 um inside the bay's box was legalized out of it). A region would keep every other cell out of the boxes.
 set margin [dbu 7.56]
 foreach unit $unit_boxes {
     lassign $unit pattern boxes
@@ -191,7 +202,8 @@ foreach unit $unit_boxes {
         set best {}
         foreach region $boxes {
             lassign [lmap value $region {dbu $value}] x1 y1 x2 y2
-            if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+            if {[$box xMin] >= $x1 + $margin && [$box xMax] <= $x2 - $margin && [$box yMin] >= $y1 + $margin &&
+                    [$box yMax] <= $y2 - $margin} {
                 set best {}
                 break
             }

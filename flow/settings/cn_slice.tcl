@@ -70,6 +70,7 @@ set place_density 0.65
 set place_timing_driven 0
 set placement_blockages {}
 set unit_boxes {}
+set kept_cells {}
 set port_register_depth 20
 set registers_at_pins 0
 set port_registers {post_in_* ctl_*}

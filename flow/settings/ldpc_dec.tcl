@@ -146,11 +146,14 @@ set place_timing_driven 1
 # slices, so they hold no cells east of the corner pins. Timing-driven placement filled them (run r028: 1,525 cells,
 # global route overflow at the central region's south-east corner).
 set placement_blockages {{40 0 810 40} {2430 0 3240 40}}
+# The shift clocks are defined on these buffers' outputs
+set kept_cells {{^u_clock/u_stagger/u_shift_buf[0-9]+/u_cell$}}
 # The release's output buffer, whose read side takes out_ready, stays in the spine's east end and under the
-# decoded-bit buffer, next to its pins. Timing-driven placement left two of its registers outside (run r029).
-# Each row is: name pattern, boxes.
+# decoded-bit buffer, next to its pins. Timing-driven placement left two of its registers outside (run r029). The
+# bay's box stops at the band of the buffer's read registers (y 1015.66 um), which legalization keeps for them
+# (run r032). Each row is: name pattern, boxes.
 set unit_boxes {
-    {{^u_release/u_output/out_} {{2100 812 2432 1370} {2428 962 3240 1040}}}
+    {{^u_release/u_output/out_} {{2100 812 2432 1370} {2428 962 3240 1015.66}}}
 }
 set port_register_depth 20
 # Registers at the SRAM outputs stay level with their pins
