@@ -36,160 +36,160 @@ Lengths count scan flops, which is the number of shift cycles from scan input to
      - g1, shift_clk_g1
      - u_slice0 (slice)
      - 610
-     - ``u_slice0/g_lane[11].u_lane/old_magnitude[1]$_DFFE_PP_``
-     - ``u_slice0/read_edge[1]$_DFFE_PP_``
+     - ``u_slice0/g_lane[9].u_lane/old_record[4]$_DFFE_PP_``
+     - ``u_slice0/u_sign/g_bank[0].u_sram/read_data[2]$_DFF_P_``
      - none
    * - scan_in[1]
      - scan_out[1]
      - g1, shift_clk_g1
      - u_slice0 (slice)
      - 610
-     - ``u_slice0/g_lane[14].u_lane/old_magnitude[0]$_DFFE_PP_``
-     - ``u_slice0/g_lane[3].u_lane/final_record[2]$_DFFE_PP_``
+     - ``u_slice0/g_lane[4].u_lane/run_min1[1]$_DFFE_PP_``
+     - ``u_slice0/g_lane[11].u_lane/old_magnitude[1]$_DFFE_PP_``
      - none
    * - scan_in[2]
      - scan_out[2]
      - g1, shift_clk_g1
      - u_slice0 (slice)
      - 610
-     - ``u_slice0/g_lane[3].u_lane/final_record[5]$_DFFE_PP_``
-     - ``u_slice0/u_bist/state[0]$_DFFE_PN0P_``
+     - ``u_slice0/g_lane[4].u_lane/run_min2[1]$_DFFE_PP_``
+     - ``u_slice0/u_sign/g_bank[1].u_sram/read_data[14]$_DFF_P_``
      - none
    * - scan_in[3]
      - scan_out[3]
      - g2, shift_clk_g2
      - u_slice1 (slice)
      - 610
-     - ``u_slice1/g_lane[11].u_lane/old_magnitude[1]$_DFFE_PP_``
-     - ``u_slice1/read_edge[1]$_DFFE_PP_``
+     - ``u_slice1/g_lane[9].u_lane/old_record[4]$_DFFE_PP_``
+     - ``u_slice1/u_sign/g_bank[0].u_sram/read_data[2]$_DFF_P_``
      - none
    * - scan_in[4]
      - scan_out[4]
      - g2, shift_clk_g2
      - u_slice1 (slice)
      - 610
-     - ``u_slice1/g_lane[14].u_lane/old_magnitude[0]$_DFFE_PP_``
-     - ``u_slice1/g_lane[3].u_lane/final_record[2]$_DFFE_PP_``
+     - ``u_slice1/g_lane[4].u_lane/run_min1[1]$_DFFE_PP_``
+     - ``u_slice1/g_lane[11].u_lane/old_magnitude[1]$_DFFE_PP_``
      - none
    * - scan_in[5]
      - scan_out[5]
      - g2, shift_clk_g2
      - u_slice1 (slice)
      - 610
-     - ``u_slice1/g_lane[3].u_lane/final_record[5]$_DFFE_PP_``
-     - ``u_slice1/u_bist/state[0]$_DFFE_PN0P_``
+     - ``u_slice1/g_lane[4].u_lane/run_min2[1]$_DFFE_PP_``
+     - ``u_slice1/u_sign/g_bank[1].u_sram/read_data[14]$_DFF_P_``
      - none
    * - scan_in[6]
      - scan_out[6]
      - g3, shift_clk_g3
      - u_slice2 (slice)
      - 610
-     - ``u_slice2/g_lane[11].u_lane/old_magnitude[1]$_DFFE_PP_``
-     - ``u_slice2/read_edge[1]$_DFFE_PP_``
+     - ``u_slice2/g_lane[9].u_lane/old_record[4]$_DFFE_PP_``
+     - ``u_slice2/u_sign/g_bank[0].u_sram/read_data[2]$_DFF_P_``
      - none
    * - scan_in[7]
      - scan_out[7]
      - g3, shift_clk_g3
      - u_slice2 (slice)
      - 610
-     - ``u_slice2/g_lane[14].u_lane/old_magnitude[0]$_DFFE_PP_``
-     - ``u_slice2/g_lane[3].u_lane/final_record[2]$_DFFE_PP_``
+     - ``u_slice2/g_lane[4].u_lane/run_min1[1]$_DFFE_PP_``
+     - ``u_slice2/g_lane[11].u_lane/old_magnitude[1]$_DFFE_PP_``
      - none
    * - scan_in[8]
      - scan_out[8]
      - g3, shift_clk_g3
      - u_slice2 (slice)
      - 610
-     - ``u_slice2/g_lane[3].u_lane/final_record[5]$_DFFE_PP_``
-     - ``u_slice2/u_bist/state[0]$_DFFE_PN0P_``
+     - ``u_slice2/g_lane[4].u_lane/run_min2[1]$_DFFE_PP_``
+     - ``u_slice2/u_sign/g_bank[1].u_sram/read_data[14]$_DFF_P_``
      - none
    * - scan_in[9]
      - scan_out[9]
      - g4, shift_clk_g4
      - u_slice3 (slice)
      - 610
-     - ``u_slice3/g_lane[11].u_lane/old_magnitude[1]$_DFFE_PP_``
-     - ``u_slice3/read_edge[1]$_DFFE_PP_``
+     - ``u_slice3/g_lane[9].u_lane/old_record[4]$_DFFE_PP_``
+     - ``u_slice3/u_sign/g_bank[0].u_sram/read_data[2]$_DFF_P_``
      - none
    * - scan_in[10]
      - scan_out[10]
      - g4, shift_clk_g4
      - u_slice3 (slice)
      - 610
-     - ``u_slice3/g_lane[14].u_lane/old_magnitude[0]$_DFFE_PP_``
-     - ``u_slice3/g_lane[3].u_lane/final_record[2]$_DFFE_PP_``
+     - ``u_slice3/g_lane[4].u_lane/run_min1[1]$_DFFE_PP_``
+     - ``u_slice3/g_lane[11].u_lane/old_magnitude[1]$_DFFE_PP_``
      - none
    * - scan_in[11]
      - scan_out[11]
      - g4, shift_clk_g4
      - u_slice3 (slice)
      - 610
-     - ``u_slice3/g_lane[3].u_lane/final_record[5]$_DFFE_PP_``
-     - ``u_slice3/u_bist/state[0]$_DFFE_PN0P_``
+     - ``u_slice3/g_lane[4].u_lane/run_min2[1]$_DFFE_PP_``
+     - ``u_slice3/u_sign/g_bank[1].u_sram/read_data[14]$_DFF_P_``
      - none
    * - scan_in[12]
      - scan_out[12]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_banks/g_port[3].data[24]$_DFFE_PP_``
-     - ``u_clock/u_reset_core/stage2$_DFF_PN0_``
+     - ``u_banks/u_even0/bist_addr_q[2]$_DFF_PN0_``
+     - ``u_banks/g_port[0].data[56]$_DFFE_PP_``
      - none
    * - scan_in[13]
      - scan_out[13]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_banks/g_port[2].data[6]$_DFFE_PP_``
-     - ``u_release/u_bursts/lookup_error[0]$_DFFE_PN0P_``
+     - ``u_banks/g_port[1].data[39]$_DFFE_PP_``
+     - ``u_ingest/in_data[29]$_DFFE_PP_``
      - none
    * - scan_in[14]
      - scan_out[14]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_banks/g_port[8].data[37]$_DFFE_PP_``
-     - ``u_release/u_bursts/lookup_code[0]$_DFFE_PN0P_``
+     - ``u_release/u_bursts/burst_last_info[1][11]$_DFFE_PP_``
+     - ``u_banks/u_odd0/bist_addr_q[7]$_DFF_PN0_``
      - none
    * - scan_in[15]
      - scan_out[15]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_banks/g_port[8].data[61]$_DFFE_PP_``
-     - ``u_ingest/u_ring/slot[1][43][2]$_DFFE_PP_``
+     - ``u_banks/capture[40]$_DFFE_PP_``
+     - ``u_banks/u_odd1/bist_addr_q[7]$_DFF_PN0_``
      - none
    * - scan_in[16]
      - scan_out[16]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_release/u_output/window_bits[43]$_DFFE_PP_``
-     - ``u_ingest/u_ring/slot[0][43][0]$_DFFE_PP_``
+     - ``u_banks/capture[192]$_DFFE_PP_``
+     - ``u_release/u_output/window_bits[108]$_DFFE_PP_``
      - none
    * - scan_in[17]
      - scan_out[17]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_banks/g_port[9].data[46]$_DFFE_PP_``
-     - ``u_release/u_output/window_bits[37]$_DFFE_PP_``
+     - ``u_release/u_output/window_bits[96]$_DFFE_PP_``
+     - ``u_banks/u_odd5/read_data[56]$_DFF_P_``
      - none
    * - scan_in[18]
      - scan_out[18]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_banks/capture[281]$_DFFE_PP_``
-     - ``u_banks/g_port[10].data[35]$_DFFE_PP_``
+     - ``u_release/u_output/beat_tag[3]$_DFFE_PN0P_``
+     - ``u_banks/u_odd5/read_data[57]$_DFF_P_``
      - none
    * - scan_in[19]
      - scan_out[19]
      - g0, shift_clk_g0
      - top (core, host)
      - 728
-     - ``u_regs/u_host/u_acknowledge_sync/stage2$_DFF_PN0_``
-     - ``u_release/u_output/beat_status[6]$_DFFE_PN0P_``
+     - ``u_regs/u_host/bist_fail_copy[8]$_DFFE_PN0P_``
+     - ``u_release/u_output/beat_tag[7]$_DFFE_PN0P_``
      - ``scan_lockup_0``
 
 Lockup latch instances
@@ -230,12 +230,13 @@ There are two rules for lockup latches, both applied by the scan stitch:
 
 A third rule keeps the reset synchronizers sound with scan_en held low, as in functional mode. A synchronizer's
 first stage may then feed nothing but its second stage. A following flop's scan input is closed by scan_en, but a
-lockup latch, an end latch or a scan output buffer is not. The stitch orders flops by location, and on the top's
-layout it placed the host reset synchronizer's second stage directly ahead of its first stage at the end of the host
-tree's part of scan_in[19], so that the first stage fed scan_lockup_0. The layout ECO finds every such pair and lets
-the two stages trade places on their chain, which adds no cell, and stops with an error where the second stage is
-not the flop just ahead of the first. A chain that would end on a first stage is already ended on another flop by
-the stitch.
+lockup latch, an end latch or a scan output buffer is not. The stitch orders flops by location, and on layout r024
+it placed the host reset synchronizer's second stage directly ahead of its first stage at the end of the host tree's
+part of scan_in[19], so that the first stage fed scan_lockup_0. The layout ECO finds every such pair and lets the two
+stages trade places on their chain, which adds no cell, and stops with an error where the second stage is not the
+flop just ahead of the first. It follows the first stage's output through the buffers that timing repair puts on it
+(run r029: one buffer fed both the core reset's second stage and the next flop's scan input, which needs no swap). A
+chain that would end on a first stage is already ended on another flop by the stitch.
 
 Without the end latch, scan_out[19] changed on the host tree's edge, about 2 ns ahead of the core tree's, and its
 output hold failed by 1.31 ns at the slow corner (run r013). With it, that output changes at the falling edge of g0, 50 ns after one

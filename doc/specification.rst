@@ -589,10 +589,12 @@ orientation the slice is drawn in). Their bus and clock pins therefore all sit o
 the spine. Under the south slices a 40 um strip (y 0 to 40 um) crosses the whole width, and between the north and
 south slice of each side lies a bay 270 um tall (y 965 to 1,235 um) that continues the spine to the block's edge.
 
-The slice height follows from its start utilization. At 925 um the slice's rows start 62.04% full (the plan's 62%; 61.997% before the rows moved one site in, run r019)
-and are 69.9% full after placement. The plan's slices were 1,065 um tall with 30 um channels between them; at that
-size a slice started about 52% full, and the descriptor queue and decoded-bit buffer had no place but the spine,
-where they closed the pin channels of a whole bank (design review L4, run r007). The south strip carries the clock
+The slice height follows from its start utilization. At 925 um the slice's rows start 61.7% full (the plan's 62%)
+and are 69.5% full after placement (run r027). The sign macros sit at y = 4.52 um, 0.84 um under the rows' origin, so
+that their top plus the 4 um halo stays under the row at 228.38 um; at the rows' origin that row was lost and the
+rows started 62.04% full (runs r019 to r026). The plan's slices were 1,065 um tall with 30 um channels between
+them; at that size a slice started about 52% full, and the descriptor queue and decoded-bit buffer had no place but
+the spine, where they closed the pin channels of a whole bank (design review L4, run r007). The south strip carries the clock
 trunk from the corner pin to the central region; clk_core must arrive at the block's south-west corner, and the top
 cannot route east-west over a slice. The trunk's length counts in the 5.1 ns insertion budget.
 
@@ -628,9 +630,19 @@ their own edge and a row's rail is centred on its edge, so the slice's rows star
 same 0.48 um grid) and the top's one row up (y = 3.78 um, on the same rail pattern). Before this, the slice's GDS
 reached 0.24 um west of its outline and the top's 0.22 um south of it (run r013).
 
+The top is placed timing-driven. The top's synthesis reads the slice's slow timing view, so a new slice layout gives
+the top a new netlist and a new placement, and with wire length alone one such draw spread the cone of the BIST's
+decoder flush over 1.2 mm of the spine (run r027, -1.55 ns after the ECO). The strips under the south slices carry
+the corner pins' wires, the clock trunk's approach and the south pins' routes, and placement blockages keep them free
+of cells east of the corner pins, since timing-driven placement filled them and the global route overflowed there
+(run r028). The shift clock buffers, on whose outputs the shift constraints define the group clocks, are kept out of
+the placer's buffer removal.
+
 The release's output stage is placed where the placer puts it, without a region. Its output buffer (the two entries
 and their read side, which alone take out_ready) lies in the east bay under the decoded-bit buffer and at the spine's
-east end, next to the out_* pins, and the floorplan check holds it there. Its record side lies further west in the
+east end, next to the out_* pins, and the floorplan check holds it there. After global placement, any of its
+registers that lies outside those boxes or within two rows of their edges is moved two rows inside (runs r029 to
+r033). Its record side lies further west in the
 spine, by the scheduler, and reaches the buffer through registers. Every region that held the whole stage, or its
 record side, in the bay and the spine's east end crowded the bay's mouth beyond what routing can fill (runs r018d to
 r018o).
@@ -648,7 +660,7 @@ Area
    * - slice SRAMs (2 x 512x16 two-port, 1 x 256x32)
      - 0.226 mm2
    * - slice cells
-     - 0.33 mm2 synthesized, 62.04% of the slice's rows at the floorplan and 69.94% placed with scan flops (runs r024 and r026)
+     - 0.33 mm2 synthesized, 61.7% of the slice's rows at the floorplan and 69.5% placed with scan flops (run r027)
    * - top level: central region, two bays and the south strip
      - 3.50 + 0.44 + 0.06 mm2
    * - top SRAMs (13 x 512x64, 1 x 64x64)

@@ -1,0 +1,144 @@
+r027 to r033: the slice's rows, and a top that closes by timing-driven placement
+===============================================================================
+
+The last miss of r026 was the slice's start utilization, 62.038% of its rows against the specification's 62%. Any
+fix changes the slice, so the slice's views change and both levels are laid out and signed off again. These runs are
+that re-layout. Each run is the full flow of both levels at six threads in one build folder, unless the table says
+otherwise.
+
+The slice's rows (r027)
+-----------------------
+
+The sign macros sat at y = 5.36 um, the rows' origin. Their top plus the 4 um halo came to 229.13 um, so the row at
+228.38 um was cut away over the whole width, and the first full row started at 232.16 um. The record macro's gap
+holds exactly its 34 rows, so nothing is gained there. Commit 5632ba4 moves the sign macros 0.84 um down (two
+horizontal track pitches, so that their pins keep their place on the tracks) to y = 4.52 um. Their top plus halo is
+then 228.29 um, and the row at 228.38 um is kept: 1,686 sites more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice, floorplan check and flow
+     - r026
+     - r027
+   * - start utilization
+     - 62.038%
+     - 61.7%
+   * - placed utilization
+     - 69.9%
+     - 69.5%
+   * - setup, hold slow, hold fast (flow's final extraction)
+     - latch paths at 0.000, +0.241, +0.069 ns
+     - latch paths at 0.000, +0.229, +0.042 ns
+   * - router violations
+     - 0
+     - 0
+
+The slice stayed the same in every later run (its ECO DEF has the same hash in r027 to r033).
+
+Why the top moved (r027)
+------------------------
+
+The top's synthesis reads the slice's slow timing view, so the new slice gave the top a new netlist, and with it a
+new placement. With wire-length placement the cone from the BIST's decoder flush (a one-cycle pulse from u_bist into
+most of the scheduler's next-state logic) was spread over 1.2 mm of the spine, crossing it east and west four times::
+
+    u_bist/flush$_DFF_PN0_ -> u_sched/next_column[2]$_DFFE_PP_   -4.552 ns at placement (ideal clocks)
+    u_banks/u_odd3/read_data[14]$_DFF_P_ -> u_slice3/post_in_data[74]   -1.554 ns after the ECO
+
+The placement stage's setup repair reached +0.457 ns in its own count and was then taken back whole ("timed in full,
+it ended worse than it began"). We tried it without buffer removal, without cell moves, without the SRAM hold margin,
+with hold repaired first and with fewer kinds of moves: it was taken back each time. It was taken back on r026 too,
+whose placement met setup before the repair. The global route's repair then reached -0.585 ns (total -44.6 ns), the
+detailed route -1.331 ns, and the ECO's repair was taken back again (-1.018 ns but a worse total).
+
+Timing-driven placement (r028 to r033)
+--------------------------------------
+
+r028 turned on timing-driven placement at the top only. The flush cone closed (+0.624 ns behind the placement
+repair, -0.125 ns at global route), but the global route overflowed::
+
+    [WARNING GRT-9012] 2% of the die asks for more than detailed routing can fill, up to 196% near (2433.6, 28.8) um
+    [WARNING GRT-1285] 1603 nets must cross the edge of the area from (0.0, 1375.2) to (2433.6, 2160.0) um, but at
+    these settings the router counts 1282 tracks across it
+
+The placer had put 1,525 cells (the AHB registers, release logic and repair buffers) into the 40 um strips under the
+south slices, which carry the corner pins' wires, the clock trunk's approach and the south pins' routes. The same
+run without register spreading gave exactly the same result, so spreading was not the cause. r029 keeps both strips
+free east of the corner pins with placement blockages ({40 0 810 40} and {2430 0 3240 40}), and the floorplan check
+counts cells in them (it fails on r028's placement with 839 and 656 instances). Its global route had no overflow and
+the crossing warning was gone.
+
+The ECO of r029 stopped: a repair buffer on the core reset synchronizer's first stage fed both the second stage and
+the next flop's scan input, and the first-stage rule of r026 took the buffer for a third load. The rule now follows
+loads through repair buffers (commit 7bb20f7). A first stage that feeds a closed scan input needs no swap, and
+sign-off's crossing check passed on r033 with this buffer in place.
+
+Three more findings came from the checks, each fixed at its cause:
+
+* r029: two registers of the release's output buffer lay outside the floorplan check's boxes (one 91 um west of the
+  spine's box). A region for them made detailed placement fail (DPL-0036), because a region keeps every other cell
+  out of the spine's east end. They are moved into the boxes after global placement instead (r030).
+* r030: timing-driven placement takes out buffers, and it took the five shift clock buffers on whose outputs the
+  shift constraints define the group clocks. Sign-off's crossing check then stopped reading the shift constraints
+  (STA-0374). These cells are now marked do-not-touch before placement (r031).
+* r031, r032: a register 0.6 um inside the bay's box, and then one pulled into the band of the decoded-bit buffer's
+  read registers, were legalized out of the box. Registers within two rows of a box's edge now move in as well, and
+  the bay's box stops under that band (r033).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup behind placement repair
+     - setup at global route
+     - final setup, hold slow, hold fast (ns)
+     - result
+   * - r027
+     - slice rows
+     - -2.629
+     - -0.585 (total -44.6)
+     - -1.554, +0.237, +0.071
+     - ECO repair taken back
+   * - r028
+     - timing-driven placement
+     - +0.624
+     - -0.125 (total -0.21)
+     - not routed
+     - global route overflow in the south-east strip
+   * - r029
+     - strips blocked, ECO loads through buffers
+     - +0.794
+     - +0.620
+     - +0.201, +0.243, +0.073
+     - two output registers outside their boxes
+   * - r030
+     - output registers moved into their boxes
+     - +0.740
+     - +0.278
+     - +0.127, +0.240, +0.072
+     - shift clock buffers lost
+   * - r031
+     - shift clock buffers kept
+     - +0.732
+     - -0.221 (total -0.45)
+     - +0.208, +0.244, +0.073
+     - one output register legalized out of its box
+   * - r032
+     - two-row margin in the boxes
+     - +0.392
+     - -0.056 (total -0.06)
+     - +0.143, +0.248, +0.073
+     - one output register legalized into the read band and out of its box
+   * - r033
+     - bay box under the read band
+     - +0.677
+     - -0.190 (total -0.87)
+     - +0.211, +0.238, +0.069
+     - flow, router and floorplan checks pass; crossings passes (sign-off, --only)
+
+Each of r029 to r033 draws a new placement, and each closed setup and hold after the ECO with every router call
+ending clean, so the top no longer depends on a lucky draw as r026 did. The placement repair is still taken back in
+every one of them, which we have not explained. The r033 layout was then built again by a clean ``make signoff``,
+recorded below.
