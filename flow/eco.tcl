@@ -30,6 +30,38 @@ proc read_extracted {name} {
 read_extracted eco_before
 report_corner_slacks $repair_corners
 
+# Capture mode bounds the trees of the resets and of scan_en, which the functional constraints hold still (the
+# slice's reset port must reach every reset pin within 3 ns), so the routed layout is timed and repaired under the
+# capture constraints as well. Run r033 missed that bound in the slice by 0.102 ns here and by 0.135 ns in
+# sign-off, so capture keeps the same setup margin as the functional repair.
+proc capture_constraints {} {
+    unset_case_analysis [get_ports $::scan_enable]
+    read_sdc constraints/$::level/capture.sdc
+    set_propagated_clock [all_clocks]
+}
+
+proc functional_constraints {} {
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+proc capture_setup {} {
+    capture_constraints
+    set slack [tcl::mathfunc::min {*}[lmap corner $::repair_corners {worst_slack -max -scene $corner}]]
+    functional_constraints
+    puts [format "eco: capture setup %.3f ns" $slack]
+    return $slack
+}
+
+proc repair_capture {margin} {
+    if {[capture_setup] < $margin} {
+        capture_constraints
+        repair_timing -setup -setup_margin $margin -skip_last_gasp
+        functional_constraints
+        capture_setup
+    }
+}
+
 # Inputs that a net reaches, through the buffers that repairs put on it. A buffer that drives a port counts as a
 # load itself.
 proc net_loads {net} {
@@ -116,6 +148,12 @@ foreach corner $repair_corners {
     }
 }
 # A level with blocks always goes on, for the delay cells at the blocks' scan inputs
+if {![info exists eco_setup_extra]} {
+    set eco_setup_extra 0.0
+}
+if {[capture_setup] < $setup_margin + $eco_setup_extra} {
+    set met 0
+}
 if {$met && ![llength $blocks] && ![llength $first_stage_swaps]} {
     puts "eco: setup and hold met at every corner, layout unchanged"
     save_stage 11_eco
@@ -328,15 +366,13 @@ puts "eco: $delayed scan input ports behind delay cells"
 puts "eco: [buffer_ports_one_by_one] more port buffers"
 
 # Sign-off's extraction can read the worst paths slower than this one, so setup keeps the level's extra margin
-if {![info exists eco_setup_extra]} {
-    set eco_setup_extra 0.0
-}
 # Sign-off's extraction read SRAM input slews up to 21% above this one (runs r010 and r012), so the design repair
 # keeps a margin on every slew limit. It runs again after each hold repair, because a hold cell can be left
 # driving a long wire (a buf_1 with 400 um to a sign macro's address pin in r012).
 repair_design -slew_margin $eco_slew_margin
 puts "eco: [buffer_ports_one_by_one] more port buffers after the design repair"
 repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_extra}] -skip_last_gasp
+repair_capture [expr {$setup_margin + $eco_setup_extra}]
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $eco_slew_margin
 report_corner_slacks $repair_corners
@@ -350,12 +386,14 @@ route_changes $before [net_terminals]
 if {![info exists eco_rounds]} {
     set eco_rounds 3
 }
-for {set round 2} {$round <= $eco_rounds && [worst_setup] < $setup_margin + $eco_setup_extra} {incr round} {
+for {set round 2} {$round <= $eco_rounds && ([worst_setup] < $setup_margin + $eco_setup_extra ||
+        [capture_setup] < $setup_margin + $eco_setup_extra)} {incr round} {
     puts "eco: round $round"
     remove_fillers
     global_route -start_incremental
     set before [net_terminals]
     repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_extra}] -skip_last_gasp
+    repair_capture [expr {$setup_margin + $eco_setup_extra}]
     repair_timing -hold -hold_margin $hold_margin
     repair_design -slew_margin $eco_slew_margin
     report_corner_slacks $repair_corners
