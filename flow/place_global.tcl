@@ -185,10 +185,20 @@ dict for {cell place} $band_of {
 }
 puts "place: $moved registers moved level with their pins"
 
-# Units held in boxes. A cell that the placer left outside its unit's boxes, or within two rows of their edges,
-# moves to the nearest place two rows inside one of them, so that legalization keeps it there (run r031: a register
-# 0.6 um inside the bay's box was legalized out of it). A region would keep every other cell out of the boxes.
-set margin [dbu 7.56]
+# Units held in boxes. A cell that the placer left outside its unit's boxes, or within four rows of their edges,
+# moves inside one of them, as far past the margin as it lay before it, so that the moved cells keep their spread
+# and legalization keeps them inside (runs r031 to r034: cells moved onto one line were legalized out again).
+proc pull_inside {value low high} {
+    if {$value < $low} {
+        return [expr {min(2 * $low - $value, $high)}]
+    }
+    if {$value > $high} {
+        return [expr {max(2 * $high - $value, $low)}]
+    }
+    return $value
+}
+
+set margin [dbu 15.12]
 foreach unit $unit_boxes {
     lassign $unit pattern boxes
     set moved 0
@@ -202,19 +212,14 @@ foreach unit $unit_boxes {
         set best {}
         foreach region $boxes {
             lassign [lmap value $region {dbu $value}] x1 y1 x2 y2
-            if {[$box xMin] >= $x1 + $margin && [$box xMax] <= $x2 - $margin && [$box yMin] >= $y1 + $margin &&
-                    [$box yMax] <= $y2 - $margin} {
-                set best {}
-                break
-            }
-            set x [expr {min(max([$box xMin], $x1 + $margin), $x2 - $width - $margin)}]
-            set y [expr {min(max([$box yMin], $y1 + $margin), $y2 - $height - $margin)}]
+            set x [pull_inside [$box xMin] [expr {$x1 + $margin}] [expr {$x2 - $width - $margin}]]
+            set y [pull_inside [$box yMin] [expr {$y1 + $margin}] [expr {$y2 - $height - $margin}]]
             set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
             if {$best eq {} || $distance < [lindex $best 0]} {
                 set best [list $distance $x $y]
             }
         }
-        if {$best ne {}} {
+        if {[lindex $best 0] > 0} {
             $inst setLocation [lindex $best 1] [lindex $best 2]
             incr moved
         }
