@@ -132,64 +132,64 @@ Lengths count scan flops, which is the number of shift cycles from scan input to
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_banks/u_even0/bist_addr_q[2]$_DFF_PN0_``
-     - ``u_banks/g_port[0].data[56]$_DFFE_PP_``
+     - ``u_bist/fail_vector[15]$_DFFE_PN0P_``
+     - ``u_release/u_output/record_valid[0]$_DFFE_PN0P_``
      - none
    * - scan_in[13]
      - scan_out[13]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_banks/g_port[1].data[39]$_DFFE_PP_``
-     - ``u_ingest/in_data[29]$_DFFE_PP_``
+     - ``u_release/u_output/record_valid[1]$_DFFE_PN0P_``
+     - ``u_ingest/meta_tag[4]$_DFFE_PP_``
      - none
    * - scan_in[14]
      - scan_out[14]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_release/u_bursts/burst_last_info[1][11]$_DFFE_PP_``
-     - ``u_banks/u_odd0/bist_addr_q[7]$_DFF_PN0_``
+     - ``u_ingest/meta_info_length[5]$_DFFE_PP_``
+     - ``u_banks/port_address[7][3]$_DFFE_PP_``
      - none
    * - scan_in[15]
      - scan_out[15]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_banks/capture[40]$_DFFE_PP_``
-     - ``u_banks/u_odd1/bist_addr_q[7]$_DFF_PN0_``
+     - ``u_ingest/u_ring/slot[0][12][5]$_DFFE_PP_``
+     - ``u_banks/port_address[7][7]$_DFFE_PP_``
      - none
    * - scan_in[16]
      - scan_out[16]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_banks/capture[192]$_DFFE_PP_``
-     - ``u_release/u_output/window_bits[108]$_DFFE_PP_``
+     - ``u_ingest/write_half$_DFFE_PP_``
+     - ``u_sched/u_queue/entries[23][15]$_DFFE_PP_``
      - none
    * - scan_in[17]
      - scan_out[17]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_release/u_output/window_bits[96]$_DFFE_PP_``
-     - ``u_banks/u_odd5/read_data[56]$_DFF_P_``
+     - ``u_sched/u_queue/entries[23][12]$_DFFE_PP_``
+     - ``u_banks/port_address[10][7]$_DFFE_PP_``
      - none
    * - scan_in[18]
      - scan_out[18]
      - g0, shift_clk_g0
      - top (core)
      - 732
-     - ``u_release/u_output/beat_tag[3]$_DFFE_PN0P_``
-     - ``u_banks/u_odd5/read_data[57]$_DFF_P_``
+     - ``u_release/u_output/record_length[0][1]$_DFFE_PP_``
+     - ``u_sched/u_queue/entries[14][16]$_DFFE_PP_``
      - none
    * - scan_in[19]
      - scan_out[19]
      - g0, shift_clk_g0
      - top (core, host)
      - 728
-     - ``u_regs/u_host/bist_fail_copy[8]$_DFFE_PN0P_``
-     - ``u_release/u_output/beat_tag[7]$_DFFE_PN0P_``
+     - ``u_regs/u_host/codewords_copy[27]$_DFFE_PN0P_``
+     - ``u_banks/capture[359]$_DFFE_PP_``
      - ``scan_lockup_0``
 
 Lockup latch instances
