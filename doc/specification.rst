@@ -641,8 +641,8 @@ the placer's buffer removal.
 The release's output stage is placed where the placer puts it, without a region. Its output buffer (the two entries
 and their read side, which alone take out_ready) lies in the east bay under the decoded-bit buffer and at the spine's
 east end, next to the out_* pins, and the floorplan check holds it there. After global placement, any of its
-registers that lies outside those boxes or within two rows of their edges is moved two rows inside (runs r029 to
-r033). Its record side lies further west in the
+registers that lies outside those boxes or within four rows of their edges moves inside, as far past that margin as
+it lay before, so that legalization keeps the moved registers inside (runs r029 to r035). Its record side lies further west in the
 spine, by the scheduler, and reaches the buffer through registers. Every region that held the whole stage, or its
 record side, in the bay and the spine's east end crowded the bay's mouth beyond what routing can fill (runs r018d to
 r018o).

@@ -470,6 +470,126 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - none
      - 0
      - same GDS again; the target fails on the listed start utilization alone
+   * - r027
+     - 5632ba4
+     - cn_slice
+     - routed, ECO unchanged; start utilization 61.7%
+     - 0.000 (latch paths)
+     - 0
+     - +0.229 slow, +0.042 fast
+     - none
+     - 0
+     - sign macros 0.84 um lower; see r027-relayout.rst
+   * - r027
+     - 5632ba4
+     - ldpc_dec
+     - routed, ECO repair taken back
+     - -1.554
+     - -504
+     - +0.237 slow, +0.071 fast
+     - none at global route (158% at worst)
+     - 0
+     - new netlist from the slice's new view; see record
+   * - r028
+     - 5632ba4 + timing-driven placement
+     - ldpc_dec
+     - global route overflowed, no detailed routing
+     - -0.125
+     - -0.21
+     - +0.025 slow, -0.008 fast
+     - 196% at worst, 514 gcell edges short
+     - not routed
+     - 1,525 cells in the strips under the south slices
+   * - r029
+     - 7bb20f7 + strip blockages
+     - ldpc_dec
+     - routed, ECO clean; floorplan check failed
+     - +0.201
+     - 0
+     - +0.243 slow, +0.073 fast
+     - none
+     - 0
+     - two output buffer registers outside their boxes
+   * - r030a
+     - r029 + region for the output buffer
+     - ldpc_dec
+     - detailed placement failed (DPL-0036)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - the region kept other cells out of the spine's east end
+   * - r030
+     - 2508359
+     - ldpc_dec
+     - routed, ECO clean; flow checks pass
+     - +0.127
+     - 0
+     - +0.240 slow, +0.072 fast
+     - none (133% at worst)
+     - 0
+     - shift clock buffers taken out by placement
+   * - r031
+     - 2508359 + kept cells
+     - ldpc_dec
+     - routed, ECO clean; floorplan check failed
+     - +0.208
+     - 0
+     - +0.244 slow, +0.073 fast
+     - none
+     - 0
+     - one output register legalized out of its box
+   * - r032
+     - r031 + two-row margin
+     - ldpc_dec
+     - routed, ECO clean; floorplan check failed
+     - +0.143
+     - 0
+     - +0.248 slow, +0.073 fast
+     - none
+     - 0
+     - one output register legalized out of its box
+   * - r033
+     - 86f89b0
+     - ldpc_dec
+     - routed, ECO clean; flow checks pass; crossings passes (--only run)
+     - +0.211
+     - 0
+     - +0.238 slow, +0.069 fast
+     - none
+     - 0
+     - top design area 5,861,243 um2 with macros and slices
+   * - r033
+     - 7ae3db3
+     - both
+     - clean make signoff: same layout as r033; slice SIGNOFF FAIL on capture recovery, stopped in the top's sign-off
+     - -0.135 (slice, capture recovery)
+     - -1.068
+     - +0.037 (slice)
+     - none
+     - 0
+     - see r027-relayout.rst
+   * - r034
+     - 9beeeb3 without 7a571d1
+     - both
+     - routed, ECO clean; top floorplan check failed
+     - +0.228 (top), slice latch paths 0.000
+     - 0
+     - +0.238 slow, +0.072 fast (top)
+     - none
+     - 0
+     - slice recovery +0.08 ns in the flow; four output registers outside their box
+   * - r035
+     - 1f68c6d
+     - ldpc_dec
+     - routed, ECO clean; flow checks pass; crossings passes (--only run)
+     - +0.203
+     - 0
+     - +0.245 slow, +0.074 fast
+     - none
+     - 0
+     - slice as r034; its sign-off slack check passes (75 items)
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -483,6 +603,6 @@ Records: r001-first-placement.rst, r003-placement-repair.rst, r004-first-full-pa
 (with r006), r007-spine-congestion.rst (with the experiments r007a to r007j), r008-bays.rst,
 r009-test-modes-and-ports.rst (with r009a to r009c and r010), r011-bench-speed-and-relayout.rst (r011 to r017),
 grid-redesign.rst (grid A to C and S), r018-closure-trials.rst (r018a to r018o), r019-closure.rst (r019 to r025),
-r026-release.rst (r026 and the clean sign-off runs).
+r026-release.rst (r026 and the clean sign-off runs), r027-relayout.rst (r027 to r035 and the clean sign-off run).
 Sign-off excerpts: r005-signoff-excerpt.txt, r008-signoff-excerpt.txt, r010-signoff-excerpt.txt,
 r013-signoff-excerpt.txt, r024-signoff-excerpt.txt, r026-signoff-excerpt.txt.

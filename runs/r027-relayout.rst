@@ -77,8 +77,8 @@ sign-off's crossing check passed on r033 with this buffer in place.
 Three more findings came from the checks, each fixed at its cause:
 
 * r029: two registers of the release's output buffer lay outside the floorplan check's boxes (one 91 um west of the
-  spine's box). A region for them made detailed placement fail (DPL-0036), because a region keeps every other cell
-  out of the spine's east end. They are moved into the boxes after global placement instead (r030).
+  spine's box). A region for them made detailed placement fail (DPL-0036, run r030a), because a region keeps every
+  other cell out of the spine's east end. They are moved into the boxes after global placement instead (r030).
 * r030: timing-driven placement takes out buffers, and it took the five shift clock buffers on whose outputs the
   shift constraints define the group clocks. Sign-off's crossing check then stopped reading the shift constraints
   (STA-0374). These cells are now marked do-not-touch before placement (r031).
@@ -140,5 +140,52 @@ Three more findings came from the checks, each fixed at its cause:
 
 Each of r029 to r033 draws a new placement, and each closed setup and hold after the ECO with every router call
 ending clean, so the top no longer depends on a lucky draw as r026 did. The placement repair is still taken back in
-every one of them, which we have not explained. The r033 layout was then built again by a clean ``make signoff``,
-recorded below.
+every one of them, which we have not explained.
+
+The slice's capture recovery (clean run of 7ae3db3, r034, r035)
+---------------------------------------------------------------
+
+A clean ``make signoff`` of commit 7ae3db3, whose flow inputs are those of r033, rebuilt both levels and failed the
+slice's sign-off in both workloads, 28 items passed and slack failed (an earlier clean run of 86f89b0, stopped after
+its global route, had given r033's top netlist and global route exactly)::
+
+    fail recovery/capture/slow_1p08V_125C: -0.13538 ns (at least 0), rst_n to
+    u_record/u_sram/bist_addr_q[2]$_DFF_PN0_/RESET_B; 8 of 233 endpoints miss, by 1.068 ns in all
+
+Capture bounds the slice's reset tree (3 ns from rst_n to every reset pin). The path ran through a chain of buf_16
+load buffers with two buf_1 among them at 0.38 and 0.40 ns of slew. The placement stage repairs capture setup once,
+on estimated wires, but the ECO timed only the functional constraints, which hold the reset tree still, and left the
+slice as it was. r026's slice (r019's) had passed the same bound. We stopped the clean run during the top's sign-off.
+
+The ECO now also reads the capture constraints, goes on when their setup slack is under its margin, and repairs
+setup under them in each round (commit 9beeeb3). On the slice (r034) the flow's extraction read the miss at
+-0.102 ns before the ECO and +0.08 ns after it; sign-off's slack check on r034 passed all 75 items, with hold
++0.046 ns. The slice's hold after the ECO is +0.267 ns slow and +0.055 ns fast.
+
+The new slice gave the top a new netlist again. In r034, 36 registers of the output buffer that had been moved onto
+one line two rows inside the spine's box were legalized back out of it (4 outside). Each register now moves as far
+inside a four-row margin as it lay outside, so the moved registers keep their spread (commit 7a571d1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup behind placement repair
+     - setup at global route
+     - final setup, hold slow, hold fast (ns)
+     - result
+   * - r034
+     - slice ECO under capture; top redrawn
+     - +0.868
+     - +0.320
+     - +0.228, +0.238, +0.072
+     - four output registers legalized out of their box
+   * - r035
+     - registers moved in by reflection
+     - +0.744
+     - +0.315
+     - +0.203, +0.245, +0.074
+     - flow, router and floorplan checks pass; crossings passes (sign-off, --only); capture +0.203
+
+The r035 layout was then built again by a clean ``make signoff``, recorded below.
