@@ -363,6 +363,28 @@ if {[info exists port_scan_in_delay_cells] && $port_scan_in_delay_cells > 0} {
     }
 }
 puts "eco: $delayed scan input ports behind delay cells"
+
+# Static test inputs of the blocks take a buffer beside the block's pin, so that their long wire ends on a cell's
+# gate, next to the repair's diodes, and not on the block's pin, whose small gate sign-off counts at every layer
+# (clean run of commit 1f68c6d: u_slice1/test_mode at 200.98 against 200 on Metal4, diodes beside it)
+if {![info exists block_input_buffers]} {
+    set block_input_buffers {}
+}
+set buffered 0
+foreach inst [[block_of] getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $block_input_buffers || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        insert_buffer -load_pins [get_pins [iterm_path $iterm]] -buffer_cell $buffer_cell -buffer_name block_input \
+            -net_name block_input
+        incr buffered
+    }
+}
+puts "eco: $buffered block inputs behind buffers"
 puts "eco: [buffer_ports_one_by_one] more port buffers"
 
 # Sign-off's extraction can read the worst paths slower than this one, so setup keeps the level's extra margin

@@ -187,6 +187,8 @@ set block_scan_in_delay_cells 4
 set port_scan_in_delay_cells 1
 # Setup margin added in the ECO on the routed layout: sign-off's extraction read the worst path 0.125 ns slower
 set eco_setup_extra 0.15
+# Block inputs that the ECO buffers beside the block's pin
+set block_input_buffers {test_mode}
 
 # Routing
 # Metal2 carries most pin access, so it keeps the most room free at global route
