@@ -590,6 +590,26 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - none
      - 0
      - slice as r034; its sign-off slack check passes (75 items)
+   * - r035
+     - 1f68c6d
+     - both
+     - clean make signoff: SIGNOFF PASS for cn_slice in both workloads, FAIL for ldpc_dec on antenna alone (29 items passed in each workload); own checks, hand-off views and IR maps pass
+     - +0.210 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - none
+     - 0
+     - same DEF as r035 at both levels; see r027-relayout.rst
+   * - r036
+     - b224f3a
+     - ldpc_dec
+     - routed, ECO clean; sign-off antenna passes (--only run)
+     - +0.204
+     - 0
+     - +0.245 slow, +0.074 fast
+     - none
+     - 0
+     - r035 with a buffer beside each slice's test_mode pin
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every

@@ -188,4 +188,24 @@ inside a four-row margin as it lay outside, so the moved registers keep their sp
      - +0.203, +0.245, +0.074
      - flow, router and floorplan checks pass; crossings passes (sign-off, --only); capture +0.203
 
-The r035 layout was then built again by a clean ``make signoff``, recorded below.
+Clean make signoff of commit 1f68c6d (r035) and the antenna fix (r036)
+----------------------------------------------------------------------
+
+``make signoff`` from a fresh clone of commit 1f68c6d rebuilt r035 exactly (the same top and slice DEF). The slice
+passed the sign-off command in both workloads (29 items each; setup met with the latch paths at 0, hold +0.046 ns,
+recovery in capture met). The top passed 29 items in each workload and failed one, the same in both::
+
+    fail nets: 1 nets break an antenna rule: net1877 on Metal4 at u_slice1/test_mode (ratio 200.98, at most 200.00)
+
+The test_mode net runs from the capture controller to the two west slices' pins, about 200 um of it on Metal4, and
+sign-off counts that wire against the slice pin's gate of 0.2132 um2 from the slice's abstract, with the required
+ratio left at 200 although two diodes of the flow's block antenna step sat beside the pin. The flow's own antenna
+check reads the pin's gate as reached on Metal5 and found nothing, so the flow could not see the miss. The top's
+other figures in that run: setup +0.210 ns, hold +0.062 ns, functional power 178.79 mW and shift 20.72 mW, IR 1.07%
+at the worse rail.
+
+The ECO now puts a buffer beside each slice's test_mode pin (commit b224f3a), so the long wire ends on a standard
+cell's input next to the diodes and the slice pin's own wire is a few microns. Run r036 is r035 up to detailed
+routing with that ECO: sign-off's antenna check passed (--only run), setup +0.204 ns, hold +0.245 ns slow and
++0.074 ns fast, routing clean, chain tables unchanged. r036 was then built by a clean ``make signoff``, recorded
+below.
