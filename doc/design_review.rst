@@ -81,7 +81,8 @@ First review
        r024: SRAM clock pins 0.51 ns ahead, hold cells 1.31% of the top's cell area and 0.22% of the slice's, and
        skew over both levels 0.730 ns against 0.8 ns, once the ECO sizes each slice's clock cell on the routed
        wires (skew 0.906 ns on r013, 1.010 ns on r019 before that step). Run r026: the same hold shares, skew
-       0.723 ns at the slow corner and 0.285 ns at the fast corner.
+       0.723 ns at the slow corner and 0.285 ns at the fast corner. Run r036: hold cells 0.84% of the top's cell
+       area and 0.32% of the slice's, skew 0.674 ns slow and 0.276 ns fast.
    * - R11
      - Tap landings over the slices would put top-level Metal5 inside a slice.
      - medium
@@ -96,7 +97,9 @@ First review
        against the top's share of 1.0%, 1.2% since RTL freeze, so five taps a net on the present grid do not hold it
        yet; shift workload 0.18% VDD and 0.27% VSS (run r013). With the straps beside the slices and the taps at
        their ends (layouts r024 and r026): top 0.96% VDD and 1.11% VSS functional, 0.10% and 0.13% shift; both
-       levels together 1.77% at 1.25 times the functional load, against 2%.
+       levels together 1.77% at 1.25 times the functional load, against 2%. Layout r036: top 0.96% VDD, 1.07%
+       VSS functional, 0.13% VDD, 0.18% VSS shift; both levels 1.55% VDD, 1.71% VSS functional; 0.22% and 0.28%
+       shift.
 
 Second review
 -------------
@@ -220,7 +223,8 @@ Reset cases
 Each case that the requirements name for the resets was run on the RTL and on the routed netlists of layout r013
 (make reset-rtl reset-netlist CHECK_INPUTS=routed SCAN_STAGE=final, at commit ed8c641), and again, after the fix
 below, on the RTL and the routed netlists of layout r024, where every case passed, and once more in the clean
-``make signoff`` of commit c5a5f3d on layout r026, where every case passed too. The runs are cases of the
+``make signoff`` of commit c5a5f3d on layout r026, and of commit b224f3a on layout r036, where every case passed
+too. The runs are cases of the
 reset cases bench (tests/reset), whose logs go to build/reset/cases_rtl_CASE.log and
 build/reset/cases_netlist_final_CASE.log. Before it, the bench run resets covered the mid-traffic cases and a sweep of
 the core and AHB resets in hclk steps on the RTL only; no run reached a random start state, the netlist, the TAP's

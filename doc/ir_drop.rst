@@ -30,7 +30,7 @@ The current of a tap is the sum of the currents in the grid segments that leave 
 segments of the current file with one end on a TopMetal1 node inside the shape and the other end outside it. The
 file gives magnitudes only. The taps are the net's only sources, though, so each of these segments carries current
 out of the tap on VDD and into it on VSS, and the magnitudes add. The five taps of a net add up to the run's power
-over 1.2 V (150.0 mA in the functional workload, 16.9 mA in shift), and the script stops if they differ from it by
+over 1.2 V (149.0 mA in the functional workload, 17.3 mA in shift), and the script stops if they differ from it by
 more than 1%.
 
 For the drop over both levels we add the top's worst drop and the slice's worst drop on the same rail. This bounds
@@ -42,7 +42,7 @@ Functional workload
 -------------------
 
 The functional workload is four back-to-back long codewords decoded at eight iterations (bench run workload, seed
-1), which is the full load of the requirement. At 180 mW it is the heavier workload, so its sums at 1.25 times the
+1), which is the full load of the requirement. At 179 mW it is the heavier workload, so its sums at 1.25 times the
 load are the ones that the limit applies to.
 
 .. list-table:: Power, functional workload
@@ -51,17 +51,17 @@ load are the ones that the limit applies to.
    * - level
      - power (mW)
    * - top level alone
-     - 102.78
+     - 96.55
    * - u_slice0 (north-west)
-     - 20.37
+     - 20.56
    * - u_slice1 (south-west)
-     - 20.37
+     - 20.56
    * - u_slice2 (north-east)
-     - 20.37
+     - 20.56
    * - u_slice3 (south-east)
-     - 20.37
+     - 20.56
    * - total
-     - 184.26
+     - 178.78
 
 .. list-table:: Tap currents, functional workload
    :header-rows: 1
@@ -74,62 +74,62 @@ load are the ones that the limit applies to.
    * - VDD
      - south
      - 836
-     - 36.99
+     - 35.92
      - 24
    * - VDD
      - south
      - 1660
-     - 24.42
+     - 23.27
      - 16
    * - VDD
      - south
      - 2392
-     - 34.53
-     - 22
+     - 33.62
+     - 23
    * - VDD
      - north
      - 836
-     - 30.29
+     - 29.54
      - 20
    * - VDD
      - north
      - 2392
-     - 27.31
+     - 26.64
      - 18
    * - VDD
      - all
      -
-     - 153.55
+     - 148.99
      - 100
    * - VSS
      - south
      - 819
-     - 37.16
+     - 35.77
      - 24
    * - VSS
      - south
      - 2421
-     - 35.12
+     - 34.20
      - 23
    * - VSS
      - north
      - 819
-     - 32.89
+     - 32.01
      - 21
    * - VSS
      - north
      - 1610
-     - 10.88
+     - 10.91
      - 7
    * - VSS
      - north
      - 2421
-     - 37.50
+     - 36.08
      - 24
    * - VSS
      - all
      -
-     - 153.55
+     - 148.97
      - 100
 
 .. list-table:: Worst static drop, functional workload
@@ -145,32 +145,32 @@ load are the ones that the limit applies to.
      - worst node (um)
    * - ldpc_dec
      - VDD
-     - 11.51
+     - 11.52
      - 0.96
      - 1.2
      - met
-     - (2086, 1637) 4 um from u_banks/u_odd4/g_512x64.u_macro, 602 um from the nearest VDD tap
+     - (2086, 2053) 4 um from u_banks/u_odd4/g_512x64.u_macro, 323 um from the nearest VDD tap
    * - ldpc_dec
      - VSS
-     - 13.34
-     - 1.11
+     - 12.81
+     - 1.07
      - 1.2
      - met
-     - (1665, 348) 24 um from u_banks/u_even3/g_512x64.u_macro, 830 um from the nearest VSS tap
+     - (1026, 2003) 5 um from u_banks/u_odd0/g_512x64.u_macro, 257 um from the nearest VSS tap
    * - cn_slice
      - VDD
-     - 3.32
+     - 3.38
      - 0.28
      - 0.4
      - met
-     - (806, 788) at the far edge, 806 um from the fed (west) edge
+     - (663, 788) 663 um from the fed (west) edge
    * - cn_slice
      - VSS
-     - 3.64
+     - 3.61
      - 0.30
      - 0.4
      - met
-     - (740, 913) 740 um from the fed (west) edge
+     - (701, 913) 701 um from the fed (west) edge
 
 .. list-table:: Both levels, functional workload (the heavier load)
    :header-rows: 1
@@ -186,26 +186,26 @@ load are the ones that the limit applies to.
      - 0.96
      - 0.28
      - 1.24
-     - 1.54
+     - 1.55
      - 2
      - met
    * - VSS
-     - 1.11
+     - 1.07
      - 0.30
-     - 1.42
-     - 1.77
+     - 1.37
+     - 1.71
      - 2
      - met
 
 The top level meets its 1.2% share on both rails, and the sums at 1.25 times the load stay under the 2% limit, at
-1.54% on VDD and 1.77% on VSS. Each slice is fed from the taps at its own corner through the TopMetal1 straps beside
-the slices' inner edges, so the worst nodes of the top now lie in the central region, between the middle banks.
+1.55% on VDD and 1.71% on VSS. Each slice is fed from the taps at its own corner through the TopMetal1 straps beside
+the slices' inner edges, so the worst nodes of the top now lie in the central region, beside the odd bank's macros.
 
 .. figure:: images/ldpc_dec_ir_func.png
    :width: 640
 
    Static drop of the top level in the functional workload, VDD above and VSS below, from the sign-off run of layout
-   r026. Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the
+   r036. Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the
    run's voltage files.
 
 Shift workload
@@ -220,17 +220,17 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
    * - level
      - power (mW)
    * - top level alone
-     - 8.02
+     - 7.29
    * - u_slice0 (north-west)
-     - 3.31
+     - 3.36
    * - u_slice1 (south-west)
-     - 3.31
+     - 3.36
    * - u_slice2 (north-east)
-     - 3.31
+     - 3.36
    * - u_slice3 (south-east)
-     - 3.31
+     - 3.36
    * - total
-     - 21.25
+     - 20.72
 
 .. list-table:: Tap currents, shift workload
    :header-rows: 1
@@ -243,62 +243,62 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
    * - VDD
      - south
      - 836
-     - 4.46
+     - 4.38
      - 25
    * - VDD
      - south
      - 1660
-     - 2.20
+     - 2.03
      - 12
    * - VDD
      - south
      - 2392
-     - 3.94
+     - 3.84
      - 22
    * - VDD
      - north
      - 836
-     - 3.78
-     - 21
+     - 3.74
+     - 22
    * - VDD
      - north
      - 2392
-     - 3.34
+     - 3.28
      - 19
    * - VDD
      - all
      -
-     - 17.71
+     - 17.27
      - 100
    * - VSS
      - south
      - 819
-     - 4.45
+     - 4.36
      - 25
    * - VSS
      - south
      - 2421
-     - 3.96
+     - 3.86
      - 22
    * - VSS
      - north
      - 819
-     - 4.08
+     - 4.03
      - 23
    * - VSS
      - north
      - 1610
-     - 0.94
+     - 0.87
      - 5
    * - VSS
      - north
      - 2421
-     - 4.28
+     - 4.15
      - 24
    * - VSS
      - all
      -
-     - 17.71
+     - 17.27
      - 100
 
 .. list-table:: Worst static drop, shift workload
@@ -314,32 +314,32 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
      - worst node (um)
    * - ldpc_dec
      - VDD
-     - 1.25
-     - 0.10
-     - 1.2
-     - met
-     - (1135, 533) 24 um from u_banks/u_even1/g_512x64.u_macro, 607 um from the nearest VDD tap
-   * - ldpc_dec
-     - VSS
-     - 1.54
+     - 1.51
      - 0.13
      - 1.2
      - met
-     - (822, 847) 12 um east of u_slice1 (south-west slice), 842 um from the nearest VSS tap
+     - (1135, 677) 24 um from u_banks/u_even1/g_512x64.u_macro, 735 um from the nearest VDD tap
+   * - ldpc_dec
+     - VSS
+     - 2.13
+     - 0.18
+     - 1.2
+     - met
+     - (1026, 318) 5 um from u_banks/u_even0/g_512x64.u_macro, 375 um from the nearest VSS tap
    * - cn_slice
      - VDD
-     - 0.52
-     - 0.04
+     - 0.55
+     - 0.05
      - 0.4
      - met
-     - (733, 637) 733 um from the fed (west) edge
+     - (803, 622) at the far edge, 803 um from the fed (west) edge
    * - cn_slice
      - VSS
      - 0.58
      - 0.05
      - 0.4
      - met
-     - (395, 602) 395 um from the fed (west) edge
+     - (631, 617) 631 um from the fed (west) edge
 
 .. list-table:: Both levels, shift workload
    :header-rows: 1
@@ -352,17 +352,17 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
      - limit (%)
      - result
    * - VDD
-     - 0.10
-     - 0.04
-     - 0.15
-     - 0.18
+     - 0.13
+     - 0.05
+     - 0.17
+     - 0.22
      - 2
      - met
    * - VSS
-     - 0.13
-     - 0.05
      - 0.18
-     - 0.22
+     - 0.05
+     - 0.23
+     - 0.28
      - 2
      - met
 
@@ -371,7 +371,7 @@ Both levels meet their shares, and the sums at 1.25 times the shift load are far
 .. figure:: images/ldpc_dec_ir_shift.png
    :width: 640
 
-   Static drop of the top level in the shift workload, VDD above and VSS below, from the sign-off run of layout r026.
+   Static drop of the top level in the shift workload, VDD above and VSS below, from the sign-off run of layout r036.
    Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the run's
    voltage files.
 
@@ -381,7 +381,7 @@ History
 On layout r013 the top's functional drop was 1.33% on VDD and 1.66% on VSS, over its share, and with the slice the
 rails reached 2.02% and 2.45% at 1.25 times the load. Its worst nodes were the slices' supply pins on their inner
 edges, which drew their current through a few Metal5 stripes from taps up to 500 um away. The grid was redesigned
-(the specification's section Power gives the derivation), and the figures above are those of layout r026.
+(the specification's section Power gives the derivation), and the figures above are those of layout r036.
 
 Left out
 --------
@@ -404,5 +404,4 @@ build/ir/ir_tables.rst. FOLDER is build/signoff by default, where ``make signoff
 signoff-NAME gives the run's name by itself. The shares come from the levels' limit files in signoff/. The target
 fails when a folder or file is missing or cannot be read. It also fails when a rail's sum at 1.25 times the load is
 over 2%, unless signoff/pending lists that miss under the key ir_levels. The tables above are its output for the
-sign-off runs of layout r026 from the clean ``make signoff`` of commit c5a5f3d (the slice in them is r019's, which
-r026 keeps), with the run's two PNG files.
+sign-off runs of layout r036 from the clean ``make signoff`` of commit b224f3a, with the run's two PNG files.

@@ -1,8 +1,8 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of Tobago-LDPC is the block as it stands at the commit that the README's status names, laid out as run
-r026. It is the hand-off to the node chip's integration: the RTL and its testbench, the reference model, the
+Release 1.1 of Tobago-LDPC is the block as it stands at the commit that the README's status names, laid out as run
+r036. It is the hand-off to the node chip's integration: the RTL and its testbench, the reference model, the
 constraints of every mode, the layout flow that rebuilds both levels from a clean checkout, and the documents in
 doc/.
 
@@ -40,12 +40,19 @@ pins, macro placements).
 Status
 ------
 
-The design and flow of release 1.0 are those of commit 7b86616; later commits change only records and documents.
-One ``make signoff`` from a fresh clone of that commit rebuilt both levels to GDS (layout r026) and gave SIGNOFF PASS
-for cn_slice and ldpc_dec in the functional and the shift workload. The project's own checks, the hand-off views
-and the IR maps passed, but for the slice's floorplan check (runs/r026-release.rst, runs/r026-signoff-excerpt.txt).
+The design and flow of release 1.1 are those of commit b224f3a; later commits change only records and documents.
+One ``make signoff`` from a fresh clone of that commit rebuilt both levels to GDS (layout r036) and gave SIGNOFF PASS
+for cn_slice and ldpc_dec in the functional and the shift workload. The project's own checks, the floorplan checks of
+both levels, the hand-off views and the IR maps passed (runs/r027-relayout.rst, runs/r036-signoff-excerpt.txt). The
+release is signed off, and signoff/pending lists no open item. The README's section Status gives the figures of the
+release, each with its run.
 
-The release is therefore not signed off. The one open item is the slice's start utilization: its rows start 62.038%
-full against the specification's 62%, because they start one site in so that no cell draws its N-well past the
-outline. It stands in signoff/pending with that cause. The README's section Status gives the figures of the release,
-each with its run.
+Release 1.0
+-----------
+
+Release 1.0 was commit 7b86616, laid out as run r026. One ``make signoff`` from a fresh clone of that commit gave
+SIGNOFF PASS for both levels in both workloads, and every own check passed but the slice's floorplan check: its rows
+started 62.038% full against the specification's 62%, because they started one site in so that no cell draws its
+N-well past the outline. Release 1.0 was therefore not signed off (runs/r026-release.rst). Release 1.1 closes that
+item by moving the slice's sign macros 0.84 um down, which gives the slice one more row, and closes the layout again
+at both levels.

@@ -589,12 +589,12 @@ orientation the slice is drawn in). Their bus and clock pins therefore all sit o
 the spine. Under the south slices a 40 um strip (y 0 to 40 um) crosses the whole width, and between the north and
 south slice of each side lies a bay 270 um tall (y 965 to 1,235 um) that continues the spine to the block's edge.
 
-The slice height follows from its start utilization. At 925 um the slice's rows start 61.7% full (the plan's 62%)
-and are 69.5% full after placement (run r027). The sign macros sit at y = 4.52 um, 0.84 um under the rows' origin, so
-that their top plus the 4 um halo stays under the row at 228.38 um; at the rows' origin that row was lost and the
-rows started 62.04% full (runs r019 to r026). The plan's slices were 1,065 um tall with 30 um channels between
-them; at that size a slice started about 52% full, and the descriptor queue and decoded-bit buffer had no place but
-the spine, where they closed the pin channels of a whole bank (design review L4, run r007). The south strip carries the clock
+The slice height follows from its start utilization. At 925 um the slice's rows start 61.7% full (the plan's 62%) and
+are 69.5% full after placement (run r027). The sign macros sit at y = 4.52 um, 0.84 um under the rows' origin, so that
+their top plus the 4 um halo stays under the row at 228.38 um; at the rows' origin that row was lost and the rows
+started 62.04% full (runs r019 to r026). The plan's slices were 1,065 um tall with 30 um channels between them; at
+that size a slice started about 52% full, and the descriptor queue and decoded-bit buffer had no place but the spine,
+where they closed the pin channels of a whole bank (design review L4, run r007). The south strip carries the clock
 trunk from the corner pin to the central region; clk_core must arrive at the block's south-west corner, and the top
 cannot route east-west over a slice. The trunk's length counts in the 5.1 ns insertion budget.
 
@@ -640,12 +640,12 @@ the placer's buffer removal.
 
 The release's output stage is placed where the placer puts it, without a region. Its output buffer (the two entries
 and their read side, which alone take out_ready) lies in the east bay under the decoded-bit buffer and at the spine's
-east end, next to the out_* pins, and the floorplan check holds it there. After global placement, any of its
-registers that lies outside those boxes or within four rows of their edges moves inside, as far past that margin as
-it lay before, so that legalization keeps the moved registers inside (runs r029 to r035). Its record side lies further west in the
-spine, by the scheduler, and reaches the buffer through registers. Every region that held the whole stage, or its
-record side, in the bay and the spine's east end crowded the bay's mouth beyond what routing can fill (runs r018d to
-r018o).
+east end, next to the out_* pins, and the floorplan check holds it there. After global placement, any of its registers
+that lies outside those boxes or within four rows of their edges moves inside, as far past that margin as it lay
+before, so that legalization keeps the moved registers inside (runs r029 to r035). Its record side lies further west
+in the spine, by the scheduler, and reaches the buffer through registers. Every region that held the whole stage, or
+its record side, in the bay and the spine's east end crowded the bay's mouth beyond what routing can fill (runs r018d
+to r018o).
 
 Area
 ~~~~
@@ -785,9 +785,9 @@ taps at their ends", variant B). The same solution of r013's own grid gives exac
      - 3.8 mV (0.32%)
      - 13.0 mV (1.08%), south, between the middle banks
 
-Sign-off measured the built grid on layout r026 at 0.96% (VDD, 11.5 mV) and 1.11% (VSS, 13.3 mV) in the functional
-workload and 0.10% and 0.13% in the shift workload, against the top's 1.2%; the slice's own run read 0.28% and
-0.30% against its 0.4%, so the two levels together stay at 1.77% at 1.25 times the functional load, against 2%
+Sign-off measured the built grid on layout r036 at 0.96% (VDD, 11.52 mV) and 1.07% (VSS, 12.81 mV) in the functional
+workload and 0.13% and 0.18% in the shift workload, against the top's 1.2%; the slice's own run read 0.28% and 0.30%
+against its 0.4%, so the two levels together stay at 1.55% and 1.71% at 1.25 times the functional load, against 2%
 (the document Static IR drop gives the maps and the taps' currents).
 
 The central region now sets the drop. Sign-off still judges the slice as one node joined to all its pins, so a

@@ -610,6 +610,16 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - none
      - 0
      - r035 with a buffer beside each slice's test_mode pin
+   * - r036
+     - b224f3a
+     - both
+     - clean make signoff: SIGNOFF PASS at both levels in both workloads, own checks, hand-off views and IR maps pass
+     - +0.222 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - none
+     - 0
+     - same layout as r036 above; see r027-relayout.rst
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -625,4 +635,4 @@ r009-test-modes-and-ports.rst (with r009a to r009c and r010), r011-bench-speed-a
 grid-redesign.rst (grid A to C and S), r018-closure-trials.rst (r018a to r018o), r019-closure.rst (r019 to r025),
 r026-release.rst (r026 and the clean sign-off runs), r027-relayout.rst (r027 to r035 and the clean sign-off run).
 Sign-off excerpts: r005-signoff-excerpt.txt, r008-signoff-excerpt.txt, r010-signoff-excerpt.txt,
-r013-signoff-excerpt.txt, r024-signoff-excerpt.txt, r026-signoff-excerpt.txt.
+r013-signoff-excerpt.txt, r024-signoff-excerpt.txt, r026-signoff-excerpt.txt, r036-signoff-excerpt.txt.

@@ -209,3 +209,50 @@ cell's input next to the diodes and the slice pin's own wire is a few microns. R
 routing with that ECO: sign-off's antenna check passed (--only run), setup +0.204 ns, hold +0.245 ns slow and
 +0.074 ns fast, routing clean, chain tables unchanged. r036 was then built by a clean ``make signoff``, recorded
 below.
+
+Clean make signoff of commit b224f3a (r036)
+-------------------------------------------
+
+``make signoff`` from a fresh clone of commit b224f3a rebuilt both levels to GDS (layout r036, 1 hour 46 minutes in
+all) and gave SIGNOFF PASS for cn_slice (29 items) and ldpc_dec (30 items) in the functional and the shift workload.
+The project's own checks passed (flat timing, clock insertion and skew at both corners, hold cells, shift edges, the
+shift false paths, the scan flush and captures, the reset benches on the RTL and the routed netlists, memory BIST on
+the routed netlists, and the floorplan checks of both levels), and so did the hand-off views with their check and the
+IR maps. The excerpts are in runs/r036-signoff-excerpt.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r026 (clean run of 7b86616)
+     - r036 (clean run of b224f3a)
+   * - slice start utilization
+     - 62.038% (missed)
+     - 61.7%
+   * - top setup, hold (sign-off)
+     - +0.183 ns, +0.053 ns
+     - +0.222 ns, +0.060 ns
+   * - slice hold (sign-off)
+     - +0.064 ns
+     - +0.046 ns
+   * - power, functional and shift
+     - 184.26 mW, 21.25 mW
+     - 178.78 mW, 20.72 mW
+   * - top IR, functional
+     - 0.96% VDD, 1.11% VSS
+     - 0.96% VDD, 1.07% VSS
+   * - both levels at 1.25 times the load
+     - 1.54% VDD, 1.77% VSS functional
+     - 1.55% VDD, 1.71% VSS functional; 0.22% and 0.28% shift
+   * - clock insertion and skew, slow and fast
+     - 4.310 / 0.723 ns, 1.706 / 0.285 ns
+     - 3.768 / 0.674 ns, 1.527 / 0.276 ns
+   * - hold cells, slice and top
+     - 0.22%, 1.31%
+     - 0.32%, 0.84%
+
+Not checked or still weak: the placement stage's setup repair is taken back in every run and we have not found why;
+the top's layout still changes as a whole with every change of the slice's views, since the top is synthesized
+against them, and it closed in each of the seven draws r029 to r035, which is no proof that the next one will;
+the antenna miss showed that the flow's own antenna check and sign-off's read a block pin's gate differently, and
+only the test_mode inputs were changed for it.
