@@ -147,16 +147,16 @@ def main():
                      f"{name}: 6 flipped LLRs of magnitude 12 corrected in {result['iterations']} iterations, "
                      f"fail {int(result['fail'])}")
 
-    # the messages of a column of degree d add up to at most d x floor(30 / d), 30 for column 24 of degree 3
+    # the messages of a column of degree d add up to at most d x floor(30 / d), 28 for column 24 of degree 4
     code = CODES["medium"]
     info, codeword = ldpc_model.random_codeword(code, seed=3)
-    for magnitude, correctable in ((29, True), (31, False)):
+    for magnitude, correctable in ((28, True), (29, False)):
         llrs = np.where(ldpc_model.stream_bits(code, codeword, code.k) == 0, 20, -20)
         position = 24 * code.z + 5
         llrs[position] = -magnitude if codeword[position] == 0 else magnitude
         result = ldpc_model.decode(code, llrs, code.k)
         checks.check((result["bits"][position] == info[position]) == correctable,
-                     f"medium: wrong LLR of magnitude {magnitude} in column 24 (degree 3, limit 10) "
+                     f"medium: wrong LLR of magnitude {magnitude} in column 24 (degree 4, limit 7) "
                      f"{'corrected' if correctable else 'stays wrong, as the limit implies'}")
 
     # A flat limit of 6 never overturns a wrong LLR of 12 in the last parity column (degree 1). The information bits

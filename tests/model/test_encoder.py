@@ -11,9 +11,12 @@ from ldpc_codes import CODES
 # circulant count and sum of shifts per block row, as a guard against edits of the typed tables
 FINGERPRINTS = {
     "long": ([33, 34, 34, 34, 34], [5742, 5878, 6293, 6032, 5759]),
-    "medium": ([26, 27, 26, 26, 26], [2159, 2334, 1887, 2199, 2186]),
+    "medium": ([26, 27, 26, 26, 26], [2159, 2334, 1860, 2199, 2186]),
     "short": ([15, 16, 16, 16, 16], [266, 287, 433, 441, 339]),
 }
+
+# block row 2 of the medium code, typed from the standard's section, where a transcription had columns 23 to 30 wrong
+MEDIUM_ROW_2 = "63 11 112 114 61 123 72 55 114 20 53 114 42 33 4 66 163 50 46 17 175 - - - 92 - 41 138 - 34 47 - -"
 
 
 def main():
@@ -24,6 +27,15 @@ def main():
         counts = [sum(shift is not None for shift in row) for row in code.base]
         sums = [sum(shift for shift in row if shift is not None) for row in code.base]
         checks.check((counts, sums) == FINGERPRINTS[name], f"{name}: base matrix fingerprint {counts} {sums}")
+
+        if name == "medium":
+            typed = [None if entry == "-" else int(entry) for entry in MEDIUM_ROW_2.split()]
+            checks.check(list(code.base[2]) == typed, "medium: block row 2 as in the standard")
+
+        # information columns: degree 4, and in the medium and short codes degree 5 for the first ten
+        degrees = code.column_degrees()
+        info_degrees = [5 if name != "long" and column < 10 else 4 for column in range(code.info_columns)]
+        checks.check(list(degrees) == info_degrees + [2, 2, 2, 2, 1], f"{name}: column degrees {degrees}")
 
         for k_prime in (code.k, code.k - 1, code.k // 2 + 7, 1):
             for _ in range(3):
