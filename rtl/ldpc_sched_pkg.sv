@@ -4,6 +4,10 @@ package ldpc_sched_pkg;
     localparam int SCHEDULE_LANES = 60;
     localparam int MAX_DEGREE = 34;
 
+    localparam int ROM_INDEX_BITS = 11;
+    localparam int ROM_WORD_BITS = 3;
+    localparam int ROM_ROTATION_BITS = 6;
+
     localparam int EDGE_BASE_LONG = 0;
     localparam int EDGES_LONG = 1014;
     localparam int FIRST_EDGES_LONG = 33;
