@@ -59,20 +59,28 @@ $(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha256
 	$(call synthesize,$*,$(@D),constraints/$*/func.sdc,$($*_FILES),$($*_MACROS),$($*_BLOCKS),$($*_BLOCK_LIBS))
 	@cat $(@D)/results.txt
 
-# Trial synthesis at another ROWS_PER_SLICE (make synth-rows-9), from a copy of the package in the build folder.
-# The top takes the slice by its RTL ports here.
+# Sources at another ROWS_PER_SLICE (make rows-sources-9): the package with that size, and the scheduler ROM and
+# its package generated for it, in build/rows/R. rows_files gives a level's file list at that size.
+ROWS_SOURCES = $(BUILD)/rows/$(1)
+ROWS_GENERATED := rtl/ldpc_pkg.sv rtl/ldpc_sched_pkg.sv rtl/ldpc_sched_rom.sv
+rows_files = $(foreach file,$(2),$(if $(filter $(file),$(ROWS_GENERATED)),$(call ROWS_SOURCES,$(1))/$(notdir $(file)),$(file)))
+
+.PHONY: rows-sources-%
+rows-sources-%:
+	@mkdir -p $(call ROWS_SOURCES,$*)
+	sed -E 's/(ROWS_PER_SLICE *= *)[0-9]+/\1$*/' rtl/ldpc_pkg.sv > $(call ROWS_SOURCES,$*)/ldpc_pkg.sv
+	python3 model/schedule_gen.py --rows-per-slice $* --out $(call ROWS_SOURCES,$*)
+
+# Trial synthesis at another ROWS_PER_SLICE (make synth-rows-9). The top takes the slice by its RTL ports here.
 ROWS_DIR = $(SYNTH_DIR)/rows$*
-rows_files = $(patsubst rtl/ldpc_pkg.sv,$(ROWS_DIR)/ldpc_pkg.sv,$(1))
 
 .PHONY: synth-rows-%
-synth-rows-%:
-	@mkdir -p $(ROWS_DIR)
-	sed -E 's/(ROWS_PER_SLICE *= *)[0-9]+/\1$*/' rtl/ldpc_pkg.sv > $(ROWS_DIR)/ldpc_pkg.sv
+synth-rows-%: rows-sources-%
 	$(call synthesize,cn_slice,$(ROWS_DIR)/cn_slice,constraints/cn_slice/func.sdc,\
-		$(call rows_files,$(cn_slice_FILES)),$(cn_slice_MACROS),,)
+		$(call rows_files,$*,$(cn_slice_FILES)),$(cn_slice_MACROS),,)
 	@cat $(ROWS_DIR)/cn_slice/results.txt
 	$(call synthesize,ldpc_dec,$(ROWS_DIR)/ldpc_dec,constraints/ldpc_dec/func.sdc,\
-		$(call rows_files,$(ldpc_dec_FILES)),$(ldpc_dec_MACROS),$(ldpc_dec_BLOCKS),)
+		$(call rows_files,$*,$(ldpc_dec_FILES)),$(ldpc_dec_MACROS),$(ldpc_dec_BLOCKS),)
 	@cat $(ROWS_DIR)/ldpc_dec/results.txt
 
 # Equivalence of each level's netlist with its RTL
