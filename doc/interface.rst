@@ -194,9 +194,12 @@ An LLR is a 6-bit two's complement value, positive for a 0 bit. The value -32 is
 
 Rules for the sender:
 
+* Once llr_valid or desc_valid is high, it stays high, with the same beat or descriptor, until the transfer.
 * The tag can change only on the beat after llr_last.
 * A burst's descriptor is accepted before the burst's first beat is offered, and bursts start in descriptor order.
-* At most four bursts are open at once. A burst opens with its first beat and closes after its last codeword's last beat.
+* At most four bursts are open at once. A burst opens when its first beat is offered and its tag matches the next
+  descriptor while fewer than four bursts are open; its descriptor then leaves the queue, before that beat is taken.
+  The burst closes after its last codeword's last beat.
 * The number of beats of a codeword is ceil((K' + N - K) / 8), with K' taken from the descriptor.
 
 A beat that breaks these rules is handled as follows, and sets a bit of the ERROR register:
@@ -222,14 +225,18 @@ A beat that breaks these rules is handled as follows, and sets a bit of the ERRO
    * - no llr_last on the expected last beat
      - the codeword ends there; the following beats up to and including llr_last are dropped
      - LENGTH
-   * - descriptor with code 3, a codeword count of 0, or K' of 0 or above K
+   * - descriptor with code 3, a codeword count of 0, or info_length or last_info_length of 0 or above K, whatever
+       the count
      - the descriptor is dropped
      - DESCRIPTOR
 
+An LLR-stream bit is set no later than the transfer of the next beat, and DESCRIPTOR within three clk_core cycles
+of the descriptor's transfer.
+
 While no descriptor has arrived for a new tag, llr_ready stays low; once one is queued, the first beat's tag is
 compared with it. A codeword dropped for OPEN leaves its burst's descriptor at the head of the queue, so the burst
-can open later when an open burst closes. desc_ready is low while the descriptor queue holds
-64 descriptors that have not opened.
+can open later when an open burst closes. desc_ready is low while the descriptor queue holds 64 descriptors that
+have not opened, and high within two cycles whenever it holds fewer, outside a reset and the memory BIST.
 
 Burst descriptor
 ----------------
@@ -269,10 +276,43 @@ out_valid is high and out_ready is low.
 
 The beats leave through a two-entry output buffer beside the east pins. out_valid comes from a register, and out_data,
 out_last, out_tag and out_status from the buffer entry being offered, through one 2:1 multiplexer. out_ready goes
-only to the buffer's read side, four registers in all. With out_ready held high a beat leaves every cycle. When
-out_ready falls, the decoder keeps offering its beat, holds one more in the buffer and then waits, so no beat is
-lost at any pattern of out_ready. While out_valid is low, out_last, out_tag and out_status read 0; out_data holds
-the last beat offered, and is unknown after a reset until the first beat.
+only to the buffer's read side, four registers in all. When out_ready falls, the decoder keeps offering its beat,
+holds one more in the buffer and then waits, so no beat is lost at any pattern of out_ready. While out_valid is low,
+out_last, out_tag and out_status read 0 and out_data is undefined.
+
+The output engine fills the buffer window by window. A window is Zc words of the decoded-bit buffer (180 bits of the
+long or medium code, 56 of the short code). The engine reads the next window only after the last chunk of the one
+before has left, one word a cycle in the cycles without a decoder write and with two cycles of read latency, and then
+sends it in chunks of up to 64 bits, one a cycle. The decoder writes the next codeword's hard decisions in at most
+every other cycle, so a window's reads take Zc + 2 cycles with nothing else decoding and up to 2 Zc + 2 while the
+next codeword decodes. With out_ready held high, out_valid therefore falls between beats of a codeword:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code, K'
+     - beats
+     - cycles from the first beat to the last, nothing else decoding
+     - the same, next codeword decoding
+     - longest time with out_valid low between two beats
+   * - long, 14400
+     - 225
+     - about 880
+     - up to about 1,360
+     - 9 cycles, 15 while the next codeword decodes
+   * - medium, 5040
+     - 79
+     - about 224
+     - up to about 308
+     - 6 cycles, 9 while the next codeword decodes
+   * - short, 840
+     - 14
+     - about 60
+     - up to about 75
+     - 7 cycles, 9 while the next codeword decodes
+
+A shortened codeword takes ceil(K' / 180) windows (ceil(K' / 56) for the short code), each of Zc + 2 to 2 Zc + 2
+cycles of reads and one cycle per chunk.
 
 .. list-table:: out_status
    :header-rows: 1
@@ -297,7 +337,8 @@ Registers
 ---------
 
 The registers are reached over AHB-Lite at byte addresses in haddr[11:0], 32-bit word accesses only. A transfer of
-another size, or to an address not listed, completes with OKAY, writes nothing and reads 0. Every transfer completes
+another size, or to an address not listed, completes with OKAY, writes nothing and reads 0. Reserved bits, and all
+bits above a register's fields, read 0 and ignore writes. Every transfer completes
 without wait states (hreadyout is always 1) and hresp is always OKAY.
 
 .. list-table::
@@ -322,7 +363,9 @@ without wait states (hreadyout is always 1) and hresp is always OKAY.
      - STATUS
      - RO
      - 0
-     - bit 0 busy (a codeword is held anywhere in the decoder); bit 1 bist_running; bit 2 bist_done; bit 3 bist_fail
+     - bit 0 busy, from the offer of a codeword's first beat, dropped codewords included, until its last output
+       beat is taken (queued descriptors and open bursts alone do not set it); bit 1 bist_running; bit 2 bist_done;
+       bit 3 bist_fail
    * - 0x00C
      - ERROR
      - RW1C
@@ -337,17 +380,17 @@ without wait states (hreadyout is always 1) and hresp is always OKAY.
      - CODEWORDS
      - RO
      - 0
-     - codewords sent, modulo 2^32
+     - codewords sent, modulo 2^32; a codeword counts when its last beat is taken
    * - 0x018
      - FAILURES
      - RO
      - 0
-     - codewords sent with status fail, modulo 2^32
+     - codewords sent with status fail, modulo 2^32; a codeword counts when its last beat is taken
    * - 0x020
      - BIST_CONTROL
      - WO
      - 0
-     - write 1 to bit 0 to start the memory BIST
+     - write 1 to bit 0 to start the memory BIST; reads 0
    * - 0x024
      - BIST_FAIL
      - RO
@@ -358,8 +401,8 @@ without wait states (hreadyout is always 1) and hresp is always OKAY.
 
 irq is high while any ERROR bit and its enable are both 1, or while bist_done and its enable are both 1.
 
-With enable at 0 the decoder finishes the codeword in decode and starts no other; llr_ready and desc_ready stay
-as they would, so input is still taken into the free bank half and the descriptor queue. max_iterations and beta are
+With enable at 0 the decoder finishes the codeword in decode and starts no other. It still takes one codeword into
+a free bank half, after which llr_ready stays low, and descriptors into the queue. max_iterations and beta are
 read at the start of each codeword.
 
 The registers live in the hclk domain and reach the core domain through a request and acknowledge loop that runs
@@ -413,7 +456,8 @@ decoder is idle. It tests every one of the 26 macros and the four slices' Q buff
 their contents. A start clears the decoder as a core reset does: codewords in flight, open bursts and queued
 descriptors are lost, and out_valid can fall without a transfer. llr_ready, desc_ready and out_valid stay low from
 the start until the BIST is done. Both the register and the TAP read the same running, done, fail and per-memory
-results, which stay until the next start or a core reset.
+results, which stay until the next start or a core reset. A start keeps ERROR, CODEWORDS, FAILURES and the AHB
+registers.
 
 A start runs the BIST at most once. A start that the core has taken does not run again, even when a reset meets the
 register loop or the TAP's start handshake before the side that sent the start has seen the acknowledge. A start
@@ -451,15 +495,20 @@ No port accepts a transfer while the logic behind it is in reset. llr_ready, des
 assertion of rst_core_n until the first rising clk_core edge after its synchronized release, so they can rise on the
 third or fourth rising edge after rst_core_n rises. llr_valid, desc_valid and out_ready are ignored over the same
 time. hreadyout stays 1 during hresetn, and a transfer has no
-effect until the synchronized release of hresetn, on the second or third rising hclk edge after hresetn rises. After a core reset the core reloads CONTROL from the hclk side within 24 hclk cycles, and
+effect until the synchronized release of hresetn, on the second or third rising hclk edge after hresetn rises.
+STATUS, ERROR, CODEWORDS, FAILURES and BIST_FAIL read 0, and irq is 0, until the first snapshot arrives, within
+24 hclk cycles of the release. An ERROR clear whose data phase lies in the 24 hclk cycles before hresetn is asserted
+may be lost. After a core reset the core reloads CONTROL from the hclk side within 24 hclk cycles, and
 until then uses the reset values (enable 1, max_iterations 8, beta 1). After an AHB reset the core takes the reset
 values of CONTROL within 24 hclk cycles of the release; a codeword already started keeps the configuration it was
 started with, and ERROR, CODEWORDS and FAILURES keep counting in the core. The TAP stays in Test-Logic-Reset until
 the synchronized release of trst_n, so the first TMS value that it takes is the one at the third rising tck edge
 after trst_n rises (the fourth when the release meets a synchronizer edge).
 
-What a reset does to a BIST start is given with the memory BIST above. An ERROR clear may be taken again after a
-core reset, where it meets flags that the reset has already cleared.
+What a reset does to a BIST start is given with the memory BIST above. An ERROR clear acts in the core within
+24 hclk cycles of its data phase or, when rst_core_n is asserted in that time, within 24 hclk cycles of rst_core_n
+rising. It clears every flag set before it acts. A clear that a core reset meets in the loop may act after the
+reset's release or not at all, since the reset has cleared every flag set before it.
 
 Test modes
 ----------

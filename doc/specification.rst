@@ -17,8 +17,32 @@ Sizing
 ------
 
 The sizing parameter is ROWS_PER_SLICE, a package constant (15; 9 and 5 are legal). The four slices together
-process P = 4 x ROWS_PER_SLICE = 60 check rows at a time, which we call lanes. Every memory is sized from P in the
-package. The 26-macro count and the 18,000-cycle limit hold at 15 rows only.
+process P = 4 x ROWS_PER_SLICE check rows at a time, which we call lanes: 60 as built. Every memory, counter and port
+width is sized from P in the package. The 26-macro count and the 18,000-cycle limit hold at 15 rows only.
+
+.. list-table:: Layers and edges of one iteration at each legal size
+   :header-rows: 1
+
+   * - ROWS_PER_SLICE
+     - P
+     - long: Zc, layers, edges
+     - medium: Zc, layers, edges
+     - short: lanes, Zc, layers, edges
+   * - 15
+     - 60
+     - 6, 30, 1014
+     - 3, 15, 393
+     - 56, 1, 5, 79
+   * - 9
+     - 36
+     - 10, 50, 1690
+     - 5, 25, 655
+     - 28, 2, 10, 158
+   * - 5
+     - 20
+     - 18, 90, 3042
+     - 9, 45, 1179
+     - 14, 4, 20, 316
 
 Decoding algorithm
 ------------------
@@ -27,15 +51,17 @@ Words and layers
 ~~~~~~~~~~~~~~~~
 
 A block column of Z variables is stored as Zc = Z / P words of P lanes, strided: variable v of the column sits in word
-v mod Zc, lane v div Zc. The long code has Zc = 6 and the medium code Zc = 3. The short code uses 56 of the 60 lanes
-with Zc = 1; lanes 56 to 59 are masked, and its rotations are modulo 56.
+v mod Zc, lane v div Zc. The long code has Zc = 360 / P (6 at P = 60) and the medium code Zc = 180 / P (3). The short
+code uses the largest divisor of 56 that is at most P as its lanes (56 of the 60) with Zc = 56 / lanes (1); the
+other lanes are masked, and its rotations are modulo its lanes.
 
 A layer is one chunk c (0 to Zc - 1) of one block row b, and holds rows c + Zc x k for k = 0 to P - 1. Layers run
-block-row major, so layer L = b x Zc + c, and an iteration has 30 layers (long), 15 (medium) or 5 (short). For a
+block-row major, so layer L = b x Zc + c, and an iteration has 5 x Zc layers: 30 (long), 15 (medium) or 5 (short). For a
 circulant with shift s in block column j, every row of the chunk meets the same word w = (c + s) mod Zc of column j,
 and row k reads lane (k + rho) mod P of it, with rho = floor((c + s) / Zc) mod P. One posterior read and one rotation
 therefore serve a whole chunk: we call it an edge of the layer. A layer has as many edges as its block row has
-circulants, 15 to 34. Edges per iteration are 1014 (long), 393 (medium) and 79 (short).
+circulants, 15 to 34. An iteration has 169 x Zc edges in the long code, 131 x Zc in the medium and 79 x Zc in the
+short code: 1014, 393 and 79 at P = 60. The table in Sizing gives the figures at each size.
 
 Example: the long code, block row 0, block column 1 has s = 271. For chunk c = 2, w = 273 mod 6 = 3 and
 rho = 45, so row k of the layer reads lane (k + 45) mod 60 of word 3.
@@ -184,8 +210,9 @@ bank half goes back to the ingest only after its codeword's last posterior write
 Check-node slice
 ----------------
 
-The slice (cn_slice, instances u_slice0 to u_slice3) handles lanes 15s to 15s + 14 in u_slice<s>. It is instantiated
-without parameter overrides. Its ports:
+The slice (cn_slice, instances u_slice0 to u_slice3) handles lanes R s to R s + R - 1 in u_slice<s>, where R is
+ROWS_PER_SLICE (15). It is instantiated without parameter overrides, and its widths follow the package. Its ports,
+with the widths at 15 rows:
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +228,7 @@ without parameter overrides. Its ports:
    * - rst_n
      - in
      - 1
-     - asynchronous reset, active low, already synchronized to clk
+     - reset, active low, asserted asynchronously; the slice releases it through its own two-stage synchronizer
    * - test_mode, scan_en
      - in
      - 1 each
@@ -217,7 +244,7 @@ without parameter overrides. Its ports:
    * - post_in_data
      - in
      - 90
-     - rotated posteriors, lane i in bits 6i + 5 to 6i
+     - rotated posteriors, lane i in bits 6i + 5 to 6i (6 R bits)
    * - ctl_valid
      - in
      - 1
@@ -225,15 +252,17 @@ without parameter overrides. Its ports:
    * - ctl_layer
      - in
      - 5
-     - layer index in the iteration (record address)
+     - layer index in the iteration (record address), as wide as the long code's 5 x Zc layers need (6 bits at 9
+       rows, 7 at 5)
    * - ctl_next_layer
      - in
      - 5
-     - index of the layer after this one (record prefetch)
+     - index of the layer after this one (record prefetch), as wide as ctl_layer
    * - ctl_edge
      - in
      - 10
-     - edge index in the iteration (sign memory address)
+     - edge index in the iteration (sign memory address), as wide as the long code's 169 x Zc edges need (11 bits at
+       9 rows, 12 at 5)
    * - ctl_slot
      - in
      - 6
@@ -249,7 +278,7 @@ without parameter overrides. Its ports:
    * - ctl_lane_mask
      - in
      - 15
-     - 1 for a lane in use
+     - 1 for a lane in use (R bits)
    * - ctl_beta
      - in
      - 2
@@ -269,7 +298,7 @@ without parameter overrides. Its ports:
    * - post_out_data
      - out
      - 90
-     - new posteriors, lane i in bits 6i + 5 to 6i
+     - new posteriors, lane i in bits 6i + 5 to 6i (6 R bits)
    * - stat_valid
      - out
      - 1
@@ -297,6 +326,7 @@ without parameter overrides. Its ports:
 
 Timing at the slice ports, in clk cycles:
 
+* ctl_valid, ctl_squash and bist_start are low until the third rising clk edge after rst_n rises.
 * ctl_* with ctl_valid are sampled at edge t - 2 for a read slot whose post_in_data is sampled at edge t (the slice
   input register). ctl_valid is high in exactly the cycles two before post_in_valid. Read slots come at least two
   cycles apart.
@@ -822,8 +852,7 @@ whole stage can be placed in the east bay next to the decoded-bit buffer. The sc
 its side, so that the path from the release's busy flags through cw_ready and meta_valid crosses the block once a
 cycle. Each of these delays is one cycle. A half is set busy after its last decoded-bit write, and the ingest starts
 to fill a bank half only after the scheduler frees it at dec_done, so the next handover into that half comes a whole
-codeword's beats later and the order of writes, dec_done, handover and flush is kept. Beats still leave one a cycle
-with out_ready high.
+codeword's beats later and the order of writes, dec_done, handover and flush is kept. The pace of the beats is given in the interface description, section Decoded output.
 
 The other two came from new benches. In the register loop case of the reset cases bench, a BIST start written
 over AHB ran a second time when a core reset met the loop after the core had taken the start and before the host
