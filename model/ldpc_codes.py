@@ -1,7 +1,9 @@
 """Upstream LDPC codes of DOCSIS 3.1.
 
 Base matrices from the DOCSIS 3.1 Physical Layer Specification, section 7.4.3.2. The figures were typed from a
-transcription of that section, not from the specification's own pages.
+transcription of that section, not from the specification's own pages. Block row 2 of the medium code, which the
+transcription had wrong in columns 23 to 30, is as the standard gives it; the other rows are checked only for their
+structure (column degrees and the parity part's double diagonal), since the standard's pages are not at hand.
 """
 
 from dataclasses import dataclass
