@@ -235,7 +235,7 @@ ci-equivalence:
 
 # CI runs in two lanes side by side: the function checks, whose mutants take most of their time, and the layout,
 # whose steps follow one another
-CI_FUNCTION := model-test lint signoff-function-cn_slice signoff-function-ldpc_dec
+CI_FUNCTION := model-test lint signoff-function-cn_slice signoff-function-ldpc_dec bench-rows
 CI_LAYOUT := synth ci-equivalence flow ci-flow-check flow-check-turned signoff-early equivalence-layout-cn_slice \
 	equivalence-layout-ldpc_dec
 CI_STEPS := tool-check $(CI_FUNCTION) $(CI_LAYOUT)
@@ -258,6 +258,7 @@ include checks/checks.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
 include tests/bist/bist.mk
+include tests/rows/rows.mk
 
 # IR tables and drop maps from a whole sign-off run
 include flow/ir.mk

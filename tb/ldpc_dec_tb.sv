@@ -76,6 +76,7 @@ module ldpc_dec_tb;
 
     // run settings
     string test_name = "";
+    string cases;
     int unsigned seed = 1;
     real core_period = 8.0;
     real hclk_period = 16.0;
@@ -832,6 +833,10 @@ module ldpc_dec_tb;
         segment_run(1);
     endtask
 
+    task automatic run_rows();
+        segment_run(0);
+    endtask
+
     task automatic run_bursts();
         set_irq_enable(32'h0F);
 
@@ -1506,13 +1511,18 @@ module ldpc_dec_tb;
             "resets": watchdog_us = 550.0;
             "registers": watchdog_us = 650.0;
             "capture": watchdog_us = 150.0;
+            "rows": watchdog_us = 1000.0;
             default: watchdog_us = 10.0;
         endcase
 
-        $readmemh({"tests/cases/", test_name, "_desc.hex"}, desc_memory);
-        $readmemh({"tests/cases/", test_name, "_llr.hex"}, beat_memory);
-        $readmemh({"tests/cases/", test_name, "_out.hex"}, out_memory);
-        $readmemh({"tests/cases/", test_name, "_seg.hex"}, segment_memory);
+        // vectors of a decoder at another slice size come from a build folder
+        if (!$value$plusargs("cases=%s", cases)) begin
+            cases = "tests/cases/";
+        end
+        $readmemh({cases, test_name, "_desc.hex"}, desc_memory);
+        $readmemh({cases, test_name, "_llr.hex"}, beat_memory);
+        $readmemh({cases, test_name, "_out.hex"}, out_memory);
+        $readmemh({cases, test_name, "_seg.hex"}, segment_memory);
         $display("test %s, seed %0d: clk_core %0.3f ns, hclk %0.3f ns, tck %0.3f ns, offsets %0.2f %0.2f %0.2f ns",
                  test_name, seed, core_period, hclk_period, tck_period, core_offset, hclk_offset, tck_offset);
 
@@ -1531,6 +1541,7 @@ module ldpc_dec_tb;
             "resets": run_resets();
             "registers": run_registers();
             "capture": run_capture();
+            "rows": run_rows();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         core_cycles(100);

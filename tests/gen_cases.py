@@ -11,6 +11,7 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(REPOSITORY, "model"))
 
 import ldpc_model as model  # noqa: E402
+import schedule_gen  # noqa: E402
 from ldpc_codes import CODE_NUMBERS, get_code  # noqa: E402
 
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -22,8 +23,15 @@ SEGMENT_WORDS = 16
 SEGMENT_FIELDS = ("desc_first", "desc_count", "beat_first", "beat_count", "out_first", "out_count", "control",
                   "error", "codewords", "failures", "cycles", "llr_gap", "desc_gap", "out_ready", "flags")
 
-# cycles of one iteration without stalls: two per edge and the turnaround of every layer
-ITERATION_CYCLES = {"long": 2 * 1014 + 30 * 6, "medium": 2 * 393 + 15 * 6, "short": 2 * 79 + 5 * 6}
+# Slice size of the decoder that the vectors are written for; None is the package's own. Every model call takes it.
+ROWS_PER_SLICE = None
+
+
+def iteration_cycles(code):
+    """Cycles of one iteration without stalls: two per edge and the turnaround of every layer."""
+    schedule = schedule_gen.build_schedule(get_code(code).name, ROWS_PER_SLICE)
+    return 2 * schedule.edges + 6 * len(schedule.layers)
+
 
 # segment flags
 MEASURE = 1
@@ -82,7 +90,7 @@ def find_codeword(code, k_prime, target, seed, max_iter=8, beta=1, tries=300, mi
         llrs = model.channel_llrs(code, codeword, k_prime, sigma=sigma, seed=int(rng.integers(1 << 31)))
         if minus_32:
             llrs = with_minus_32(llrs, rng)
-        result = model.decode(code, llrs, k_prime, max_iter=max_iter, beta=beta)
+        result = model.decode(code, llrs, k_prime, max_iter=max_iter, beta=beta, rows_per_slice=ROWS_PER_SLICE)
         step = verdict(result, target)
         if step == 0:
             return llrs, result
@@ -119,7 +127,7 @@ def find_flip_case(accept, start, tries=40000):
         sigma = float(rng.uniform(0.6, 1.0))
         _, codeword = model.random_codeword("short", k_prime=k_prime, seed=index)
         llrs = model.channel_llrs("short", codeword, k_prime, sigma=sigma, seed=index + 1000000)
-        result = model.decode("short", llrs, k_prime, trace=True)
+        result = model.decode("short", llrs, k_prime, rows_per_slice=ROWS_PER_SLICE, trace=True)
         if accept(result):
             return llrs, result, k_prime
     raise RuntimeError(f"no short codeword passes {accept.__name__} from {start}")
@@ -134,7 +142,7 @@ def with_minus_32(llrs, rng):
 
 
 def decode_again(code, llrs, k_prime, max_iter=8, beta=1):
-    return model.decode(code, llrs, k_prime, max_iter=max_iter, beta=beta)
+    return model.decode(code, llrs, k_prime, max_iter=max_iter, beta=beta, rows_per_slice=ROWS_PER_SLICE)
 
 
 # vector files
@@ -214,7 +222,7 @@ class Case:
         self.segment["cycles"] += len(send)
         if not expect:
             return
-        self.segment["cycles"] += result["iterations"] * ITERATION_CYCLES[code_name] + 200
+        self.segment["cycles"] += result["iterations"] * iteration_cycles(code_name) + 200
         self.segment["codewords"] += 1
         self.segment["failures"] += int(result["fail"])
         status = (int(result["fail"]) | (result["iterations"] << 1) | (int(burst_last) << 5)
@@ -570,6 +578,14 @@ def build_capture():
     return case
 
 
+def build_rows():
+    case = Case("rows", 1313)
+    case.begin("a codeword of each code")
+    for tag, code in ((0xD1, "long"), (0xD2, "medium"), (0xD3, "short")):
+        burst(case, tag, code, [make(case, code, get_code(code).k, QUICK)])
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "shift_workload": build_shift_workload,
@@ -583,13 +599,30 @@ BUILDERS = {
     "capture": build_capture,
 }
 
+# runs for a decoder built at another slice size, written into a build folder
+SIZED_BUILDERS = {
+    "rows": build_rows,
+}
+
 
 def main():
+    global CASES, ROWS_PER_SLICE
     parser = argparse.ArgumentParser(description="write the testbench vectors")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--rows-per-slice", type=int,
+                        help="write the runs for a decoder of this slice size (default: rows)")
+    parser.add_argument("--out", help="folder for the vectors (default tests/cases)")
     arguments = parser.parse_args()
-    for name in arguments.runs or BUILDERS:
-        case = BUILDERS[name]()
+    builders = BUILDERS
+    if arguments.rows_per_slice is not None:
+        ROWS_PER_SLICE = arguments.rows_per_slice
+        builders = SIZED_BUILDERS
+    if arguments.out is not None:
+        CASES = arguments.out
+    for name in arguments.runs or builders:
+        if name not in builders:
+            parser.error(f"no run {name} at this slice size")
+        case = builders[name]()
         case.write()
         beats = len(case.beats)
         outputs = len(case.outputs)
