@@ -408,6 +408,10 @@ module ldpc_dec_tb;
                 if ($isunknown(out_valid) || (out_valid && $isunknown({out_last, out_status, out_tag, out_data}))) begin
                     fail("output port unknown");
                 end
+                if (out_valid === 1'b0 && {out_last, out_tag, out_status} !== 17'h0) begin
+                    fail($sformatf("out_last %b, out_tag %02h and out_status %02h while out_valid is low", out_last,
+                                   out_tag, out_status));
+                end
                 if (out_valid && out_ready) begin
                     if (out_next >= out_end) begin
                         fail($sformatf("unexpected output beat: tag %02h status %02h last %0b data %016h",
@@ -1228,6 +1232,8 @@ module ldpc_dec_tb;
         end
     endtask
 
+    localparam int STALL_WAIT = 4000;
+
     task automatic run_registers();
         logic [31:0] value;
         logic [63:0] status;
@@ -1388,6 +1394,28 @@ module ldpc_dec_tb;
         set_irq_enable(32'h0);
         hclk_cycles(4);
         expect_irq(4'h0, "irq with the bist_done enable cleared");
+
+        // BIST from AHB while one decoded beat, all that the decoder holds, is stalled by out_ready low. The beat is
+        // lost, and out_last, out_tag and out_status must read 0 from the first cycle that out_valid is low.
+        counters_rebase();
+        manual_ready = 0;
+        segment_start(6);
+        for (int cycle = 0; cycle < STALL_WAIT && out_valid !== 1'b1; cycle++) begin
+            @(posedge clk_core);
+        end
+        if (out_valid !== 1'b1) begin
+            fail("the codeword to be stalled offered no beat");
+        end
+        core_cycles(20);
+        note($sformatf("BIST started with a beat of tag %02h and status %02h stalled", out_tag, out_status));
+        hold_check = 1'b0;
+        reg_write(BIST_CONTROL, 32'h1);
+        segment_abort();
+        bist_wait(finished);
+        manual_ready = -1;
+        bist_results("BIST started with a beat stalled at the output");
+        counters_rebase();
+        segment_run(7);
 
         // the core reset clears the results
         core_reset(1'b0);

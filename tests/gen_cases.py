@@ -557,6 +557,14 @@ def build_registers():
     result = decode_again("short", llrs, code.k)
     assert result["fail"] and result["iterations"] == 8
     burst(case, 0x3A, "short", [(llrs, result, code.k)])
+
+    # the first codeword of a burst of two, so that its one output beat is all that the decoder holds
+    case.begin("one-beat codeword whose beat is stalled by out_ready when a memory test starts")
+    llrs, result, _ = make(case, "short", 60, QUICK)
+    wait = case.descriptor(0x09, "short", 2, 60, 60)
+    case.codeword(0x09, "short", 60, llrs, result, False, wait, expect=False)
+    case.begin("short codeword after that memory test")
+    burst(case, 0x0A, "short", [make(case, "short", 840, QUICK)])
     return case
 
 
