@@ -94,7 +94,8 @@
       "+test=early_stop +seed=7",
       "+test=resets +seed=8 +verilator+rand+reset+2",
       "+test=registers +seed=9",
-      "+test=capture +seed=10"
+      "+test=capture +seed=10",
+      "+test=clean +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -837,6 +837,10 @@ module ldpc_dec_tb;
         segment_run(1);
     endtask
 
+    task automatic run_clean();
+        segment_run(0);
+    endtask
+
     task automatic run_rows();
         segment_run(0);
     endtask
@@ -1539,6 +1543,7 @@ module ldpc_dec_tb;
             "resets": watchdog_us = 550.0;
             "registers": watchdog_us = 650.0;
             "capture": watchdog_us = 150.0;
+            "clean": watchdog_us = 200.0;
             "rows": watchdog_us = 1000.0;
             default: watchdog_us = 10.0;
         endcase
@@ -1569,6 +1574,7 @@ module ldpc_dec_tb;
             "resets": run_resets();
             "registers": run_registers();
             "capture": run_capture();
+            "clean": run_clean();
             "rows": run_rows();
             default: fail($sformatf("unknown test %s", test_name));
         endcase

@@ -145,6 +145,23 @@ def decode_again(code, llrs, k_prime, max_iter=8, beta=1):
     return model.decode(code, llrs, k_prime, max_iter=max_iter, beta=beta, rows_per_slice=ROWS_PER_SLICE)
 
 
+def clean_codeword(case, code, k_prime):
+    """A random codeword without noise: each LLR has the sent bit's sign and a magnitude of 4 to 31.
+
+    The decoder must stop at iteration 1 and give back the sent bits. Those bits are the expected output, and the
+    model is only asked to agree.
+    """
+    info, codeword = model.random_codeword(code, k_prime=k_prime, seed=case.next_seed())
+    bits = model.stream_bits(code, codeword, k_prime)
+    magnitudes = case.rng.integers(4, 32, len(bits))
+    llrs = np.where(bits == 0, magnitudes, -magnitudes)
+    sent = {"bits": info[:k_prime], "iterations": 1, "fail": False}
+    decoded = decode_again(code, llrs, k_prime)
+    if decoded["fail"] or decoded["iterations"] != 1 or not np.array_equal(decoded["bits"], sent["bits"]):
+        raise RuntimeError(f"the model does not stop a clean {code} codeword with K' {k_prime} at iteration 1")
+    return llrs, sent, k_prime
+
+
 # vector files
 
 
@@ -586,6 +603,14 @@ def build_capture():
     return case
 
 
+def build_clean():
+    case = Case("clean", 1111)
+    case.begin("clean codewords of every code, full length and shortened, at the reset CONTROL")
+    for tag, code, shortened in ((0x91, "medium", 2222), (0x92, "long", 3001), (0x93, "short", 401)):
+        burst(case, tag, code, [clean_codeword(case, code, get_code(code).k), clean_codeword(case, code, shortened)])
+    return case
+
+
 def build_rows():
     case = Case("rows", 1313)
     case.begin("a codeword of each code")
@@ -605,6 +630,7 @@ BUILDERS = {
     "resets": build_resets,
     "registers": build_registers,
     "capture": build_capture,
+    "clean": build_clean,
 }
 
 # runs for a decoder built at another slice size, written into a build folder
