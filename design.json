@@ -95,7 +95,8 @@
       "+test=resets +seed=8 +verilator+rand+reset+2",
       "+test=registers +seed=9",
       "+test=capture +seed=10",
-      "+test=clean +seed=11"
+      "+test=clean +seed=11",
+      "+test=bist_traffic +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -574,21 +574,34 @@ module ldpc_dec_tb;
         return beat_next >= beat_end && desc_next >= desc_end && out_next >= out_end;
     endfunction
 
-    task automatic segment_wait(input int number, input bit checks = 1'b1, input bit clear = 1'b1);
+    // A segment that times out ends the run, or with recover set counts as one error and is cleared by a core reset,
+    // so that the run goes on to its next case.
+    task automatic segment_wait(input int number, input bit checks = 1'b1, input bit clear = 1'b1,
+                                input bit recover = 1'b0);
         longint unsigned limit;
         longint unsigned waited;
+        string message;
         limit = longint'(field(number, F_CYCLES));
         waited = 0;
         while (!segment_done()) begin
             @(posedge clk_core);
             waited++;
             if (waited > limit) begin
-                give_up({$sformatf("segment %0d timed out after %0d cycles: ", number, waited),
-                         $sformatf("%0d of %0d beats, ", beat_next - field(number, F_BEAT_FIRST),
-                                   field(number, F_BEAT_COUNT)),
-                         $sformatf("%0d of %0d descriptors, ", desc_next - desc_base, field(number, F_DESC_COUNT)),
-                         $sformatf("%0d of %0d output beats", out_next - field(number, F_OUT_FIRST),
-                                   field(number, F_OUT_COUNT))});
+                message = {$sformatf("segment %0d timed out after %0d cycles: ", number, waited),
+                           $sformatf("%0d of %0d beats, ", beat_next - field(number, F_BEAT_FIRST),
+                                     field(number, F_BEAT_COUNT)),
+                           $sformatf("%0d of %0d descriptors, ", desc_next - desc_base, field(number, F_DESC_COUNT)),
+                           $sformatf("%0d of %0d output beats", out_next - field(number, F_OUT_FIRST),
+                                     field(number, F_OUT_COUNT))};
+                if (!recover) begin
+                    give_up(message);
+                end
+                note(message);
+                fail(message);
+                core_reset(1'b1);
+                hclk_cycles(LOOP_BOUND + 4);
+                counters_rebase();
+                return;
             end
         end
         traffic_on = 1'b0;
@@ -1432,6 +1445,55 @@ module ldpc_dec_tb;
         end
     endtask
 
+    // Memory test started while a long codeword decodes, from AHB and from the TAP in turn, a seeded number of cycles
+    // after the codeword's last LLR beat. The codeword is lost, and two short codewords follow the test.
+    localparam int BIST_ROUNDS = 4;
+    localparam int BIST_DELAY_LOW [BIST_ROUNDS] = '{100, 1500, 4000, 6500};
+    localparam int BIST_DELAY_HIGH [BIST_ROUNDS] = '{400, 3500, 6000, 8000};
+
+    // The TAP's instruction must already be BIST_CONTROL, so that the start is one short scan.
+    task automatic bist_start_from(input bit from_tap);
+        logic [63:0] unused;
+        if (from_tap) begin
+            u_tap.scan_dr(1, 64'h1, 1'b0, unused);
+        end else begin
+            reg_write(BIST_CONTROL, 32'h1);
+        end
+    endtask
+
+    task automatic run_bist_traffic();
+        real finished;
+        int delay;
+        bit from_tap;
+        longint unsigned last_beat;
+        string port;
+
+        for (int round = 0; round < BIST_ROUNDS; round++) begin
+            from_tap = round % 2 == 1;
+            port = from_tap ? "the TAP" : "AHB";
+            delay = int'($urandom_range(BIST_DELAY_HIGH[round], BIST_DELAY_LOW[round]));
+            if (from_tap) begin
+                tap_instruction(IR_BIST_CONTROL);
+            end
+            segment_start(2 * round);
+            while (beat_next < beat_end) begin
+                @(posedge clk_core);
+            end
+            last_beat = core_cycle;
+            core_cycles(delay);
+            hold_check = 1'b0;
+            bist_start_from(from_tap);
+            note($sformatf("memory test started from %s %0d cycles after the long codeword's last LLR beat", port,
+                           core_cycle - last_beat));
+            segment_abort();
+            bist_wait(finished);
+            bist_results($sformatf("BIST started from %s while a codeword decodes", port));
+            counters_rebase();
+            segment_start(2 * round + 1);
+            segment_wait(2 * round + 1, 1'b1, 1'b1, 1'b1);
+        end
+    endtask
+
     // Poll STATUS until bist_done. A snapshot can be LOOP_BOUND cycles old, so the ports are judged quiet from the
     // start up to that long before the last read that still showed the BIST running.
     realtime port_activity = 0;
@@ -1544,6 +1606,7 @@ module ldpc_dec_tb;
             "registers": watchdog_us = 650.0;
             "capture": watchdog_us = 150.0;
             "clean": watchdog_us = 200.0;
+            "bist_traffic": watchdog_us = 800.0;
             "rows": watchdog_us = 1000.0;
             default: watchdog_us = 10.0;
         endcase
@@ -1575,6 +1638,7 @@ module ldpc_dec_tb;
             "registers": run_registers();
             "capture": run_capture();
             "clean": run_clean();
+            "bist_traffic": run_bist_traffic();
             "rows": run_rows();
             default: fail($sformatf("unknown test %s", test_name));
         endcase

@@ -611,6 +611,22 @@ def build_clean():
     return case
 
 
+# K' of the long codeword in decode at each memory test start of the bist_traffic run
+BIST_ROUNDS = (14400, 5000, 14400, 2000)
+
+
+def build_bist_traffic():
+    case = Case("bist_traffic", 1212)
+    for number, k_prime in enumerate(BIST_ROUNDS):
+        case.begin(f"long codeword with K' {k_prime}, lost to a memory test started while it decodes")
+        llrs, result, _ = make(case, "long", k_prime, FAILING)
+        wait = case.descriptor(0xB0 + number, "long", 1, k_prime, k_prime)
+        case.codeword(0xB0 + number, "long", k_prime, llrs, result, True, wait, expect=False)
+        case.begin("two short codewords after the memory test")
+        burst(case, 0xC0 + number, "short", [make(case, "short", 840, SEVERAL), make(case, "short", 517, QUICK)])
+    return case
+
+
 def build_rows():
     case = Case("rows", 1313)
     case.begin("a codeword of each code")
@@ -631,6 +647,7 @@ BUILDERS = {
     "registers": build_registers,
     "capture": build_capture,
     "clean": build_clean,
+    "bist_traffic": build_bist_traffic,
 }
 
 # runs for a decoder built at another slice size, written into a build folder
