@@ -109,14 +109,15 @@ def run(rows_per_slice):
             records[number] = (min1, min2, index, sign)
             signs[number] = q_sign
 
-            for slot, edge in enumerate(layer.edges):
+            degree = len(layer.edges)
+            for slot in range(degree):
                 control = ((number << LAYER_SHIFT) | (((number + 1) % count) << NEXT_LAYER_SHIFT)
                            | ((edge_number + slot) << EDGE_SHIFT) | (slot << SLOT_SHIFT)
                            | (int(limits[slot]) << LIMIT_SHIFT) | (int(slot == 0) << FIRST_BIT)
-                           | (int(slot == len(layer.edges) - 1) << LAST_BIT) | (int(iteration == 0) << FIRST_ITERATION_BIT))
+                           | (int(slot == degree - 1) << LAST_BIT) | (int(iteration == 0) << FIRST_ITERATION_BIT))
                 slots.append((control, read[slot]))
                 writes.append(new[slot])
-            edge_number += len(layer.edges)
+            edge_number += degree
             word = 0
             for piece in range(slices):
                 part = slice(piece * rows, (piece + 1) * rows)
@@ -167,7 +168,8 @@ def main():
                [f"posteriors of each read slot, row k of the layer in bits 6k+5 to 6k, {lanes} rows"],
                [word_text(values) for _, values in slots])
     write_file(os.path.join(arguments.out, "write.hex"),
-               ["new posteriors of each write, in the order of the read slots"], [word_text(values) for values in writes])
+               ["new posteriors of each write, in the order of the read slots"],
+               [word_text(values) for values in writes])
     write_file(os.path.join(arguments.out, "flags.hex"),
                ["layer flags of each layer, slice s in bits 2s+1 (unsat) and 2s (changed)"],
                [f"{word:02x}" for word in flags])

@@ -194,8 +194,6 @@ module slice_rows_tb;
     task automatic check_outputs();
         logic [63:0] control;
         int index;
-        int got;
-        int wanted;
         for (int slice = 0; slice < SLICES; slice++) begin
             if (write_plan.exists(cycle)) begin
                 index = write_plan[cycle];
@@ -204,14 +202,14 @@ module slice_rows_tb;
                     fail($sformatf("slice %0d: post_out_valid low in a write slot", slice));
                 end else begin
                     for (int row = slice * ROWS_PER_SLICE; row < (slice + 1) * ROWS_PER_SLICE; row++) begin
-                        got = lane_value(post_out_data, row);
-                        wanted = lane_value(write_memory[index], row);
                         if (post_out_data[row*LLR_BITS +: LLR_BITS] !== write_memory[index][row*LLR_BITS +: LLR_BITS])
                         begin
                             writes_wrong[slice]++;
-                            fail($sformatf({"slice %0d: iteration %0d layer %0d slot %0d (edge %0d) row %0d writes %0d, ",
-                                            "expected %0d"}, slice, write_iteration[index], control[F_LAYER +: 16],
-                                           control[F_SLOT +: 6], control[F_EDGE +: 16], row, got, wanted));
+                            fail({$sformatf("slice %0d: iteration %0d layer %0d slot %0d (edge %0d) ", slice,
+                                            write_iteration[index], control[F_LAYER +: 16], control[F_SLOT +: 6],
+                                            control[F_EDGE +: 16]),
+                                  $sformatf("row %0d writes %0d, expected %0d", row, lane_value(post_out_data, row),
+                                            lane_value(write_memory[index], row))});
                         end
                     end
                 end
@@ -262,7 +260,8 @@ module slice_rows_tb;
         $readmemh({vectors, "counts.hex"}, count_memory);
         slot_count = int'(count_memory[0]);
         layer_count = int'(count_memory[1]);
-        if ($isunknown(count_memory[0]) || slot_count < 1 || slot_count > SLOTS_MAX || layer_count > LAYER_ENTRIES) begin
+        if ($isunknown(count_memory[0]) || slot_count < 1 || slot_count > SLOTS_MAX || layer_count < 1
+            || layer_count > LAYER_ENTRIES) begin
             $display("no usable vectors in %s", vectors);
             $display("BENCH FAIL: no vectors");
             $finish;
