@@ -76,6 +76,7 @@ module ldpc_dec_tb;
 
     // run settings
     string test_name = "";
+    string cases;
     int unsigned seed = 1;
     real core_period = 8.0;
     real hclk_period = 16.0;
@@ -407,6 +408,10 @@ module ldpc_dec_tb;
                 if ($isunknown(out_valid) || (out_valid && $isunknown({out_last, out_status, out_tag, out_data}))) begin
                     fail("output port unknown");
                 end
+                if (out_valid === 1'b0 && {out_last, out_tag, out_status} !== 17'h0) begin
+                    fail($sformatf("out_last %b, out_tag %02h and out_status %02h while out_valid is low", out_last,
+                                   out_tag, out_status));
+                end
                 if (out_valid && out_ready) begin
                     if (out_next >= out_end) begin
                         fail($sformatf("unexpected output beat: tag %02h status %02h last %0b data %016h",
@@ -569,21 +574,34 @@ module ldpc_dec_tb;
         return beat_next >= beat_end && desc_next >= desc_end && out_next >= out_end;
     endfunction
 
-    task automatic segment_wait(input int number, input bit checks = 1'b1, input bit clear = 1'b1);
+    // A segment that times out ends the run, or with recover set counts as one error and is cleared by a core reset,
+    // so that the run goes on to its next case.
+    task automatic segment_wait(input int number, input bit checks = 1'b1, input bit clear = 1'b1,
+                                input bit recover = 1'b0);
         longint unsigned limit;
         longint unsigned waited;
+        string message;
         limit = longint'(field(number, F_CYCLES));
         waited = 0;
         while (!segment_done()) begin
             @(posedge clk_core);
             waited++;
             if (waited > limit) begin
-                give_up({$sformatf("segment %0d timed out after %0d cycles: ", number, waited),
-                         $sformatf("%0d of %0d beats, ", beat_next - field(number, F_BEAT_FIRST),
-                                   field(number, F_BEAT_COUNT)),
-                         $sformatf("%0d of %0d descriptors, ", desc_next - desc_base, field(number, F_DESC_COUNT)),
-                         $sformatf("%0d of %0d output beats", out_next - field(number, F_OUT_FIRST),
-                                   field(number, F_OUT_COUNT))});
+                message = {$sformatf("segment %0d timed out after %0d cycles: ", number, waited),
+                           $sformatf("%0d of %0d beats, ", beat_next - field(number, F_BEAT_FIRST),
+                                     field(number, F_BEAT_COUNT)),
+                           $sformatf("%0d of %0d descriptors, ", desc_next - desc_base, field(number, F_DESC_COUNT)),
+                           $sformatf("%0d of %0d output beats", out_next - field(number, F_OUT_FIRST),
+                                     field(number, F_OUT_COUNT))};
+                if (!recover) begin
+                    give_up(message);
+                end
+                note(message);
+                fail(message);
+                core_reset(1'b1);
+                hclk_cycles(LOOP_BOUND + 4);
+                counters_rebase();
+                return;
             end
         end
         traffic_on = 1'b0;
@@ -830,6 +848,14 @@ module ldpc_dec_tb;
     task automatic run_backpressure();
         segment_run(0);
         segment_run(1);
+    endtask
+
+    task automatic run_clean();
+        segment_run(0);
+    endtask
+
+    task automatic run_rows();
+        segment_run(0);
     endtask
 
     task automatic run_bursts();
@@ -1223,6 +1249,8 @@ module ldpc_dec_tb;
         end
     endtask
 
+    localparam int STALL_WAIT = 4000;
+
     task automatic run_registers();
         logic [31:0] value;
         logic [63:0] status;
@@ -1384,6 +1412,28 @@ module ldpc_dec_tb;
         hclk_cycles(4);
         expect_irq(4'h0, "irq with the bist_done enable cleared");
 
+        // BIST from AHB while one decoded beat, all that the decoder holds, is stalled by out_ready low. The beat is
+        // lost, and out_last, out_tag and out_status must read 0 from the first cycle that out_valid is low.
+        counters_rebase();
+        manual_ready = 0;
+        segment_start(6);
+        for (int cycle = 0; cycle < STALL_WAIT && out_valid !== 1'b1; cycle++) begin
+            @(posedge clk_core);
+        end
+        if (out_valid !== 1'b1) begin
+            fail("the codeword to be stalled offered no beat");
+        end
+        core_cycles(20);
+        note($sformatf("BIST started with a beat of tag %02h and status %02h stalled", out_tag, out_status));
+        hold_check = 1'b0;
+        reg_write(BIST_CONTROL, 32'h1);
+        segment_abort();
+        bist_wait(finished);
+        manual_ready = -1;
+        bist_results("BIST started with a beat stalled at the output");
+        counters_rebase();
+        segment_run(7);
+
         // the core reset clears the results
         core_reset(1'b0);
         hclk_cycles(LOOP_BOUND + 4);
@@ -1392,6 +1442,55 @@ module ldpc_dec_tb;
         tap_bist_status(status);
         if (status[32:0] !== 33'h0) begin
             fail($sformatf("BIST_STATUS reads %h after a core reset", status[32:0]));
+        end
+    endtask
+
+    // Memory test started while a long codeword decodes, from AHB and from the TAP in turn, a seeded number of cycles
+    // after the codeword's last LLR beat. The codeword is lost, and two short codewords follow the test.
+    localparam int BIST_ROUNDS = 4;
+    localparam int BIST_DELAY_LOW [BIST_ROUNDS] = '{100, 1500, 4000, 6500};
+    localparam int BIST_DELAY_HIGH [BIST_ROUNDS] = '{400, 3500, 6000, 8000};
+
+    // The TAP's instruction must already be BIST_CONTROL, so that the start is one short scan.
+    task automatic bist_start_from(input bit from_tap);
+        logic [63:0] unused;
+        if (from_tap) begin
+            u_tap.scan_dr(1, 64'h1, 1'b0, unused);
+        end else begin
+            reg_write(BIST_CONTROL, 32'h1);
+        end
+    endtask
+
+    task automatic run_bist_traffic();
+        real finished;
+        int delay;
+        bit from_tap;
+        longint unsigned last_beat;
+        string port;
+
+        for (int round = 0; round < BIST_ROUNDS; round++) begin
+            from_tap = round % 2 == 1;
+            port = from_tap ? "the TAP" : "AHB";
+            delay = int'($urandom_range(BIST_DELAY_HIGH[round], BIST_DELAY_LOW[round]));
+            if (from_tap) begin
+                tap_instruction(IR_BIST_CONTROL);
+            end
+            segment_start(2 * round);
+            while (beat_next < beat_end) begin
+                @(posedge clk_core);
+            end
+            last_beat = core_cycle;
+            core_cycles(delay);
+            hold_check = 1'b0;
+            bist_start_from(from_tap);
+            note($sformatf("memory test started from %s %0d cycles after the long codeword's last LLR beat", port,
+                           core_cycle - last_beat));
+            segment_abort();
+            bist_wait(finished);
+            bist_results($sformatf("BIST started from %s while a codeword decodes", port));
+            counters_rebase();
+            segment_start(2 * round + 1);
+            segment_wait(2 * round + 1, 1'b1, 1'b1, 1'b1);
         end
     endtask
 
@@ -1506,13 +1605,20 @@ module ldpc_dec_tb;
             "resets": watchdog_us = 550.0;
             "registers": watchdog_us = 650.0;
             "capture": watchdog_us = 150.0;
+            "clean": watchdog_us = 200.0;
+            "bist_traffic": watchdog_us = 800.0;
+            "rows": watchdog_us = 1000.0;
             default: watchdog_us = 10.0;
         endcase
 
-        $readmemh({"tests/cases/", test_name, "_desc.hex"}, desc_memory);
-        $readmemh({"tests/cases/", test_name, "_llr.hex"}, beat_memory);
-        $readmemh({"tests/cases/", test_name, "_out.hex"}, out_memory);
-        $readmemh({"tests/cases/", test_name, "_seg.hex"}, segment_memory);
+        // vectors of a decoder at another slice size come from a build folder
+        if (!$value$plusargs("cases=%s", cases)) begin
+            cases = "tests/cases/";
+        end
+        $readmemh({cases, test_name, "_desc.hex"}, desc_memory);
+        $readmemh({cases, test_name, "_llr.hex"}, beat_memory);
+        $readmemh({cases, test_name, "_out.hex"}, out_memory);
+        $readmemh({cases, test_name, "_seg.hex"}, segment_memory);
         $display("test %s, seed %0d: clk_core %0.3f ns, hclk %0.3f ns, tck %0.3f ns, offsets %0.2f %0.2f %0.2f ns",
                  test_name, seed, core_period, hclk_period, tck_period, core_offset, hclk_offset, tck_offset);
 
@@ -1531,6 +1637,9 @@ module ldpc_dec_tb;
             "resets": run_resets();
             "registers": run_registers();
             "capture": run_capture();
+            "clean": run_clean();
+            "bist_traffic": run_bist_traffic();
+            "rows": run_rows();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         core_cycles(100);
