@@ -17,9 +17,9 @@ module cn_slice
     input  wire                            post_in_valid,
     input  wire [SLICE_BITS-1:0]           post_in_data,
     input  wire                            ctl_valid,
-    input  wire [$clog2(LAYERS_MAX)-1:0]   ctl_layer,
-    input  wire [$clog2(LAYERS_MAX)-1:0]   ctl_next_layer,
-    input  wire [$clog2(SIGN_DEPTH)-1:0]   ctl_edge,
+    input  wire [LAYER_BITS-1:0]           ctl_layer,
+    input  wire [LAYER_BITS-1:0]           ctl_next_layer,
+    input  wire [EDGE_BITS-1:0]            ctl_edge,
     input  wire [$clog2(QBUF_ENTRIES)-1:0] ctl_slot,
     input  wire                            ctl_first,
     input  wire                            ctl_last,
@@ -40,8 +40,6 @@ module cn_slice
 
     localparam int ROWS = ROWS_PER_SLICE;
     localparam int ENTRY_BITS = LLR_BITS + 1;
-    localparam int LAYER_BITS = $clog2(LAYERS_MAX);
-    localparam int EDGE_BITS = $clog2(SIGN_DEPTH);
     localparam int SLOT_BITS = $clog2(QBUF_ENTRIES);
     localparam int QUEUE_BITS = QBUF_BITS + MAG_BITS;
 
@@ -175,7 +173,7 @@ module cn_slice
         .scan_en       (scan_en),
         .read          (ctl_valid_q && !first_iteration_q && !bist_busy),
         .read_address  (edge_q),
-        .read_bank     (read_edge[EDGE_BITS-1]),
+        .read_bank     (read_edge[EDGE_BITS-1:$clog2(SIGN_MACRO_DEPTH)]),
         .read_data     (edge_signs),
         .write         (queue_valid),
         .write_address (read_edge),

@@ -1,5 +1,5 @@
 // Min-sum record memory of the slice: stores a finished layer's record and prefetches the next layer's
-// A layer's record takes RECORD_WORDS words at layer x RECORD_WORDS. Stores go first because the record that
+// A layer's record takes RECORD_WORDS words at {layer, word}. Stores go first because the record that
 // leaves is overwritten at the next layer's last read, while a prefetch has the whole current layer as time.
 `default_nettype none
 
@@ -12,11 +12,11 @@ module cn_slice_record
     input  wire flush,
 
     input  wire                                  fetch_start,
-    input  wire [$clog2(LAYERS_MAX)-1:0]         fetch_layer,
+    input  wire [LAYER_BITS-1:0]                 fetch_layer,
     output wire [ROWS_PER_SLICE*RECORD_BITS-1:0] fetch_record,
 
     input  wire                                  store_start,
-    input  wire [$clog2(LAYERS_MAX)-1:0]         store_layer,
+    input  wire [LAYER_BITS-1:0]                 store_layer,
     input  wire [ROWS_PER_SLICE*RECORD_BITS-1:0] store_record,
 
     input  wire       bist_enable,
@@ -28,23 +28,21 @@ module cn_slice_record
     output wire       bist_fail
 );
 
-    localparam int LAYER_BITS = $clog2(LAYERS_MAX);
-    localparam int WORD_INDEX_BITS = $clog2(RECORD_WORDS);
-    localparam int ADDRESS_BITS = $clog2(RECORD_DEPTH);
+    localparam int ADDRESS_BITS = LAYER_BITS + RECORD_WORD_BITS;
     localparam int RECORD_TOTAL = ROWS_PER_SLICE * RECORD_BITS;
-    localparam int PACKED_BITS = RECORD_WORDS * 32;
-    localparam logic [WORD_INDEX_BITS-1:0] LAST_WORD = WORD_INDEX_BITS'(RECORD_WORDS - 1);
+    localparam int PACKED_BITS = 32 << RECORD_WORD_BITS;
+    localparam logic [RECORD_WORD_BITS-1:0] LAST_WORD = RECORD_WORD_BITS'(RECORD_WORDS - 1);
 
     // Sequencer
-    reg                        store_busy;
-    reg  [WORD_INDEX_BITS-1:0] store_word;
-    reg                        fetch_busy;
-    reg  [WORD_INDEX_BITS-1:0] fetch_word;
-    reg  [LAYER_BITS-1:0]      fetch_layer_q;
-    reg                        tag1_valid;
-    reg  [WORD_INDEX_BITS-1:0] tag1_word;
-    reg                        tag2_valid;
-    reg  [WORD_INDEX_BITS-1:0] tag2_word;
+    reg                         store_busy;
+    reg  [RECORD_WORD_BITS-1:0] store_word;
+    reg                         fetch_busy;
+    reg  [RECORD_WORD_BITS-1:0] fetch_word;
+    reg  [LAYER_BITS-1:0]       fetch_layer_q;
+    reg                         tag1_valid;
+    reg  [RECORD_WORD_BITS-1:0] tag1_word;
+    reg                         tag2_valid;
+    reg  [RECORD_WORD_BITS-1:0] tag2_word;
 
     wire issue_store = store_busy;
     wire issue_fetch = fetch_busy && !store_busy;
@@ -131,7 +129,7 @@ module cn_slice_record
             reg  [WIDTH-1:0] buffer;
 
             always @(posedge clk) begin
-                if (tag2_valid && tag2_word == WORD_INDEX_BITS'(word)) begin
+                if (tag2_valid && tag2_word == RECORD_WORD_BITS'(word)) begin
                     buffer <= read_data[WIDTH-1:0];
                 end
             end

@@ -1,4 +1,5 @@
-// Edge sign memory of the slice: two 512x16 two-port macros as one memory, address bit 9 selects the macro
+// Edge sign memory of the slice: SIGN_MACROS 512x16 two-port macros as one memory, the address bits from 9 up select
+// the macro. bist_fail[0] collects the even macros and bist_fail[1] the odd ones.
 `default_nettype none
 
 module cn_slice_sign
@@ -8,14 +9,14 @@ module cn_slice_sign
     input  wire rst_n,
     input  wire scan_en,
 
-    input  wire                          read,
-    input  wire [$clog2(SIGN_DEPTH)-1:0] read_address,
-    input  wire                          read_bank,
-    output wire [ROWS_PER_SLICE-1:0]     read_data,
+    input  wire                                         read,
+    input  wire [EDGE_BITS-1:0]                         read_address,
+    input  wire [EDGE_BITS-1:$clog2(SIGN_MACRO_DEPTH)] read_bank,
+    output wire [ROWS_PER_SLICE-1:0]                    read_data,
 
-    input  wire                          write,
-    input  wire [$clog2(SIGN_DEPTH)-1:0] write_address,
-    input  wire [ROWS_PER_SLICE-1:0]     write_data,
+    input  wire                                         write,
+    input  wire [EDGE_BITS-1:0]                         write_address,
+    input  wire [ROWS_PER_SLICE-1:0]                    write_data,
 
     input  wire       bist_enable,
     input  wire       bist_write,
@@ -27,26 +28,29 @@ module cn_slice_sign
 );
 
     localparam int MACRO_WIDTH = 16;
-    localparam int HIGH = $clog2(SIGN_DEPTH) - 1;
+    localparam int HIGH = EDGE_BITS - 1;
+    localparam int LOW = $clog2(SIGN_MACRO_DEPTH);
+    localparam int SELECT_BITS = EDGE_BITS - LOW;
 
-    wire [MACRO_WIDTH-1:0] bank_data[2];
+    wire [MACRO_WIDTH-1:0] bank_data[SIGN_MACROS];
+    wire [SIGN_MACROS-1:0] bank_fail;
 
     genvar bank;
 
     generate
-        for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
+        for (bank = 0; bank < SIGN_MACROS; bank = bank + 1) begin : g_bank
             sram_2p #(
-                .DEPTH (512),
+                .DEPTH (SIGN_MACRO_DEPTH),
                 .WIDTH (MACRO_WIDTH)
             ) u_sram (
                 .clk           (clk),
                 .rst_n         (rst_n),
                 .scan_en       (scan_en),
-                .write         (write && (write_address[HIGH] == 1'(bank))),
-                .write_address (write_address[HIGH-1:0]),
+                .write         (write && (write_address[HIGH:LOW] == SELECT_BITS'(bank))),
+                .write_address (write_address[LOW-1:0]),
                 .write_data    ({{(MACRO_WIDTH - ROWS_PER_SLICE){1'b0}}, write_data}),
-                .read          (read && (read_address[HIGH] == 1'(bank))),
-                .read_address  (read_address[HIGH-1:0]),
+                .read          (read && (read_address[HIGH:LOW] == SELECT_BITS'(bank))),
+                .read_address  (read_address[LOW-1:0]),
                 .read_data     (bank_data[bank]),
                 .bist_enable   (bist_enable),
                 .bist_write    (bist_write),
@@ -54,13 +58,30 @@ module cn_slice_sign
                 .bist_address  (bist_address),
                 .bist_data     (bist_data),
                 .bist_clear    (bist_clear),
-                .bist_fail     (bist_fail[bank])
+                .bist_fail     (bank_fail[bank])
             );
         end
     endgenerate
 
-    // The top bit of each macro is spare
-    assign read_data = read_bank ? bank_data[1][ROWS_PER_SLICE-1:0] : bank_data[0][ROWS_PER_SLICE-1:0];
+    // Read data of the macro that the read chose, and the memory test results by even and odd macro. The upper
+    // bits of each macro are spare.
+    reg [MACRO_WIDTH-1:0] read_merge;
+    reg [1:0]             fail_merge;
+    integer               source;
+
+    always @(*) begin
+        read_merge = bank_data[0];
+        fail_merge = 2'b00;
+        for (source = 0; source < SIGN_MACROS; source = source + 1) begin
+            if (read_bank == SELECT_BITS'(source)) begin
+                read_merge = bank_data[source];
+            end
+            fail_merge[source % 2] = fail_merge[source % 2] | bank_fail[source];
+        end
+    end
+
+    assign read_data = read_merge[ROWS_PER_SLICE-1:0];
+    assign bist_fail = fail_merge;
 
 endmodule
 
