@@ -1,4 +1,4 @@
-// Posterior banks: twelve macros with their port registers, the read rotator and the inverse rotator
+// Posterior banks: the posterior macros with their port registers, the read rotator and the inverse rotator
 // A read from the scheduler reaches the port registers one cycle after it is issued, and the rotated word goes to
 // the slices straight from the read registers two cycles later. New posteriors from the slices are captured, rotated
 // back in a cycle of their own and written from the port registers. The ingest writes the bank that the decoder
@@ -7,43 +7,44 @@
 
 module ldpc_banks
     import ldpc_pkg::*;
+    import ldpc_sched_pkg::ROM_ROTATION_BITS;
 (
-    input  wire                     clk,
-    input  wire                     rst_n,
-    input  wire                     scan_en,
+    input  wire                         clk,
+    input  wire                         rst_n,
+    input  wire                         scan_en,
 
-    input  wire                     rd_valid,
-    input  wire                     rd_bank,
-    input  wire [8:0]               rd_address,
-    input  wire [5:0]               rd_rotation,
-    input  wire                     rd_short,
+    input  wire                         rd_valid,
+    input  wire                         rd_bank,
+    input  wire [BANK_ADDRESS_BITS-1:0] rd_address,
+    input  wire [ROM_ROTATION_BITS-1:0] rd_rotation,
+    input  wire                         rd_short,
 
-    input  wire                     wr_valid,
-    input  wire                     wr_bank,
-    input  wire [8:0]               wr_address,
-    input  wire [5:0]               wr_rotation,
-    input  wire                     wr_short,
-    output reg  [LANES-1:0]         wr_hard,
+    input  wire                         wr_valid,
+    input  wire                         wr_bank,
+    input  wire [BANK_ADDRESS_BITS-1:0] wr_address,
+    input  wire [ROM_ROTATION_BITS-1:0] wr_rotation,
+    input  wire                         wr_short,
+    output reg  [LANES-1:0]             wr_hard,
 
-    output reg  [SLICES-1:0]        post_in_valid,
-    output wire [WORD_BITS-1:0]     post_in_data,
-    input  wire [SLICES-1:0]        post_out_valid,
-    input  wire [WORD_BITS-1:0]     post_out_data,
+    output reg  [SLICES-1:0]            post_in_valid,
+    output wire [WORD_BITS-1:0]         post_in_data,
+    input  wire [SLICES-1:0]            post_out_valid,
+    input  wire [WORD_BITS-1:0]         post_out_data,
 
-    input  wire                     ing_wr_valid,
-    output wire                     ing_wr_ready,
-    input  wire                     ing_wr_bank,
-    input  wire [8:0]               ing_wr_address,
-    input  wire [WORD_BITS-1:0]     ing_wr_data,
-    input  wire [LANES-1:0]         ing_wr_lanes,
+    input  wire                         ing_wr_valid,
+    output wire                         ing_wr_ready,
+    input  wire                         ing_wr_bank,
+    input  wire [BANK_ADDRESS_BITS-1:0] ing_wr_address,
+    input  wire [WORD_BITS-1:0]         ing_wr_data,
+    input  wire [LANES-1:0]             ing_wr_lanes,
 
-    input  wire                     bist_enable,
-    input  wire                     bist_write,
-    input  wire                     bist_read,
-    input  wire [8:0]               bist_address,
-    input  wire                     bist_data,
-    input  wire                     bist_clear,
-    output wire [2*BANK_MACROS-1:0] bist_fail
+    input  wire                         bist_enable,
+    input  wire                         bist_write,
+    input  wire                         bist_read,
+    input  wire [8:0]                   bist_address,
+    input  wire                         bist_data,
+    input  wire                         bist_clear,
+    output wire [2*BANK_WRAPPERS-1:0]   bist_fail
 );
 
     localparam int MACROS = 2 * BANK_MACROS;
@@ -101,13 +102,13 @@ module ldpc_banks
     endgenerate
 
     // Port registers at the macro pins, one set per macro. Write enables are kept per lane and fanned out to the
-    // bit mask at the pins; the bits above the word (the last macro's upper 24) are never written.
-    reg         port_enable  [MACROS];
-    reg         port_write   [MACROS];
-    reg  [8:0]  port_address [MACROS];
-    wire [63:0] port_data    [MACROS];
-    wire [63:0] port_mask    [MACROS];
-    wire [63:0] port_read    [MACROS];
+    // bit mask at the pins; the bits above the word (the last macro's upper 24 at 60 lanes) are never written.
+    reg                          port_enable  [MACROS];
+    reg                          port_write   [MACROS];
+    reg  [BANK_ADDRESS_BITS-1:0] port_address [MACROS];
+    wire [63:0]                  port_data    [MACROS];
+    wire [63:0]                  port_mask    [MACROS];
+    wire [63:0]                  port_read    [2*BANK_WRAPPERS];
 
     genvar macro;
     genvar position;
@@ -166,19 +167,24 @@ module ldpc_banks
         end
     endgenerate
 
-    // Macros: even block columns in u_even0 to u_even5, odd ones in u_odd0 to u_odd5
+    // Macros: even block columns in u_even0 to u_even5, odd ones in u_odd0 to u_odd5. Wrapper k of a bank holds
+    // bits 64k to 64k + 63 of the word, so with fewer lanes the last wrappers are left empty.
+    function automatic int macro_index(input int bank, input int column);
+        macro_index = (column < BANK_MACROS) ? bank * BANK_MACROS + column : 0;
+    endfunction
+
     sram_1p #(
-        .DEPTH (512),
+        .DEPTH (BANK_DEPTH),
         .WIDTH (64)
     ) u_even0 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .enable       (port_enable[0]),
-        .write        (port_write[0]),
-        .address      (port_address[0]),
-        .write_data   (port_data[0]),
-        .write_mask   (port_mask[0]),
+        .enable       (port_enable[macro_index(0, 0)]),
+        .write        (port_write[macro_index(0, 0)]),
+        .address      (port_address[macro_index(0, 0)]),
+        .write_data   (port_data[macro_index(0, 0)]),
+        .write_mask   (port_mask[macro_index(0, 0)]),
         .read_data    (port_read[0]),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -190,17 +196,17 @@ module ldpc_banks
     );
 
     sram_1p #(
-        .DEPTH (512),
+        .DEPTH (BANK_DEPTH),
         .WIDTH (64)
     ) u_even1 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .enable       (port_enable[1]),
-        .write        (port_write[1]),
-        .address      (port_address[1]),
-        .write_data   (port_data[1]),
-        .write_mask   (port_mask[1]),
+        .enable       (port_enable[macro_index(0, 1)]),
+        .write        (port_write[macro_index(0, 1)]),
+        .address      (port_address[macro_index(0, 1)]),
+        .write_data   (port_data[macro_index(0, 1)]),
+        .write_mask   (port_mask[macro_index(0, 1)]),
         .read_data    (port_read[1]),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -212,17 +218,18 @@ module ldpc_banks
     );
 
     sram_1p #(
-        .DEPTH (512),
-        .WIDTH (64)
+        .DEPTH (BANK_DEPTH),
+        .WIDTH (64),
+        .EMPTY (BANK_MACROS <= 2)
     ) u_even2 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .enable       (port_enable[2]),
-        .write        (port_write[2]),
-        .address      (port_address[2]),
-        .write_data   (port_data[2]),
-        .write_mask   (port_mask[2]),
+        .enable       (port_enable[macro_index(0, 2)]),
+        .write        (port_write[macro_index(0, 2)]),
+        .address      (port_address[macro_index(0, 2)]),
+        .write_data   (port_data[macro_index(0, 2)]),
+        .write_mask   (port_mask[macro_index(0, 2)]),
         .read_data    (port_read[2]),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -234,17 +241,18 @@ module ldpc_banks
     );
 
     sram_1p #(
-        .DEPTH (512),
-        .WIDTH (64)
+        .DEPTH (BANK_DEPTH),
+        .WIDTH (64),
+        .EMPTY (BANK_MACROS <= 3)
     ) u_even3 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .enable       (port_enable[3]),
-        .write        (port_write[3]),
-        .address      (port_address[3]),
-        .write_data   (port_data[3]),
-        .write_mask   (port_mask[3]),
+        .enable       (port_enable[macro_index(0, 3)]),
+        .write        (port_write[macro_index(0, 3)]),
+        .address      (port_address[macro_index(0, 3)]),
+        .write_data   (port_data[macro_index(0, 3)]),
+        .write_mask   (port_mask[macro_index(0, 3)]),
         .read_data    (port_read[3]),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -256,17 +264,18 @@ module ldpc_banks
     );
 
     sram_1p #(
-        .DEPTH (512),
-        .WIDTH (64)
+        .DEPTH (BANK_DEPTH),
+        .WIDTH (64),
+        .EMPTY (BANK_MACROS <= 4)
     ) u_even4 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .enable       (port_enable[4]),
-        .write        (port_write[4]),
-        .address      (port_address[4]),
-        .write_data   (port_data[4]),
-        .write_mask   (port_mask[4]),
+        .enable       (port_enable[macro_index(0, 4)]),
+        .write        (port_write[macro_index(0, 4)]),
+        .address      (port_address[macro_index(0, 4)]),
+        .write_data   (port_data[macro_index(0, 4)]),
+        .write_mask   (port_mask[macro_index(0, 4)]),
         .read_data    (port_read[4]),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -278,17 +287,18 @@ module ldpc_banks
     );
 
     sram_1p #(
-        .DEPTH (512),
-        .WIDTH (64)
+        .DEPTH (BANK_DEPTH),
+        .WIDTH (64),
+        .EMPTY (BANK_MACROS <= 5)
     ) u_even5 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .enable       (port_enable[5]),
-        .write        (port_write[5]),
-        .address      (port_address[5]),
-        .write_data   (port_data[5]),
-        .write_mask   (port_mask[5]),
+        .enable       (port_enable[macro_index(0, 5)]),
+        .write        (port_write[macro_index(0, 5)]),
+        .address      (port_address[macro_index(0, 5)]),
+        .write_data   (port_data[macro_index(0, 5)]),
+        .write_mask   (port_mask[macro_index(0, 5)]),
         .read_data    (port_read[5]),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -300,17 +310,17 @@ module ldpc_banks
     );
 
     sram_1p #(
-        .DEPTH (512),
+        .DEPTH (BANK_DEPTH),
         .WIDTH (64)
     ) u_odd0 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .enable       (port_enable[6]),
-        .write        (port_write[6]),
-        .address      (port_address[6]),
-        .write_data   (port_data[6]),
-        .write_mask   (port_mask[6]),
+        .enable       (port_enable[macro_index(1, 0)]),
+        .write        (port_write[macro_index(1, 0)]),
+        .address      (port_address[macro_index(1, 0)]),
+        .write_data   (port_data[macro_index(1, 0)]),
+        .write_mask   (port_mask[macro_index(1, 0)]),
         .read_data    (port_read[6]),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -322,17 +332,17 @@ module ldpc_banks
     );
 
     sram_1p #(
-        .DEPTH (512),
+        .DEPTH (BANK_DEPTH),
         .WIDTH (64)
     ) u_odd1 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .enable       (port_enable[7]),
-        .write        (port_write[7]),
-        .address      (port_address[7]),
-        .write_data   (port_data[7]),
-        .write_mask   (port_mask[7]),
+        .enable       (port_enable[macro_index(1, 1)]),
+        .write        (port_write[macro_index(1, 1)]),
+        .address      (port_address[macro_index(1, 1)]),
+        .write_data   (port_data[macro_index(1, 1)]),
+        .write_mask   (port_mask[macro_index(1, 1)]),
         .read_data    (port_read[7]),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -344,17 +354,18 @@ module ldpc_banks
     );
 
     sram_1p #(
-        .DEPTH (512),
-        .WIDTH (64)
+        .DEPTH (BANK_DEPTH),
+        .WIDTH (64),
+        .EMPTY (BANK_MACROS <= 2)
     ) u_odd2 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .enable       (port_enable[8]),
-        .write        (port_write[8]),
-        .address      (port_address[8]),
-        .write_data   (port_data[8]),
-        .write_mask   (port_mask[8]),
+        .enable       (port_enable[macro_index(1, 2)]),
+        .write        (port_write[macro_index(1, 2)]),
+        .address      (port_address[macro_index(1, 2)]),
+        .write_data   (port_data[macro_index(1, 2)]),
+        .write_mask   (port_mask[macro_index(1, 2)]),
         .read_data    (port_read[8]),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -366,17 +377,18 @@ module ldpc_banks
     );
 
     sram_1p #(
-        .DEPTH (512),
-        .WIDTH (64)
+        .DEPTH (BANK_DEPTH),
+        .WIDTH (64),
+        .EMPTY (BANK_MACROS <= 3)
     ) u_odd3 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .enable       (port_enable[9]),
-        .write        (port_write[9]),
-        .address      (port_address[9]),
-        .write_data   (port_data[9]),
-        .write_mask   (port_mask[9]),
+        .enable       (port_enable[macro_index(1, 3)]),
+        .write        (port_write[macro_index(1, 3)]),
+        .address      (port_address[macro_index(1, 3)]),
+        .write_data   (port_data[macro_index(1, 3)]),
+        .write_mask   (port_mask[macro_index(1, 3)]),
         .read_data    (port_read[9]),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -388,17 +400,18 @@ module ldpc_banks
     );
 
     sram_1p #(
-        .DEPTH (512),
-        .WIDTH (64)
+        .DEPTH (BANK_DEPTH),
+        .WIDTH (64),
+        .EMPTY (BANK_MACROS <= 4)
     ) u_odd4 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .enable       (port_enable[10]),
-        .write        (port_write[10]),
-        .address      (port_address[10]),
-        .write_data   (port_data[10]),
-        .write_mask   (port_mask[10]),
+        .enable       (port_enable[macro_index(1, 4)]),
+        .write        (port_write[macro_index(1, 4)]),
+        .address      (port_address[macro_index(1, 4)]),
+        .write_data   (port_data[macro_index(1, 4)]),
+        .write_mask   (port_mask[macro_index(1, 4)]),
         .read_data    (port_read[10]),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -410,17 +423,18 @@ module ldpc_banks
     );
 
     sram_1p #(
-        .DEPTH (512),
-        .WIDTH (64)
+        .DEPTH (BANK_DEPTH),
+        .WIDTH (64),
+        .EMPTY (BANK_MACROS <= 5)
     ) u_odd5 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .enable       (port_enable[11]),
-        .write        (port_write[11]),
-        .address      (port_address[11]),
-        .write_data   (port_data[11]),
-        .write_mask   (port_mask[11]),
+        .enable       (port_enable[macro_index(1, 5)]),
+        .write        (port_write[macro_index(1, 5)]),
+        .address      (port_address[macro_index(1, 5)]),
+        .write_data   (port_data[macro_index(1, 5)]),
+        .write_mask   (port_mask[macro_index(1, 5)]),
         .read_data    (port_read[11]),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -438,7 +452,7 @@ module ldpc_banks
     generate
         for (macro = 0; macro < BANK_MACROS; macro = macro + 1) begin : g_row
             assign even_row[macro*64 +: 64] = port_read[macro];
-            assign odd_row[macro*64 +: 64]  = port_read[BANK_MACROS + macro];
+            assign odd_row[macro*64 +: 64]  = port_read[BANK_WRAPPERS + macro];
         end
     endgenerate
 
@@ -447,18 +461,18 @@ module ldpc_banks
     // verilator lint_on UNUSEDSIGNAL
 
     // Read control, carried to the read registers and decoded into the rotator's selects there
-    reg       port_valid;
-    reg       port_odd;
-    reg       port_short;
-    reg [5:0] port_rotation;
-    reg       macro_valid;
-    reg       macro_odd;
-    reg       macro_short;
-    reg [5:0] macro_rotation;
-    reg       pick_odd;
-    reg [3:0] pick_wrap;
-    reg [5:0] pick_amount;
-    reg       keep_upper;
+    reg                         port_valid;
+    reg                         port_odd;
+    reg                         port_short;
+    reg [ROM_ROTATION_BITS-1:0] port_rotation;
+    reg                         macro_valid;
+    reg                         macro_odd;
+    reg                         macro_short;
+    reg [ROM_ROTATION_BITS-1:0] macro_rotation;
+    reg                         pick_odd;
+    reg [3:0]                   pick_wrap;
+    reg [ROM_ROTATION_BITS-1:0] pick_amount;
+    reg                         keep_upper;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -8,6 +8,7 @@
 
 module ldpc_dec
     import ldpc_pkg::*;
+    import ldpc_sched_pkg::ROM_ROTATION_BITS;
 (
     input  wire        clk_core,
     input  wire        rst_core_n,
@@ -124,12 +125,12 @@ module ldpc_dec
     assign out_valid  = release_out_valid & east_ports_open;
 
     // Ingest and banks
-    wire                 ing_wr_valid;
-    wire                 ing_wr_ready;
-    wire                 ing_wr_bank;
-    wire [8:0]           ing_wr_address;
-    wire [WORD_BITS-1:0] ing_wr_data;
-    wire [LANES-1:0]     ing_wr_lanes;
+    wire                         ing_wr_valid;
+    wire                         ing_wr_ready;
+    wire                         ing_wr_bank;
+    wire [BANK_ADDRESS_BITS-1:0] ing_wr_address;
+    wire [WORD_BITS-1:0]         ing_wr_data;
+    wire [LANES-1:0]             ing_wr_lanes;
 
     // Ingest and scheduler
     wire                 cw_valid;
@@ -154,45 +155,45 @@ module ldpc_dec
     wire [1:0]           lookup_error;
 
     // Scheduler and release
-    wire [1:0]           dbuf_half_busy;
-    wire                 dbuf_wr_valid;
-    wire [8:0]           dbuf_wr_address;
-    wire [LANES-1:0]     dbuf_wr_data;
-    wire                 dec_done;
-    wire                 dec_fail;
-    wire [3:0]           dec_iterations;
+    wire [1:0]                   dbuf_half_busy;
+    wire                         dbuf_wr_valid;
+    wire [DBUF_ADDRESS_BITS-1:0] dbuf_wr_address;
+    wire [LANES-1:0]             dbuf_wr_data;
+    wire                         dec_done;
+    wire                         dec_fail;
+    wire [3:0]                   dec_iterations;
 
     // Scheduler, banks and slices
-    wire                 rd_valid;
-    wire                 rd_bank;
-    wire [8:0]           rd_address;
-    wire [5:0]           rd_rotation;
-    wire                 rd_short;
-    wire                 wr_valid;
-    wire                 wr_bank;
-    wire [8:0]           wr_address;
-    wire [5:0]           wr_rotation;
-    wire                 wr_short;
-    wire [LANES-1:0]     wr_hard;
-    wire                 ctl_valid;
-    wire [4:0]           ctl_layer;
-    wire [4:0]           ctl_next_layer;
-    wire [9:0]           ctl_edge;
-    wire [5:0]           ctl_slot;
-    wire                 ctl_first;
-    wire                 ctl_last;
-    wire                 ctl_first_iteration;
-    wire [LANES-1:0]     ctl_lane_mask;
-    wire [BETA_BITS-1:0] ctl_beta;
-    wire [MAG_BITS-1:0]  ctl_limit;
-    wire                 ctl_squash;
-    wire [SLICES-1:0]    post_in_valid;
-    wire [WORD_BITS-1:0] post_in_data;
-    wire [SLICES-1:0]    post_out_valid;
-    wire [WORD_BITS-1:0] post_out_data;
-    wire [SLICES-1:0]    stat_valid;
-    wire [SLICES-1:0]    stat_unsat;
-    wire [SLICES-1:0]    stat_changed;
+    wire                         rd_valid;
+    wire                         rd_bank;
+    wire [BANK_ADDRESS_BITS-1:0] rd_address;
+    wire [ROM_ROTATION_BITS-1:0] rd_rotation;
+    wire                         rd_short;
+    wire                         wr_valid;
+    wire                         wr_bank;
+    wire [BANK_ADDRESS_BITS-1:0] wr_address;
+    wire [ROM_ROTATION_BITS-1:0] wr_rotation;
+    wire                         wr_short;
+    wire [LANES-1:0]             wr_hard;
+    wire                         ctl_valid;
+    wire [LAYER_BITS-1:0]        ctl_layer;
+    wire [LAYER_BITS-1:0]        ctl_next_layer;
+    wire [EDGE_BITS-1:0]         ctl_edge;
+    wire [5:0]                   ctl_slot;
+    wire                         ctl_first;
+    wire                         ctl_last;
+    wire                         ctl_first_iteration;
+    wire [LANES-1:0]             ctl_lane_mask;
+    wire [BETA_BITS-1:0]         ctl_beta;
+    wire [MAG_BITS-1:0]          ctl_limit;
+    wire                         ctl_squash;
+    wire [SLICES-1:0]            post_in_valid;
+    wire [WORD_BITS-1:0]         post_in_data;
+    wire [SLICES-1:0]            post_out_valid;
+    wire [WORD_BITS-1:0]         post_out_data;
+    wire [SLICES-1:0]            stat_valid;
+    wire [SLICES-1:0]            stat_unsat;
+    wire [SLICES-1:0]            stat_changed;
 
     // Clocks, resets and test-mode clocking
     ldpc_clock_test u_clock (

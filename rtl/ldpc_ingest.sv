@@ -1,57 +1,58 @@
 // LLR ingest: burst lookup, shortening fill and strided word writes into the free bank half
 //
 // A codeword's first beat waits at the port while its tag is looked up. Beats are then registered and placed, in
-// stream order, into a two-half buffer of one lane group each (ten lanes of all Zc words, eight lanes for the short
-// code). A full half leaves as Zc masked word writes while the other half fills, so a beat a cycle is kept up when
-// the banks are free. After the last information LLR the open group is padded with +31, the rest of the shortened
-// columns is written as whole +31 words, and the parity follows.
+// stream order, into a two-half buffer of one lane group each: all Zc words of GROUP_LANES lanes (ten at 60 lanes),
+// or of SHORT_GROUP_LANES lanes for the short code. A full half leaves as Zc masked word writes while the other half
+// fills. At 60 lanes that keeps up a beat a cycle when the banks are free; with fewer lanes a group holds fewer LLRs
+// per word write, and the port waits more. After the last information LLR the open group is padded with +31, the
+// rest of the shortened columns is written as whole +31 words, and the parity follows.
 `default_nettype none
 
 module ldpc_ingest
     import ldpc_pkg::*;
 (
-    input  wire                 clk,
-    input  wire                 rst_n,
-    input  wire                 flush,
+    input  wire                         clk,
+    input  wire                         rst_n,
+    input  wire                         flush,
 
-    input  wire                 llr_valid,
-    output reg                  llr_ready,
-    input  wire [47:0]          llr_data,
-    input  wire [7:0]           llr_tag,
-    input  wire                 llr_last,
+    input  wire                         llr_valid,
+    output reg                          llr_ready,
+    input  wire [47:0]                  llr_data,
+    input  wire [7:0]                   llr_tag,
+    input  wire                         llr_last,
 
-    output reg                  lookup_valid,
-    output wire [7:0]           lookup_tag,
-    input  wire                 lookup_done,
-    input  wire                 lookup_hit,
-    input  wire [1:0]           lookup_code,
-    input  wire [13:0]          lookup_info_length,
-    input  wire                 lookup_burst_last,
-    input  wire [1:0]           lookup_error,
+    output reg                          lookup_valid,
+    output wire [7:0]                   lookup_tag,
+    input  wire                         lookup_done,
+    input  wire                         lookup_hit,
+    input  wire [1:0]                   lookup_code,
+    input  wire [13:0]                  lookup_info_length,
+    input  wire                         lookup_burst_last,
+    input  wire [1:0]                   lookup_error,
 
-    output reg                  ing_wr_valid,
-    input  wire                 ing_wr_ready,
-    output reg                  ing_wr_bank,
-    output reg  [8:0]           ing_wr_address,
-    output wire [WORD_BITS-1:0] ing_wr_data,
-    output wire [LANES-1:0]     ing_wr_lanes,
+    output reg                          ing_wr_valid,
+    input  wire                         ing_wr_ready,
+    output reg                          ing_wr_bank,
+    output reg  [BANK_ADDRESS_BITS-1:0] ing_wr_address,
+    output wire [WORD_BITS-1:0]         ing_wr_data,
+    output wire [LANES-1:0]             ing_wr_lanes,
 
-    output reg                  cw_valid,
-    input  wire                 cw_ready,
-    output reg                  cw_half,
-    output reg  [1:0]           cw_code,
-    input  wire [1:0]           half_busy,
+    output reg                          cw_valid,
+    input  wire                         cw_ready,
+    output reg                          cw_half,
+    output reg  [1:0]                   cw_code,
+    input  wire [1:0]                   half_busy,
 
-    output wire                 meta_valid,
-    output reg  [7:0]           meta_tag,
-    output reg  [13:0]          meta_info_length,
-    output wire [1:0]           meta_code,
-    output reg                  meta_burst_last,
+    output wire                         meta_valid,
+    output reg  [7:0]                   meta_tag,
+    output reg  [13:0]                  meta_info_length,
+    output wire [1:0]                   meta_code,
+    output reg                          meta_burst_last,
 
-    output reg                  err_tag,
-    output reg                  err_open,
-    output reg                  err_length,
-    output wire                 busy
+    output reg                          err_tag,
+    output reg                          err_open,
+    output reg                          err_length,
+    output wire                         busy
 );
 
     // Input states
@@ -70,28 +71,28 @@ module ldpc_ingest
     localparam logic [2:0] CW_DRAIN  = 3'd5;
 
     // Code tables
-    function automatic [2:0] words_per_column(input [1:0] code);
+    function automatic [WORD_INDEX_BITS-1:0] words_per_column(input [1:0] code);
         case (code)
-            CODE_LONG:   words_per_column = 3'd6;
-            CODE_MEDIUM: words_per_column = 3'd3;
-            default:     words_per_column = 3'd1;
+            CODE_LONG:   words_per_column = WORD_INDEX_BITS'(ZC_LONG);
+            CODE_MEDIUM: words_per_column = WORD_INDEX_BITS'(ZC_MEDIUM);
+            default:     words_per_column = WORD_INDEX_BITS'(ZC_SHORT);
         endcase
     endfunction
 
     function automatic [6:0] group_llrs(input [1:0] code);
         case (code)
-            CODE_LONG:   group_llrs = 7'd60;
-            CODE_MEDIUM: group_llrs = 7'd30;
-            default:     group_llrs = 7'd8;
+            CODE_LONG:   group_llrs = 7'(GROUP_LANES * ZC_LONG);
+            CODE_MEDIUM: group_llrs = 7'(GROUP_LANES * ZC_MEDIUM);
+            default:     group_llrs = 7'(SHORT_GROUP_LANES * ZC_SHORT);
         endcase
     endfunction
 
     function automatic [5:0] group_lanes(input [1:0] code);
-        group_lanes = (code == CODE_SHORT) ? 6'd8 : 6'd10;
+        group_lanes = (code == CODE_SHORT) ? 6'(SHORT_GROUP_LANES) : 6'(GROUP_LANES);
     endfunction
 
-    function automatic [2:0] last_group(input [1:0] code);
-        last_group = (code == CODE_SHORT) ? 3'd6 : 3'd5;
+    function automatic [GROUP_INDEX_BITS-1:0] last_group(input [1:0] code);
+        last_group = (code == CODE_SHORT) ? GROUP_INDEX_BITS'(SHORT_GROUPS - 1) : GROUP_INDEX_BITS'(COLUMN_GROUPS - 1);
     endfunction
 
     function automatic [5:0] info_columns(input [1:0] code);
@@ -108,6 +109,16 @@ module ldpc_ingest
             CODE_MEDIUM: parity_llrs = 11'd900;
             default:     parity_llrs = 11'd280;
         endcase
+    endfunction
+
+    // Bank offset of a column pair, pair x Zc, as a sum of shifted copies: it maps to fewer cells than the product
+    function automatic [HALF_BITS-1:0] times_words(input [4:0] pair, input int words);
+        times_words = '0;
+        for (int bit_index = HALF_BITS - 1; bit_index >= 0; bit_index--) begin
+            if (words[bit_index]) begin
+                times_words = times_words + (HALF_BITS'(pair) << bit_index);
+            end
+        end
     endfunction
 
     // Port register
@@ -127,59 +138,59 @@ module ldpc_ingest
     reg [2:0]  beat_offset;
 
     // Buffer position and the groups waiting to be written
-    reg        fill_half;
-    reg [5:0]  position;
-    reg [5:0]  column;
-    reg [2:0]  group;
-    reg [1:0]  writing;
-    reg [5:0]  group_column [2];
-    reg [2:0]  group_index [2];
+    reg                        fill_half;
+    reg [5:0]                  position;
+    reg [5:0]                  column;
+    reg [GROUP_INDEX_BITS-1:0] group;
+    reg [1:0]                  writing;
+    reg [5:0]                  group_column [2];
+    reg [GROUP_INDEX_BITS-1:0] group_index [2];
 
     // Writer
-    reg        write_pointer;
-    reg        write_half;
-    reg        write_fill;
-    reg [2:0]  write_word;
-    reg [5:0]  write_low;
-    reg [5:0]  write_high;
+    reg                       write_pointer;
+    reg                       write_half;
+    reg                       write_fill;
+    reg [WORD_INDEX_BITS-1:0] write_word;
+    reg [5:0]                 write_low;
+    reg [5:0]                 write_high;
 
-    wire [2:0]  zc        = words_per_column(cw_code);
-    wire [6:0]  group_end = group_llrs(cw_code);
-    wire [5:0]  last_info = info_columns(cw_code);
+    wire [WORD_INDEX_BITS-1:0] zc        = words_per_column(cw_code);
+    wire [6:0]                 group_end = group_llrs(cw_code);
+    wire [5:0]                 last_info = info_columns(cw_code);
 
     // Next state
-    reg        llr_ready_next;
-    reg        in_valid_next;
-    reg [2:0]  in_state_next;
-    reg [2:0]  phase_next;
-    reg        bank_half_next;
-    reg        zero_source_next;
-    reg [13:0] info_left_next;
-    reg [10:0] parity_left_next;
-    reg [2:0]  beat_offset_next;
-    reg        fill_half_next;
-    reg [5:0]  position_next;
-    reg [5:0]  column_next;
-    reg [2:0]  group_next;
-    reg [1:0]  writing_next;
-    reg        group_record;
-    reg        lookup_valid_next;
-    reg        cw_valid_next;
-    reg        capture_record;
-    reg        start_codeword;
-    reg        err_tag_next;
-    reg        err_open_next;
-    reg        err_length_next;
+    reg                        llr_ready_next;
+    reg                        in_valid_next;
+    reg [2:0]                  in_state_next;
+    reg [2:0]                  phase_next;
+    reg                        bank_half_next;
+    reg                        zero_source_next;
+    reg [13:0]                 info_left_next;
+    reg [10:0]                 parity_left_next;
+    reg [2:0]                  beat_offset_next;
+    reg                        fill_half_next;
+    reg [5:0]                  position_next;
+    reg [5:0]                  column_next;
+    reg [GROUP_INDEX_BITS-1:0] group_next;
+    reg [1:0]                  writing_next;
+    reg                        group_record;
+    reg                        lookup_valid_next;
+    reg                        cw_valid_next;
+    reg                        capture_record;
+    reg                        start_codeword;
+    reg                        err_tag_next;
+    reg                        err_open_next;
+    reg                        err_length_next;
 
-    reg        write_valid_next;
-    reg        write_pointer_next;
-    reg        write_half_next;
-    reg        write_fill_next;
-    reg [2:0]  write_word_next;
-    reg [8:0]  write_address_next;
-    reg        write_bank_next;
-    reg [5:0]  write_low_next;
-    reg [5:0]  write_high_next;
+    reg                         write_valid_next;
+    reg                         write_pointer_next;
+    reg                         write_half_next;
+    reg                         write_fill_next;
+    reg [WORD_INDEX_BITS-1:0]   write_word_next;
+    reg [BANK_ADDRESS_BITS-1:0] write_address_next;
+    reg                         write_bank_next;
+    reg [5:0]                   write_low_next;
+    reg [5:0]                   write_high_next;
 
     // Placement request of this cycle
     reg        place;
@@ -189,23 +200,23 @@ module ldpc_ingest
     reg        consumed;
 
     // Helpers
-    reg        beat_source;
-    reg [3:0]  available;
-    reg [6:0]  place_stop;
-    reg        half_open;
-    reg [3:0]  offset_after;
-    reg        stream_end;
-    reg        take_write;
-    reg        job_end;
-    reg        load_group;
-    reg        load_fill;
-    reg [5:0]  fill_column;
-    reg [2:0]  fill_group;
-    reg [5:0]  job_column;
-    reg [2:0]  job_group;
-    reg [7:0]  job_base;
-    reg        may_hold;
-    reg        can_take;
+    reg                        beat_source;
+    reg [3:0]                  available;
+    reg [6:0]                  place_stop;
+    reg                        half_open;
+    reg [3:0]                  offset_after;
+    reg                        stream_end;
+    reg                        take_write;
+    reg                        job_end;
+    reg                        load_group;
+    reg                        load_fill;
+    reg [5:0]                  fill_column;
+    reg [GROUP_INDEX_BITS-1:0] fill_group;
+    reg [5:0]                  job_column;
+    reg [GROUP_INDEX_BITS-1:0] job_group;
+    reg [HALF_BITS-1:0]        job_base;
+    reg                        may_hold;
+    reg                        can_take;
 
     always @(*) begin
         in_valid_next      = in_valid;
@@ -259,10 +270,10 @@ module ldpc_ingest
                 fill_half_next          = !fill_half;
                 position_next           = 6'(place_stop - group_end);
                 if (group == last_group(cw_code)) begin
-                    group_next  = 3'd0;
+                    group_next  = '0;
                     column_next = column + 6'd1;
                 end else begin
-                    group_next  = group + 3'd1;
+                    group_next  = group + 1'b1;
                 end
             end else begin
                 position_next = place_stop[5:0];
@@ -359,7 +370,7 @@ module ldpc_ingest
                     parity_left_next = parity_llrs(cw_code);
                     beat_offset_next = 3'd0;
                     column_next      = 6'd0;
-                    group_next       = 3'd0;
+                    group_next       = '0;
                 end
             end
             IN_DROP: begin
@@ -376,7 +387,7 @@ module ldpc_ingest
 
         // Writer: the groups in completion order first, then the whole-word +31 fill of the shortened columns
         take_write         = ing_wr_valid && ing_wr_ready;
-        job_end            = take_write && (write_word == zc - 3'd1);
+        job_end            = take_write && (write_word == zc - 1'b1);
         write_valid_next   = ing_wr_valid;
         write_pointer_next = write_pointer;
         write_half_next    = write_half;
@@ -388,14 +399,14 @@ module ldpc_ingest
         write_high_next    = write_high;
 
         if (take_write && !job_end) begin
-            write_word_next    = write_word + 3'd1;
-            write_address_next = ing_wr_address + 9'd1;
+            write_word_next    = write_word + 1'b1;
+            write_address_next = ing_wr_address + 1'b1;
         end
         if (job_end) begin
             write_valid_next = 1'b0;
             if (write_fill) begin
                 column_next = column + 6'd1;
-                group_next  = 3'd0;
+                group_next  = '0;
             end else begin
                 writing_next[write_half] = 1'b0;
                 write_pointer_next       = !write_pointer;
@@ -404,26 +415,26 @@ module ldpc_ingest
 
         // The fill walk runs only while nothing is placed, so it steps from the registered column.
         fill_column = (job_end && write_fill) ? column + 6'd1 : column;
-        fill_group  = (job_end && write_fill) ? 3'd0 : group;
+        fill_group  = (job_end && write_fill) ? '0 : group;
         load_group  = (!ing_wr_valid || job_end) && writing[write_pointer_next];
         load_fill   = (!ing_wr_valid || job_end) && !load_group && phase == CW_FILL && fill_column != last_info;
         job_column  = load_group ? group_column[write_pointer_next] : fill_column;
         job_group   = load_group ? group_index[write_pointer_next] : fill_group;
         case (cw_code)
-            CODE_LONG:   job_base = {1'b0, job_column[5:1], 2'b00} + {2'b00, job_column[5:1], 1'b0};
-            CODE_MEDIUM: job_base = {2'b00, job_column[5:1], 1'b0} + {3'd0, job_column[5:1]};
-            default:     job_base = {3'd0, job_column[5:1]};
+            CODE_LONG:   job_base = times_words(job_column[5:1], ZC_LONG);
+            CODE_MEDIUM: job_base = times_words(job_column[5:1], ZC_MEDIUM);
+            default:     job_base = times_words(job_column[5:1], ZC_SHORT);
         endcase
         if (load_group || load_fill) begin
             write_valid_next   = 1'b1;
             write_half_next    = write_pointer_next;
             write_fill_next    = load_fill;
-            write_word_next    = 3'd0;
+            write_word_next    = '0;
             write_address_next = {bank_half, job_base};
             write_bank_next    = job_column[0];
-            write_low_next     = group_lanes(cw_code) * {3'd0, job_group};
+            write_low_next     = group_lanes(cw_code) * 6'(job_group);
             write_high_next    = (load_fill || job_group == last_group(cw_code)) ? 6'(LANES - 1) :
-                                 group_lanes(cw_code) * {3'd0, job_group} + group_lanes(cw_code) - 6'd1;
+                                 group_lanes(cw_code) * 6'(job_group) + group_lanes(cw_code) - 6'd1;
         end
 
         // Port register and ready. The first beat of a codeword waits at the port until its lookup is answered, so
@@ -489,7 +500,7 @@ module ldpc_ingest
             fill_half     <= 1'b0;
             position      <= 6'd0;
             column        <= 6'd0;
-            group         <= 3'd0;
+            group         <= '0;
             writing       <= 2'b00;
             lookup_valid  <= 1'b0;
             cw_valid      <= 1'b0;

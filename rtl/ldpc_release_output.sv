@@ -10,43 +10,43 @@
 module ldpc_release_output
     import ldpc_pkg::*;
 (
-    input  wire             clk,
-    input  wire             rst_n,
-    input  wire             scan_en,
-    input  wire             flush,
+    input  wire                         clk,
+    input  wire                         rst_n,
+    input  wire                         scan_en,
+    input  wire                         flush,
 
-    input  wire             meta_valid,
-    input  wire [7:0]       meta_tag,
-    input  wire [13:0]      meta_info_length,
-    input  wire [1:0]       meta_code,
-    input  wire             meta_burst_last,
+    input  wire                         meta_valid,
+    input  wire [7:0]                   meta_tag,
+    input  wire [13:0]                  meta_info_length,
+    input  wire [1:0]                   meta_code,
+    input  wire                         meta_burst_last,
 
-    output wire [1:0]       dbuf_half_busy,
-    input  wire             dbuf_wr_valid,
-    input  wire [8:0]       dbuf_wr_address,
-    input  wire [LANES-1:0] dbuf_wr_data,
-    input  wire             dec_done,
-    input  wire             dec_fail,
-    input  wire [3:0]       dec_iterations,
+    output wire [1:0]                   dbuf_half_busy,
+    input  wire                         dbuf_wr_valid,
+    input  wire [DBUF_ADDRESS_BITS-1:0] dbuf_wr_address,
+    input  wire [LANES-1:0]             dbuf_wr_data,
+    input  wire                         dec_done,
+    input  wire                         dec_fail,
+    input  wire [3:0]                   dec_iterations,
 
-    output reg              out_valid,
-    input  wire             out_ready,
-    output wire [63:0]      out_data,
-    output wire             out_last,
-    output wire [7:0]       out_tag,
-    output wire [7:0]       out_status,
+    output reg                          out_valid,
+    input  wire                         out_ready,
+    output wire [63:0]                  out_data,
+    output wire                         out_last,
+    output wire [7:0]                   out_tag,
+    output wire [7:0]                   out_status,
 
-    output reg              cnt_codeword,
-    output reg              cnt_failure,
-    output wire             busy,
+    output reg                          cnt_codeword,
+    output reg                          cnt_failure,
+    output wire                         busy,
 
-    input  wire             bist_enable,
-    input  wire             bist_write,
-    input  wire             bist_read,
-    input  wire [8:0]       bist_address,
-    input  wire             bist_data,
-    input  wire             bist_clear,
-    output wire             bist_fail
+    input  wire                         bist_enable,
+    input  wire                         bist_write,
+    input  wire                         bist_read,
+    input  wire [8:0]                   bist_address,
+    input  wire                         bist_data,
+    input  wire                         bist_clear,
+    output wire                         bist_fail
 );
 
     localparam int WINDOW_BITS = 180;
@@ -56,11 +56,11 @@ module ldpc_release_output
     localparam logic [1:0] E_CHUNK = 2'd2;
     localparam logic [1:0] E_FLUSH = 2'd3;
 
-    function automatic [2:0] words_per_column(input [1:0] code);
+    function automatic [WORD_INDEX_BITS-1:0] words_per_column(input [1:0] code);
         case (code)
-            CODE_LONG:   words_per_column = 3'd6;
-            CODE_MEDIUM: words_per_column = 3'd3;
-            default:     words_per_column = 3'd1;
+            CODE_LONG:   words_per_column = WORD_INDEX_BITS'(ZC_LONG);
+            CODE_MEDIUM: words_per_column = WORD_INDEX_BITS'(ZC_MEDIUM);
+            default:     words_per_column = WORD_INDEX_BITS'(ZC_SHORT);
         endcase
     endfunction
 
@@ -80,22 +80,22 @@ module ldpc_release_output
     reg        finish_half;
 
     // Engine
-    reg [1:0]             state;
-    reg [1:0]             code;
-    reg [5:0]             column;
-    reg                   window;
-    reg [13:0]            bits_left;
-    reg [7:0]             window_left;
-    reg [2:0]             issue_word;
-    reg                   read_stage1;
-    reg                   read_stage2;
-    reg [2:0]             word_stage1;
-    reg [2:0]             word_stage2;
-    reg [WINDOW_BITS-1:0] window_bits;
-    reg [63:0]            gear;
-    reg [6:0]             gear_fill;
-    reg [7:0]             beat_tag;
-    reg [7:0]             beat_status;
+    reg [1:0]                 state;
+    reg [1:0]                 code;
+    reg [5:0]                 column;
+    reg                       window;
+    reg [13:0]                bits_left;
+    reg [7:0]                 window_left;
+    reg [WORD_INDEX_BITS-1:0] issue_word;
+    reg                       read_stage1;
+    reg                       read_stage2;
+    reg [WORD_INDEX_BITS-1:0] word_stage1;
+    reg [WORD_INDEX_BITS-1:0] word_stage2;
+    reg [WINDOW_BITS-1:0]     window_bits;
+    reg [63:0]                gear;
+    reg [6:0]                 gear_fill;
+    reg [7:0]                 beat_tag;
+    reg [7:0]                 beat_status;
 
     // Record inputs as they arrive
     reg        held_meta_valid;
@@ -121,21 +121,24 @@ module ldpc_release_output
     reg  [7:0] gear_total;
     reg        engine_done;
 
-    wire [2:0] zc         = words_per_column(code);
-    wire       room       = !out_full;
-    wire       take       = out_valid && out_ready;
-    wire       read_issue = (state == E_READ) && (issue_word != zc) && !dbuf_wr_valid;
-    wire       start      = (state == E_IDLE) && decoded[engine_half] && !sent[engine_half];
-    wire [63:0] buffer_read_data;
+    wire [WORD_INDEX_BITS-1:0] zc         = words_per_column(code);
+    wire                       room       = !out_full;
+    wire                       take       = out_valid && out_ready;
+    wire                       read_issue = (state == E_READ) && (issue_word != zc) && !dbuf_wr_valid;
+    wire                       start      = (state == E_IDLE) && decoded[engine_half] && !sent[engine_half];
+    wire [63:0]                buffer_read_data;
 
     // Buffer address: half, then information column x Zc + word
-    wire [7:0] column_offset = (code == CODE_LONG)   ? {column, 2'b00} + {1'b0, column, 1'b0} :
-                               (code == CODE_MEDIUM) ? {1'b0, column, 1'b0} + {2'b00, column} :
-                                                       {2'b00, column};
-    wire [8:0] read_address  = {engine_half, column_offset + {5'd0, issue_word}};
+    localparam int OFFSET_BITS = DBUF_HALF_BITS;
+
+    wire [OFFSET_BITS-1:0] column_offset =
+        (code == CODE_LONG)   ? OFFSET_BITS'(column) * OFFSET_BITS'(ZC_LONG) :
+        (code == CODE_MEDIUM) ? OFFSET_BITS'(column) * OFFSET_BITS'(ZC_MEDIUM) :
+                                OFFSET_BITS'(column) * OFFSET_BITS'(ZC_SHORT);
+    wire [DBUF_ADDRESS_BITS-1:0] read_address = {engine_half, column_offset + OFFSET_BITS'(issue_word)};
 
     sram_1p #(
-        .DEPTH (512),
+        .DEPTH (DBUF_DEPTH),
         .WIDTH (64)
     ) u_buffer (
         .clk          (clk),
@@ -230,25 +233,26 @@ module ldpc_release_output
 
     assign dbuf_half_busy = decoded;
 
-    // Window register in natural order: bit i of a long window is lane i div 6 (+30) of word i mod 6
+    // Window register in natural order: bit i of a window is lane i div Zc of word i mod Zc, from lane P / 2 on in
+    // the second window of a long column. A short column of one word needs no word match.
 
     always @(posedge clk) begin
         if (read_stage2) begin
             for (int i = 0; i < WINDOW_BITS; i++) begin
                 case (code)
                     CODE_LONG: begin
-                        if (i % 6 == int'(word_stage2)) begin
-                            window_bits[i] <= buffer_read_data[i / 6 + (window ? 30 : 0)];
+                        if (i % ZC_LONG == int'(word_stage2)) begin
+                            window_bits[i] <= buffer_read_data[i / ZC_LONG + (window ? LANES / 2 : 0)];
                         end
                     end
                     CODE_MEDIUM: begin
-                        if (i % 3 == int'(word_stage2)) begin
-                            window_bits[i] <= buffer_read_data[i / 3];
+                        if (i % ZC_MEDIUM == int'(word_stage2)) begin
+                            window_bits[i] <= buffer_read_data[i / ZC_MEDIUM];
                         end
                     end
                     default: begin
-                        if (i < SHORT_LANES) begin
-                            window_bits[i] <= buffer_read_data[i];
+                        if (i < SHORT_LANES * ZC_SHORT && (ZC_SHORT == 1 || i % ZC_SHORT == int'(word_stage2))) begin
+                            window_bits[i] <= buffer_read_data[i / ZC_SHORT];
                         end
                     end
                 endcase
@@ -307,7 +311,7 @@ module ldpc_release_output
 
     // Engine
     function automatic [13:0] window_of(input [1:0] code_of);
-        window_of = (code_of == CODE_SHORT) ? 14'(SHORT_LANES) : 14'(WINDOW_BITS);
+        window_of = (code_of == CODE_SHORT) ? 14'(SHORT_LANES * ZC_SHORT) : 14'(WINDOW_BITS);
     endfunction
 
     wire [13:0] window_size  = window_of(code);
@@ -323,18 +327,18 @@ module ldpc_release_output
             window      <= 1'b0;
             bits_left   <= 14'd0;
             window_left <= 8'd0;
-            issue_word  <= 3'd0;
+            issue_word  <= '0;
             read_stage1 <= 1'b0;
             read_stage2 <= 1'b0;
-            word_stage1 <= 3'd0;
-            word_stage2 <= 3'd0;
+            word_stage1 <= '0;
+            word_stage2 <= '0;
             gear_fill   <= 7'd0;
             engine_half <= 1'b0;
             beat_tag    <= 8'd0;
             beat_status <= 8'd0;
         end else if (flush) begin
             state       <= E_IDLE;
-            issue_word  <= 3'd0;
+            issue_word  <= '0;
             read_stage1 <= 1'b0;
             read_stage2 <= 1'b0;
             gear_fill   <= 7'd0;
@@ -345,7 +349,7 @@ module ldpc_release_output
             word_stage1 <= issue_word;
             word_stage2 <= word_stage1;
             if (read_issue) begin
-                issue_word <= issue_word + 3'd1;
+                issue_word <= issue_word + 1'b1;
             end
 
             case (state)
@@ -356,7 +360,7 @@ module ldpc_release_output
                         window_left <= 8'(first_length < first_window ? first_length : first_window);
                         column      <= 6'd0;
                         window      <= 1'b0;
-                        issue_word  <= 3'd0;
+                        issue_word  <= '0;
                         gear_fill   <= 7'd0;
                         beat_tag    <= record_tag[engine_half];
                         beat_status <= {record_code[engine_half], record_burst_last[engine_half],
@@ -365,7 +369,7 @@ module ldpc_release_output
                     end
                 end
                 E_READ: begin
-                    if (read_stage2 && word_stage2 == zc - 3'd1) begin
+                    if (read_stage2 && word_stage2 == zc - 1'b1) begin
                         state <= E_CHUNK;
                     end
                 end
@@ -388,7 +392,7 @@ module ldpc_release_output
                             end
                         end else if (window_left == chunk_length) begin
                             window_left <= 8'(next_bits < window_size ? next_bits : window_size);
-                            issue_word  <= 3'd0;
+                            issue_word  <= '0;
                             state       <= E_READ;
                             if (code == CODE_LONG && !window) begin
                                 window <= 1'b1;
@@ -467,7 +471,8 @@ module ldpc_release_output
         if (rst_n) begin
             assert (!(held_meta_valid && record_valid[push_half])) else $error("ldpc_release_output: record of a half still in use");
             assert (!(held_dec_done && !record_valid[done_half])) else $error("ldpc_release_output: dec_done without a record");
-            assert (!(dbuf_wr_valid && decoded[dbuf_wr_address[8]])) else $error("ldpc_release_output: decoder write into a half held for output");
+            assert (!(dbuf_wr_valid && decoded[dbuf_wr_address[DBUF_ADDRESS_BITS-1]]))
+                else $error("ldpc_release_output: decoder write into a half held for output");
             assert (!(push && out_full)) else $error("ldpc_release_output: beat pushed into a full output buffer");
         end
     end

@@ -8,58 +8,59 @@
 
 module ldpc_sched
     import ldpc_pkg::*;
+    import ldpc_sched_pkg::ROM_INDEX_BITS, ldpc_sched_pkg::ROM_WORD_BITS, ldpc_sched_pkg::ROM_ROTATION_BITS;
 (
-    input  wire                 clk,
-    input  wire                 rst_n,
-    input  wire                 flush,
+    input  wire                         clk,
+    input  wire                         rst_n,
+    input  wire                         flush,
 
-    input  wire                 cfg_enable,
-    input  wire [3:0]           cfg_max_iterations,
-    input  wire [BETA_BITS-1:0] cfg_beta,
+    input  wire                         cfg_enable,
+    input  wire [3:0]                   cfg_max_iterations,
+    input  wire [BETA_BITS-1:0]         cfg_beta,
 
-    input  wire                 cw_valid,
-    output wire                 cw_ready,
-    input  wire                 cw_half,
-    input  wire [1:0]           cw_code,
-    output reg  [1:0]           half_busy,
+    input  wire                         cw_valid,
+    output wire                         cw_ready,
+    input  wire                         cw_half,
+    input  wire [1:0]                   cw_code,
+    output reg  [1:0]                   half_busy,
 
-    input  wire [1:0]           dbuf_half_busy,
-    output reg                  dbuf_wr_valid,
-    output reg  [8:0]           dbuf_wr_address,
-    output wire [LANES-1:0]     dbuf_wr_data,
-    output reg                  dec_done,
-    output reg                  dec_fail,
-    output reg  [3:0]           dec_iterations,
-    output wire                 busy,
+    input  wire [1:0]                   dbuf_half_busy,
+    output reg                          dbuf_wr_valid,
+    output reg  [DBUF_ADDRESS_BITS-1:0] dbuf_wr_address,
+    output wire [LANES-1:0]             dbuf_wr_data,
+    output reg                          dec_done,
+    output reg                          dec_fail,
+    output reg  [3:0]                   dec_iterations,
+    output wire                         busy,
 
-    output reg                  ctl_valid,
-    output reg  [4:0]           ctl_layer,
-    output reg  [4:0]           ctl_next_layer,
-    output reg  [9:0]           ctl_edge,
-    output reg  [5:0]           ctl_slot,
-    output reg                  ctl_first,
-    output reg                  ctl_last,
-    output reg                  ctl_first_iteration,
-    output reg  [LANES-1:0]     ctl_lane_mask,
-    output reg  [BETA_BITS-1:0] ctl_beta,
-    output reg  [4:0]           ctl_limit,
-    output reg                  ctl_squash,
-    input  wire [SLICES-1:0]    post_out_valid,
-    input  wire [SLICES-1:0]    stat_valid,
-    input  wire [SLICES-1:0]    stat_unsat,
-    input  wire [SLICES-1:0]    stat_changed,
+    output reg                          ctl_valid,
+    output reg  [LAYER_BITS-1:0]        ctl_layer,
+    output reg  [LAYER_BITS-1:0]        ctl_next_layer,
+    output reg  [EDGE_BITS-1:0]         ctl_edge,
+    output reg  [5:0]                   ctl_slot,
+    output reg                          ctl_first,
+    output reg                          ctl_last,
+    output reg                          ctl_first_iteration,
+    output reg  [LANES-1:0]             ctl_lane_mask,
+    output reg  [BETA_BITS-1:0]         ctl_beta,
+    output reg  [4:0]                   ctl_limit,
+    output reg                          ctl_squash,
+    input  wire [SLICES-1:0]            post_out_valid,
+    input  wire [SLICES-1:0]            stat_valid,
+    input  wire [SLICES-1:0]            stat_unsat,
+    input  wire [SLICES-1:0]            stat_changed,
 
-    output reg                  rd_valid,
-    output reg                  rd_bank,
-    output reg  [8:0]           rd_address,
-    output reg  [5:0]           rd_rotation,
-    output reg                  rd_short,
-    output reg                  wr_valid,
-    output reg                  wr_bank,
-    output reg  [8:0]           wr_address,
-    output reg  [5:0]           wr_rotation,
-    output reg                  wr_short,
-    input  wire [LANES-1:0]     wr_hard
+    output reg                          rd_valid,
+    output reg                          rd_bank,
+    output reg  [BANK_ADDRESS_BITS-1:0] rd_address,
+    output reg  [ROM_ROTATION_BITS-1:0] rd_rotation,
+    output reg                          rd_short,
+    output reg                          wr_valid,
+    output reg                          wr_bank,
+    output reg  [BANK_ADDRESS_BITS-1:0] wr_address,
+    output reg  [ROM_ROTATION_BITS-1:0] wr_rotation,
+    output reg                          wr_short,
+    input  wire [LANES-1:0]             wr_hard
 );
 
     // Generated schedule
@@ -85,27 +86,27 @@ module ldpc_sched
     localparam int TURNAROUND_SLOTS = 4;
 
     // Code tables
-    function automatic [10:0] edge_base(input [1:0] code);
+    function automatic [ROM_INDEX_BITS-1:0] edge_base(input [1:0] code);
         case (code)
-            CODE_MEDIUM: edge_base = 11'(EDGE_BASE_MEDIUM);
-            CODE_SHORT:  edge_base = 11'(EDGE_BASE_SHORT);
-            default:     edge_base = 11'(EDGE_BASE_LONG);
+            CODE_MEDIUM: edge_base = ROM_INDEX_BITS'(EDGE_BASE_MEDIUM);
+            CODE_SHORT:  edge_base = ROM_INDEX_BITS'(EDGE_BASE_SHORT);
+            default:     edge_base = ROM_INDEX_BITS'(EDGE_BASE_LONG);
         endcase
     endfunction
 
-    function automatic [10:0] edge_end(input [1:0] code);
+    function automatic [ROM_INDEX_BITS-1:0] edge_end(input [1:0] code);
         case (code)
-            CODE_MEDIUM: edge_end = 11'(EDGE_BASE_MEDIUM + EDGES_MEDIUM - 1);
-            CODE_SHORT:  edge_end = 11'(EDGE_BASE_SHORT + EDGES_SHORT - 1);
-            default:     edge_end = 11'(EDGE_BASE_LONG + EDGES_LONG - 1);
+            CODE_MEDIUM: edge_end = ROM_INDEX_BITS'(EDGE_BASE_MEDIUM + EDGES_MEDIUM - 1);
+            CODE_SHORT:  edge_end = ROM_INDEX_BITS'(EDGE_BASE_SHORT + EDGES_SHORT - 1);
+            default:     edge_end = ROM_INDEX_BITS'(EDGE_BASE_LONG + EDGES_LONG - 1);
         endcase
     endfunction
 
-    function automatic [4:0] last_layer(input [1:0] code);
+    function automatic [LAYER_BITS-1:0] last_layer(input [1:0] code);
         case (code)
-            CODE_MEDIUM: last_layer = 5'(LAYERS_MEDIUM - 1);
-            CODE_SHORT:  last_layer = 5'(LAYERS_SHORT - 1);
-            default:     last_layer = 5'(LAYERS_LONG - 1);
+            CODE_MEDIUM: last_layer = LAYER_BITS'(LAYERS_MEDIUM - 1);
+            CODE_SHORT:  last_layer = LAYER_BITS'(LAYERS_SHORT - 1);
+            default:     last_layer = LAYER_BITS'(LAYERS_LONG - 1);
         endcase
     endfunction
 
@@ -126,31 +127,34 @@ module ldpc_sched
     endfunction
 
     // Bank offset (column / 2) * Zc + word of a posterior word
-    function automatic [7:0] bank_offset(input [1:0] code, input [4:0] pair, input [2:0] word);
+    function automatic [HALF_BITS-1:0] bank_offset(input [1:0] code, input [4:0] pair,
+                                                   input [ROM_WORD_BITS-1:0] word);
         case (code)
-            CODE_MEDIUM: bank_offset = 8'(pair) * 8'(ZC_MEDIUM) + 8'(word);
-            CODE_SHORT:  bank_offset = 8'(pair) * 8'(ZC_SHORT) + 8'(word);
-            default:     bank_offset = 8'(pair) * 8'(ZC_LONG) + 8'(word);
+            CODE_MEDIUM: bank_offset = HALF_BITS'(pair) * HALF_BITS'(ZC_MEDIUM) + HALF_BITS'(word);
+            CODE_SHORT:  bank_offset = HALF_BITS'(pair) * HALF_BITS'(ZC_SHORT) + HALF_BITS'(word);
+            default:     bank_offset = HALF_BITS'(pair) * HALF_BITS'(ZC_LONG) + HALF_BITS'(word);
         endcase
     endfunction
 
     // Decoded-bit offset column * Zc + word
-    function automatic [7:0] bit_offset(input [1:0] code, input [5:0] column, input [2:0] word);
+    function automatic [DBUF_HALF_BITS-1:0] bit_offset(input [1:0] code, input [5:0] column,
+                                                        input [ROM_WORD_BITS-1:0] word);
         case (code)
-            CODE_MEDIUM: bit_offset = 8'(column) * 8'(ZC_MEDIUM) + 8'(word);
-            CODE_SHORT:  bit_offset = 8'(column) * 8'(ZC_SHORT) + 8'(word);
-            default:     bit_offset = 8'(column) * 8'(ZC_LONG) + 8'(word);
+            CODE_MEDIUM: bit_offset = DBUF_HALF_BITS'(column) * DBUF_HALF_BITS'(ZC_MEDIUM) + DBUF_HALF_BITS'(word);
+            CODE_SHORT:  bit_offset = DBUF_HALF_BITS'(column) * DBUF_HALF_BITS'(ZC_SHORT) + DBUF_HALF_BITS'(word);
+            default:     bit_offset = DBUF_HALF_BITS'(column) * DBUF_HALF_BITS'(ZC_LONG) + DBUF_HALF_BITS'(word);
         endcase
     endfunction
 
     // Rotation that undoes rho: (M - rho) mod M
-    function automatic [5:0] inverse_rotation(input [1:0] code, input [5:0] rotation);
-        if (rotation == 6'd0) begin
-            inverse_rotation = 6'd0;
+    function automatic [ROM_ROTATION_BITS-1:0] inverse_rotation(input [1:0] code,
+                                                                input [ROM_ROTATION_BITS-1:0] rotation);
+        if (rotation == '0) begin
+            inverse_rotation = '0;
         end else if (code == CODE_SHORT) begin
-            inverse_rotation = 6'(SHORT_LANES) - rotation;
+            inverse_rotation = ROM_ROTATION_BITS'(SHORT_LANES) - rotation;
         end else begin
-            inverse_rotation = 6'(LANES) - rotation;
+            inverse_rotation = ROM_ROTATION_BITS'(LANES) - rotation;
         end
     endfunction
 
@@ -213,9 +217,9 @@ module ldpc_sched
     reg [3:0] read_limit;
     reg [BETA_BITS-1:0] read_beta;
     reg [3:0] read_iteration;
-    reg [4:0] read_layer;
+    reg [LAYER_BITS-1:0] read_layer;
     reg [5:0] read_index;
-    reg [9:0] read_edge;
+    reg [EDGE_BITS-1:0] read_edge;
     reg [5:0] last_degree;
     reg [5:0] distance;
     reg [5:0] required;
@@ -231,16 +235,16 @@ module ldpc_sched
                                last_degree - first_edges(waiting_code) + 6'd1 : 6'(TURNAROUND_SLOTS);
 
     // Edge table, looked up two steps ahead of the issue
-    reg        fetch_valid;
-    reg [10:0] fetch_index;
-    reg [10:0] fetch_base;
-    reg [10:0] fetch_end;
+    reg                      fetch_valid;
+    reg [ROM_INDEX_BITS-1:0] fetch_index;
+    reg [ROM_INDEX_BITS-1:0] fetch_base;
+    reg [ROM_INDEX_BITS-1:0] fetch_end;
 
-    wire [5:0] rom_column;
-    wire [2:0] rom_word;
-    wire [5:0] rom_rotation;
-    wire       rom_last;
-    wire [4:0] rom_limit;
+    wire [5:0]                   rom_column;
+    wire [ROM_WORD_BITS-1:0]     rom_word;
+    wire [ROM_ROTATION_BITS-1:0] rom_rotation;
+    wire                         rom_last;
+    wire [4:0]                   rom_limit;
 
     ldpc_sched_rom u_rom (
         .index    (fetch_index),
@@ -251,20 +255,20 @@ module ldpc_sched
         .limit    (rom_limit)
     );
 
-    reg       table_valid;
-    reg [5:0] table_column;
-    reg [2:0] table_word;
-    reg [5:0] table_rotation;
-    reg       table_last;
-    reg [4:0] table_limit;
+    reg                         table_valid;
+    reg [5:0]                   table_column;
+    reg [ROM_WORD_BITS-1:0]     table_word;
+    reg [ROM_ROTATION_BITS-1:0] table_rotation;
+    reg                         table_last;
+    reg [4:0]                   table_limit;
 
-    reg       next_valid;
-    reg [5:0] next_column;
-    reg [2:0] next_word;
-    reg [5:0] next_rotation;
-    reg       next_last;
-    reg [4:0] next_limit;
-    reg [7:0] next_offset;
+    reg                         next_valid;
+    reg [5:0]                   next_column;
+    reg [ROM_WORD_BITS-1:0]     next_word;
+    reg [ROM_ROTATION_BITS-1:0] next_rotation;
+    reg                         next_last;
+    reg [4:0]                   next_limit;
+    reg [HALF_BITS-1:0]         next_offset;
 
     // Issue decision
     wire stop_now;
@@ -313,7 +317,7 @@ module ldpc_sched
             fetch_base  <= edge_base(waiting_code);
             fetch_end   <= edge_end(waiting_code);
         end else if (table_load) begin
-            fetch_index <= (fetch_index == fetch_end) ? fetch_base : fetch_index + 11'd1;
+            fetch_index <= (fetch_index == fetch_end) ? fetch_base : fetch_index + 1'b1;
         end
         if (table_load) begin
             table_column   <= rom_column;
@@ -359,9 +363,9 @@ module ldpc_sched
             read_limit     <= 4'd8;
             read_beta      <= '0;
             read_iteration <= 4'd1;
-            read_layer     <= 5'd0;
+            read_layer     <= '0;
             read_index     <= 6'd0;
-            read_edge      <= 10'd0;
+            read_edge      <= '0;
             last_degree    <= 6'd0;
             distance       <= 6'h3f;
             required       <= 6'(TURNAROUND_SLOTS);
@@ -383,9 +387,9 @@ module ldpc_sched
                 read_limit     <= cfg_limit;
                 read_beta      <= cfg_beta;
                 read_iteration <= 4'd1;
-                read_layer     <= 5'd0;
+                read_layer     <= '0;
                 read_index     <= 6'd0;
-                read_edge      <= 10'd0;
+                read_edge      <= '0;
                 required       <= spacing_slots;
             end else if (stop_now) begin
                 reading <= 1'b0;
@@ -395,20 +399,20 @@ module ldpc_sched
                     last_degree <= read_index + 6'd1;
                     required    <= 6'(TURNAROUND_SLOTS);
                     if (iteration_end) begin
-                        read_layer <= 5'd0;
-                        read_edge  <= 10'd0;
+                        read_layer <= '0;
+                        read_edge  <= '0;
                         if (read_end) begin
                             reading <= 1'b0;
                         end else begin
                             read_iteration <= read_iteration + 4'd1;
                         end
                     end else begin
-                        read_layer <= read_layer + 5'd1;
-                        read_edge  <= read_edge + 10'd1;
+                        read_layer <= read_layer + 1'b1;
+                        read_edge  <= read_edge + 1'b1;
                     end
                 end else begin
                     read_index <= read_index + 6'd1;
-                    read_edge  <= read_edge + 10'd1;
+                    read_edge  <= read_edge + 1'b1;
                     required   <= 6'd1;
                 end
             end
@@ -421,9 +425,9 @@ module ldpc_sched
     end
 
     // Read issue: bank command now, slice control one cycle later
-    reg [4:0]           issue_layer;
-    reg [4:0]           issue_next_layer;
-    reg [9:0]           issue_edge;
+    reg [LAYER_BITS-1:0] issue_layer;
+    reg [LAYER_BITS-1:0] issue_next_layer;
+    reg [EDGE_BITS-1:0]  issue_edge;
     reg [5:0]           issue_slot;
     reg                 issue_first;
     reg                 issue_last;
@@ -446,7 +450,7 @@ module ldpc_sched
             rd_rotation           <= next_rotation;
             rd_short              <= read_code == CODE_SHORT;
             issue_layer           <= read_layer;
-            issue_next_layer      <= (read_layer == last_layer(read_code)) ? 5'd0 : read_layer + 5'd1;
+            issue_next_layer      <= (read_layer == last_layer(read_code)) ? '0 : read_layer + 1'b1;
             issue_edge            <= read_edge;
             issue_slot            <= read_index;
             issue_first           <= read_index == 6'd0;
@@ -472,9 +476,9 @@ module ldpc_sched
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ctl_valid           <= 1'b0;
-            ctl_layer           <= 5'd0;
-            ctl_next_layer      <= 5'd0;
-            ctl_edge            <= 10'd0;
+            ctl_layer           <= '0;
+            ctl_next_layer      <= '0;
+            ctl_edge            <= '0;
             ctl_slot            <= 6'd0;
             ctl_first           <= 1'b0;
             ctl_last            <= 1'b0;
@@ -501,15 +505,18 @@ module ldpc_sched
         end
     end
 
-    // Write queue: {code, rotation, half, column, word}, keyed by the last ten bits
-    wire [17:0] queue_head;
-    wire        queue_empty;
-    wire        write_back = post_out_valid[0];
+    // Write queue: {code, rotation, half, column, word}, keyed by {half, column, word}
+    localparam int KEY_BITS = 1 + 6 + ROM_WORD_BITS;
+    localparam int QUEUE_ENTRY_BITS = 2 + ROM_ROTATION_BITS + KEY_BITS;
+
+    wire [QUEUE_ENTRY_BITS-1:0] queue_head;
+    wire                        queue_empty;
+    wire                        write_back = post_out_valid[0];
 
     ldpc_write_queue #(
         .DEPTH      (QUEUE_DEPTH),
-        .ENTRY_BITS (18),
-        .KEY_BITS   (10)
+        .ENTRY_BITS (QUEUE_ENTRY_BITS),
+        .KEY_BITS   (KEY_BITS)
     ) u_queue (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -524,15 +531,15 @@ module ldpc_sched
         .full       (queue_full)
     );
 
-    wire [1:0] head_code     = queue_head[17:16];
-    wire [5:0] head_rotation = queue_head[15:10];
-    wire       head_half     = queue_head[9];
-    wire [5:0] head_column   = queue_head[8:3];
-    wire [2:0] head_word     = queue_head[2:0];
+    wire [1:0]                   head_code     = queue_head[QUEUE_ENTRY_BITS-1 -: 2];
+    wire [ROM_ROTATION_BITS-1:0] head_rotation = queue_head[KEY_BITS +: ROM_ROTATION_BITS];
+    wire                         head_half     = queue_head[KEY_BITS-1];
+    wire [5:0]                   head_column   = queue_head[ROM_WORD_BITS +: 6];
+    wire [ROM_WORD_BITS-1:0]     head_word     = queue_head[ROM_WORD_BITS-1:0];
 
     // Write command to the banks, in step with the capture of the slices' output
-    reg       bits_valid;
-    reg [8:0] bits_address;
+    reg                         bits_valid;
+    reg [DBUF_ADDRESS_BITS-1:0] bits_address;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -576,7 +583,7 @@ module ldpc_sched
     end
 
     // Stop decision for the oldest codeword in decode
-    reg [4:0] check_layer;
+    reg [LAYER_BITS-1:0] check_layer;
     reg [3:0] check_iteration;
     reg       check_bad;
 
@@ -590,20 +597,20 @@ module ldpc_sched
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            check_layer     <= 5'd0;
+            check_layer     <= '0;
             check_iteration <= 4'd1;
             check_bad       <= 1'b0;
         end else if (flush) begin
-            check_layer     <= 5'd0;
+            check_layer     <= '0;
             check_iteration <= 4'd1;
             check_bad       <= 1'b0;
         end else if (stat_seen) begin
             if (check_last_layer) begin
-                check_layer     <= 5'd0;
+                check_layer     <= '0;
                 check_iteration <= finish ? 4'd1 : check_iteration + 4'd1;
                 check_bad       <= 1'b0;
             end else begin
-                check_layer <= check_layer + 5'd1;
+                check_layer <= check_layer + 1'b1;
                 check_bad   <= check_bad || stat_bad;
             end
         end
