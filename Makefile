@@ -83,6 +83,14 @@ synth-rows-%: rows-sources-%
 		$(call rows_files,$*,$(ldpc_dec_FILES)),$(ldpc_dec_MACROS),$(ldpc_dec_BLOCKS),)
 	@cat $(ROWS_DIR)/ldpc_dec/results.txt
 
+# Lint of both levels at another ROWS_PER_SLICE (make lint-rows-9)
+.PHONY: lint-rows-%
+lint-rows-%: rows-sources-%
+	@mkdir -p $(LINT_DIR)/rows$*/cn_slice $(LINT_DIR)/rows$*/ldpc_dec
+	$(call lint,cn_slice,$(call rows_files,$*,$(cn_slice_FILES)),$(cn_slice_MACROS),$(LINT_DIR)/rows$*/cn_slice)
+	$(call lint,ldpc_dec,$(call rows_files,$*,$(ldpc_dec_FILES)),$(sort $(cn_slice_MACROS) $(ldpc_dec_MACROS)),\
+		$(LINT_DIR)/rows$*/ldpc_dec)
+
 # Equivalence of each level's netlist with its RTL
 
 EQUIV_DIR := $(BUILD)/equivalence
