@@ -44,6 +44,12 @@ width is sized from P in the package. The 26-macro count and the 18,000-cycle li
      - 9, 45, 1179
      - 14, 4, 20, 316
 
+At 9 rows the block holds 35 macros and at 5 rows 45, since the slices need more sign and record macros and the
+decoded-bit buffer and (at 5 rows) the banks need more depth. A wrapper deeper than one macro stacks whole macros,
+each with its own output register and BIST compare. BIST_FAIL keeps its 30 bits, so at those sizes a bit can stand
+for several macros: a slice's even or odd sign macros, a bank wrapper of two macros, or all of the decoded-bit
+buffer's. The ingest also writes fewer LLRs a bank write at those sizes, so it takes beats more slowly than at 15 rows.
+
 Decoding algorithm
 ------------------
 
