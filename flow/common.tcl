@@ -88,6 +88,13 @@ proc save_stage {name} {
     write_def $::build_dir/$name.def
 }
 
+# A stage's results for make to judge, each in a plain file of its own beside the checkpoint
+proc write_result {name text} {
+    set out [open $::build_dir/$name w]
+    puts $out $text
+    close $out
+}
+
 proc block_of {} {
     return [ord::get_db_block]
 }

@@ -2,6 +2,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 
+file delete $build_dir/11_eco.markers
+
 load_corner_stage 10_route_detail $repair_corners
 source $rc_setup
 set_dont_use $dont_use
@@ -157,6 +159,8 @@ if {[capture_setup] < $setup_margin + $eco_setup_extra} {
 if {$met && ![llength $blocks] && ![llength $first_stage_swaps]} {
     puts "eco: setup and hold met at every corner, layout unchanged"
     save_stage 11_eco
+    # No router call, so the markers are those of detailed routing
+    file copy -force $build_dir/10_route_detail.markers $build_dir/11_eco.markers
     exit
 }
 
@@ -223,6 +227,8 @@ proc route_changes {before after} {
         detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -bottom_routing_layer [lindex $::signal_layers 0] \
             -top_routing_layer [lindex $::signal_layers end] -droute_time_limit $::route_time_limit
     }
+    set ::eco_markers [detailed_route_num_drvs]
+    puts "eco: $::eco_markers router markers left (reports/eco_drc.rpt)"
 
     filler_placement $::fill_cells
     global_connect
@@ -424,3 +430,4 @@ for {set round 2} {$round <= $eco_rounds && ([worst_setup] < $setup_margin + $ec
 }
 
 save_stage 11_eco
+write_result 11_eco.markers $eco_markers

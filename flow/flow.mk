@@ -60,6 +60,8 @@ $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 1_floorplan,$(FLOW_S
 	$(FLOW_DIR)/$(level)/$(stage).odb))))
 $(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_DIR)/$(level)/10_route_detail.def: $(FLOW_DIR)/$(level)/10_route_detail.odb))
 $(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_DIR)/$(level)/9_route_global.def: $(FLOW_DIR)/$(level)/9_route_global.odb))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,10_route_detail 11_eco,\
+	$(eval $(FLOW_DIR)/$(level)/$(stage).markers: $(FLOW_DIR)/$(level)/$(stage).odb)))
 
 # Final database, netlist, SPEF of each corner and the hand-off SDC
 flow_final := final.def final.v final_slow.spef final_typ.spef final_fast.spef final.sdc final.stream
