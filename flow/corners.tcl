@@ -31,6 +31,13 @@ proc read_constraints_behind_tree {} {
     set_propagated_clock [all_clocks]
 }
 
+# Capture mode as the flow times it: the capture constraints read over the functional ones, with scan_en free
+proc capture_constraints {} {
+    unset_case_analysis [get_ports $::scan_enable]
+    read_sdc constraints/$::level/capture.sdc
+    set_propagated_clock [all_clocks]
+}
+
 proc macro_clock_iterms {} {
     set found {}
     foreach inst [[block_of] getInsts] {

@@ -36,12 +36,6 @@ report_corner_slacks $repair_corners
 # slice's reset port must reach every reset pin within 3 ns), so the routed layout is timed and repaired under the
 # capture constraints as well. Run r033 missed that bound in the slice by 0.102 ns here and by 0.135 ns in
 # sign-off, so capture keeps the same setup margin as the functional repair.
-proc capture_constraints {} {
-    unset_case_analysis [get_ports $::scan_enable]
-    read_sdc constraints/$::level/capture.sdc
-    set_propagated_clock [all_clocks]
-}
-
 proc functional_constraints {} {
     read_constraints
     set_propagated_clock [all_clocks]

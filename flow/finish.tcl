@@ -2,6 +2,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 
+foreach result {final.slack final.unrouted final.supply} {
+    file delete $build_dir/$result
+}
+
 load_corner_stage 11_eco $repair_corners
 source $rc_setup
 
@@ -53,6 +57,60 @@ report_block_clock_arrivals fast
 report_corner_slacks $repair_corners
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
+
+# Worst setup and hold slack of each mode that the flow times, at each corner, to the picosecond for make to judge
+set slacks {}
+foreach mode {func capture} {
+    if {$mode eq "capture"} {
+        capture_constraints
+    }
+    foreach corner $repair_corners {
+        foreach {check path_delay} {setup max hold min} {
+            lappend slacks [format "%s %s %s %.3f" $mode $corner $check [worst_slack -$path_delay -scene $corner]]
+        }
+    }
+}
+puts "finish: worst slack by mode, corner and check\n[join $slacks \n]"
+write_result final.slack [join $slacks \n]
+
+# Signal nets that join two pins or more and have no wires. Where every net has wires but design_is_routed still
+# finds a pin open, that counts as one more.
+set unrouted {}
+foreach net [[block_of] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+puts "finish: [llength $unrouted] signal nets without wires [lrange $unrouted 0 9]"
+if {![design_is_routed -verbose] && ![llength $unrouted]} {
+    lappend unrouted {pins left open}
+}
+write_result final.unrouted [llength $unrouted]
+
+# Supply pins off a net of their own kind, and supply nets whose shapes and pins do not all join
+set loose {}
+foreach inst [[block_of] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $kind)} {
+            lappend loose [iterm_path $iterm]
+        }
+    }
+}
+puts "finish: [llength $loose] supply pins off a net of their kind [lrange $loose 0 9]"
+set supply_faults [llength $loose]
+foreach net [list $power_net $ground_net] {
+    set report $build_dir/reports/supply_$net.rpt
+    file delete $report
+    if {[catch {check_power_grid -net $net -error_file $report} message]} {
+        puts "finish: $net grid not joined, $message"
+        incr supply_faults
+    }
+}
+write_result final.supply $supply_faults
 
 # Arguments of the stream-out, one a line, for the GDS merge
 proc macro_gds {name} {

@@ -63,8 +63,9 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_DIR)/$(level)/9_route_global.def: $
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,10_route_detail 11_eco,\
 	$(eval $(FLOW_DIR)/$(level)/$(stage).markers: $(FLOW_DIR)/$(level)/$(stage).odb)))
 
-# Final database, netlist, SPEF of each corner and the hand-off SDC
-flow_final := final.def final.v final_slow.spef final_typ.spef final_fast.spef final.sdc final.stream
+# Final database, netlist, SPEF of each corner and the hand-off SDC, and the results that CI judges
+flow_final := final.def final.v final_slow.spef final_typ.spef final_fast.spef final.sdc final.stream final.slack \
+	final.unrouted final.supply
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_step,$(level),12_finish,flow/finish.tcl,\
 	$(FLOW_DIR)/$(level)/11_eco.odb flow/corners.tcl $(call flow_block_corners,$(level)),\
 	$(FLOW_DIR)/$(level)/final.odb)))
