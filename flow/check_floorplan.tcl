@@ -188,6 +188,7 @@ foreach inst [$block getInsts] {
         lappend outlines $inst
     }
 }
+set manufacturing_grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 foreach entry $target($level,macros) {
     lassign $entry master pattern orientations column
     foreach inst [find_instances $master $pattern] {
@@ -197,6 +198,8 @@ foreach entry $target($level,macros) {
         item macro:$name:orientation [expr {$orientation in $orientations}] "$orientation, allowed [join $orientations {, }]"
         item macro:$name:region [within $box $target($level,region)] \
             "[microns [$box xMin]] [microns [$box yMin]] to [microns [$box xMax]] [microns [$box yMax]]"
+        item macro:$name:grid [expr {[$box xMin] % $manufacturing_grid == 0 && [$box yMin] % $manufacturing_grid == 0}] \
+            "origin [microns [$box xMin]] [microns [$box yMin]], grid [microns $manufacturing_grid] um"
         if {$column ne {}} {
             item macro:$name:column [expr {abs([microns [$box xMin]] - $column) < 0.01}] \
                 "x [microns [$box xMin]], column at $column"
@@ -238,6 +241,21 @@ foreach inst [$block getInsts] {
     }
 }
 item macro:all_known [expr {$unmatched eq {}}] "[llength $unmatched] macros with no target [join $unmatched {, }]"
+
+# Macros and blocks clear of one another
+set overlapping {}
+for {set index 0} {$index < [llength $outlines]} {incr index} {
+    set first [lindex $outlines $index]
+    set box [$first getBBox]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+    foreach second [lrange $outlines [expr {$index + 1}] end] {
+        if {[overlaps [$second getBBox] $region]} {
+            lappend overlapping "[plain_name $first] and [plain_name $second]"
+        }
+    }
+}
+item macro:no_overlap [expr {$overlapping eq {}}] \
+    "[llength $outlines] macros and blocks, [llength $overlapping] pairs overlap [lrange $overlapping 0 2]"
 
 # Keep-outs free of cells, and of supply on Metal1 to Metal5
 foreach region $target($level,keep_outs) {
