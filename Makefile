@@ -228,6 +228,40 @@ ci-flow-check:
 	$(MAKE) flow-check-cn_slice || $(call listed_miss,floorplan_cn_slice)
 	$(MAKE) flow-check-ldpc_dec || $(call listed_miss,floorplan_ldpc_dec)
 
+# Each routed level's router markers, left after detailed routing and after the ECO, its worst setup and hold slack
+# over the modes and corners that the flow times, its signal nets without wires and its supply faults, as the route,
+# ECO and finish stages wrote them. A miss fails unless signoff/pending lists its key (as router_markers_cn_slice)
+# with a figure that the level does not exceed: a row reads KEY FIGURE reason.
+# $(call judge,KEY,FIGURE,DETAIL,WORSE), where WORSE compares a with b in awk
+define judge
+awk -v key='$(1)' -v figure="$(2)" -v detail="$(3)" 'function worse(a, b) { return $(4) } \
+	$$1 == key { listed = $$2 } \
+	END { \
+		number = "^-?[0-9]+([.][0-9]+)?$$"; \
+		if (figure !~ number) { print "FAIL " key ": no figure"; exit 1 } \
+		if (!worse(figure + 0, 0)) { print key " " figure " " detail; exit 0 } \
+		if (listed ~ number && !worse(figure + 0, listed + 0)) { \
+			print "listed miss: " key " " figure " " detail ", listed " listed; exit 0 } \
+		if (listed == "") { listed = "not listed in signoff/pending" } \
+		else if (listed ~ number) { listed = "listed " listed } \
+		else { listed = "listed without a figure" } \
+		print "FAIL " key " " figure " " detail ", " listed; exit 1 }' signoff/pending
+endef
+
+.PHONY: ci-routed-check $(addprefix ci-routed-check-,$(LEVELS))
+ci-routed-check: $(addprefix ci-routed-check-,$(LEVELS))
+$(addprefix ci-routed-check-,$(LEVELS)): ci-routed-check-%: $(FLOW_DIR)/%/10_route_detail.markers \
+		$(FLOW_DIR)/%/11_eco.markers $(FLOW_DIR)/%/final.slack $(FLOW_DIR)/%/final.unrouted $(FLOW_DIR)/%/final.supply
+	@status=0; \
+	route=$$(cat $(FLOW_DIR)/$*/10_route_detail.markers); eco=$$(cat $(FLOW_DIR)/$*/11_eco.markers); \
+	markers=$$(printf '%s\n' "$$route" "$$eco" | sort -g | tail -1); \
+	$(call judge,router_markers_$*,$$markers,($$route after detailed routing and $$eco after the ECO),a > b) || status=1; \
+	worst=$$(sort -s -g -k4,4 $(FLOW_DIR)/$*/final.slack | head -1); \
+	$(call judge,slack_$*,$${worst##* },ns ($${worst% *}),a < b) || status=1; \
+	$(call judge,unrouted_$*,$$(cat $(FLOW_DIR)/$*/final.unrouted),signal nets without wires,a > b) || status=1; \
+	$(call judge,supply_$*,$$(cat $(FLOW_DIR)/$*/final.supply),supply faults,a > b) || status=1; \
+	exit $$status
+
 .PHONY: ci-equivalence
 ci-equivalence:
 	$(MAKE) equivalence-cn_slice
@@ -236,8 +270,8 @@ ci-equivalence:
 # CI runs in two lanes side by side: the function checks, whose mutants take most of their time, and the layout,
 # whose steps follow one another
 CI_FUNCTION := model-test lint signoff-function-cn_slice signoff-function-ldpc_dec
-CI_LAYOUT := synth ci-equivalence flow ci-flow-check flow-check-turned signoff-early equivalence-layout-cn_slice \
-	equivalence-layout-ldpc_dec
+CI_LAYOUT := synth ci-equivalence flow ci-routed-check ci-flow-check flow-check-turned signoff-early \
+	equivalence-layout-cn_slice equivalence-layout-ldpc_dec
 CI_STEPS := tool-check $(CI_FUNCTION) $(CI_LAYOUT)
 
 .PHONY: ci-function ci-layout
