@@ -14,6 +14,46 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 
+# Signal nets that join two pins or more and have no wires. Where every net has wires but design_is_routed still
+# finds a pin open, that counts as one more. This and the supply count come ahead of extraction, which can stop on
+# an open net, so that both are on record then too.
+set unrouted {}
+foreach net [[block_of] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+puts "finish: [llength $unrouted] signal nets without wires [lrange $unrouted 0 9]"
+if {![design_is_routed -verbose] && ![llength $unrouted]} {
+    lappend unrouted {pins left open}
+}
+write_result final.unrouted [llength $unrouted]
+
+# Supply pins off a net of their own kind, and supply nets whose shapes and pins do not all join
+set loose {}
+foreach inst [[block_of] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $kind)} {
+            lappend loose [iterm_path $iterm]
+        }
+    }
+}
+puts "finish: [llength $loose] supply pins off a net of their kind [lrange $loose 0 9]"
+set supply_faults [llength $loose]
+foreach net [list $power_net $ground_net] {
+    set report $build_dir/reports/supply_$net.rpt
+    file delete $report
+    if {[catch {check_power_grid -net $net -error_file $report} message]} {
+        puts "finish: $net grid not joined, $message"
+        incr supply_faults
+    }
+}
+write_result final.supply $supply_faults
+
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final_nominal.spef
@@ -72,45 +112,6 @@ foreach mode {func capture} {
 }
 puts "finish: worst slack by mode, corner and check\n[join $slacks \n]"
 write_result final.slack [join $slacks \n]
-
-# Signal nets that join two pins or more and have no wires. Where every net has wires but design_is_routed still
-# finds a pin open, that counts as one more.
-set unrouted {}
-foreach net [[block_of] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-        continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend unrouted [$net getName]
-    }
-}
-puts "finish: [llength $unrouted] signal nets without wires [lrange $unrouted 0 9]"
-if {![design_is_routed -verbose] && ![llength $unrouted]} {
-    lappend unrouted {pins left open}
-}
-write_result final.unrouted [llength $unrouted]
-
-# Supply pins off a net of their own kind, and supply nets whose shapes and pins do not all join
-set loose {}
-foreach inst [[block_of] getInsts] {
-    foreach iterm [$inst getITerms] {
-        set kind [[$iterm getMTerm] getSigType]
-        if {$kind in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $kind)} {
-            lappend loose [iterm_path $iterm]
-        }
-    }
-}
-puts "finish: [llength $loose] supply pins off a net of their kind [lrange $loose 0 9]"
-set supply_faults [llength $loose]
-foreach net [list $power_net $ground_net] {
-    set report $build_dir/reports/supply_$net.rpt
-    file delete $report
-    if {[catch {check_power_grid -net $net -error_file $report} message]} {
-        puts "finish: $net grid not joined, $message"
-        incr supply_faults
-    }
-}
-write_result final.supply $supply_faults
 
 # Arguments of the stream-out, one a line, for the GDS merge
 proc macro_gds {name} {
