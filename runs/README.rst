@@ -620,6 +620,26 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - none
      - 0
      - same layout as r036 above; see r027-relayout.rst
+   * - gate
+     - af968ff
+     - cn_slice
+     - routed, ECO, finish; make ci-layout passes with the routed-level gate, every scratch fault fails it
+     - -0.000 (latch paths)
+     - 0
+     - +0.267 slow, +0.073 fast
+     - none
+     - 0 after detailed routing and after the ECO
+     - see routed-gate.rst
+   * - gate
+     - af968ff
+     - ldpc_dec
+     - routed, ECO, finish; make ci-layout passes with the routed-level gate, every scratch fault fails it
+     - +0.236
+     - 0
+     - +0.232 slow, +0.068 fast
+     - none
+     - 0 after detailed routing and after the ECO
+     - see routed-gate.rst
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -633,6 +653,7 @@ Records: r001-first-placement.rst, r003-placement-repair.rst, r004-first-full-pa
 (with r006), r007-spine-congestion.rst (with the experiments r007a to r007j), r008-bays.rst,
 r009-test-modes-and-ports.rst (with r009a to r009c and r010), r011-bench-speed-and-relayout.rst (r011 to r017),
 grid-redesign.rst (grid A to C and S), r018-closure-trials.rst (r018a to r018o), r019-closure.rst (r019 to r025),
-r026-release.rst (r026 and the clean sign-off runs), r027-relayout.rst (r027 to r035 and the clean sign-off run).
+r026-release.rst (r026 and the clean sign-off runs), r027-relayout.rst (r027 to r035 and the clean sign-off run),
+routed-gate.rst (CI's gate on the routed levels and its trials on deliberate faults).
 Sign-off excerpts: r005-signoff-excerpt.txt, r008-signoff-excerpt.txt, r010-signoff-excerpt.txt,
 r013-signoff-excerpt.txt, r024-signoff-excerpt.txt, r026-signoff-excerpt.txt, r036-signoff-excerpt.txt.
