@@ -1,9 +1,10 @@
 // Memory BIST controller for the 14 top macros and the four slices' engines
 //
-// A start, from the register loop or from the TAP, flushes the decoder, waits for its pipelines to drain and then
-// broadcasts one March C- over addresses 0 to 511 to every top wrapper, while the slices run their own tests. The
-// macros are idle for two cycles on each side of a change of bist_enable. The results are latched when the last
-// engine has finished and stay until the next start or a core reset.
+// A start, from the register loop or from the TAP, raises flush and holds it until the test is done, since the
+// slices clear their datapath only at their own start and hand back the layer in flight until then. We wait for the
+// pipelines to drain and then broadcast one March C- over addresses 0 to 511 to every top wrapper, while the slices
+// run their own tests. The macros are idle for two cycles on each side of a change of bist_enable. The results are
+// latched when the last engine has finished and stay until the next start or a core reset.
 `default_nettype none
 
 module ldpc_bist (
@@ -41,7 +42,7 @@ module ldpc_bist (
     localparam logic [2:0] LEAVE    = 3'd5;
     localparam logic [2:0] FINISH   = 3'd6;
 
-    // The slices may still write back a layer for up to about 80 cycles after the flush.
+    // The slices may still write back a layer for up to about 80 cycles after the start.
     localparam logic [8:0] SETTLE_CYCLES = 9'd128;
     localparam logic [8:0] ENTER_CYCLES  = 9'd2;
     localparam logic [8:0] DRAIN_CYCLES  = 9'd8;
@@ -83,7 +84,6 @@ module ldpc_bist (
             fail         <= 1'b0;
             fail_vector  <= 30'd0;
         end else begin
-            flush       <= 1'b0;
             bist_clear  <= 1'b0;
             slice_start <= 1'b0;
             bist_write  <= 1'b0;
@@ -162,11 +162,13 @@ module ldpc_bist (
                         fail_vector <= {slice_fail, macro_fail};
                         fail        <= |{slice_fail, macro_fail};
                         done        <= 1'b1;
+                        flush       <= 1'b0;
                         bist_active <= 1'b0;
                         state       <= IDLE;
                     end
                 end
                 default: begin
+                    flush       <= 1'b0;
                     bist_enable <= 1'b0;
                     bist_active <= 1'b0;
                     state       <= IDLE;

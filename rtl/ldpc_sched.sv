@@ -504,7 +504,8 @@ module ldpc_sched
     // Write queue: {code, rotation, half, column, word}, keyed by the last ten bits
     wire [17:0] queue_head;
     wire        queue_empty;
-    wire        write_back = post_out_valid[0];
+    // Writes that the slices hand back under a flush belong to a dropped codeword
+    wire        write_back = post_out_valid[0] && !flush;
 
     ldpc_write_queue #(
         .DEPTH      (QUEUE_DEPTH),

@@ -126,6 +126,7 @@ module tb_bist;
     bit  busy_last = 1'b0;
     bit  enable_changed = 1'b0;
     int  flush_pulses = 0;
+    bit  flush_last = 1'b0;
 
     bit  reset_seen = 1'b0;
     always @(negedge rst_n) reset_seen = 1'b1;
@@ -153,7 +154,8 @@ module tb_bist;
         end
         enable_last = bist_enable;
         busy_last   = busy;
-        if (flush) flush_pulses++;
+        if (flush && !flush_last) flush_pulses++;
+        flush_last = flush;
     end
 
     task automatic run_bist(input bit [1:0] sources, output int cycles);
@@ -176,9 +178,10 @@ module tb_bist;
             #1;
             cycles++;
             check(bist_active === 1'b1 || done === 1'b1, "bist_active through the run");
+            check(flush === bist_active, "flush held with bist_active");
         end
         check(done === 1'b1 && running === 1'b0 && bist_active === 1'b0, "done at the end");
-        check(flush_pulses == start_flushes + 1, "one flush pulse");
+        check(flush === 1'b0 && flush_pulses == start_flushes + 1, "one flush, released at done");
         march(512, expected);
         check(seen_bank.size() == expected.size(), $sformatf("bank macro saw %0d operations", seen_bank.size()));
         foreach (expected[i]) begin
