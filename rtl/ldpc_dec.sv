@@ -108,6 +108,9 @@ module ldpc_dec
     wire                 ingest_llr_ready;
     wire                 release_desc_ready;
     wire                 release_out_valid;
+    wire                 release_out_last;
+    wire [7:0]           release_out_tag;
+    wire [7:0]           release_out_status;
 
     always @(posedge core_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -122,6 +125,12 @@ module ldpc_dec
     assign llr_ready  = ingest_llr_ready & west_ports_open;
     assign desc_ready = release_desc_ready & west_ports_open;
     assign out_valid  = release_out_valid & east_ports_open;
+
+    // Gated with the port's out_valid, since the release clears them only when its own out_valid falls, a cycle
+    // after a BIST start has closed the port
+    assign out_last   = release_out_last & out_valid;
+    assign out_tag    = release_out_tag & {8{out_valid}};
+    assign out_status = release_out_status & {8{out_valid}};
 
     // Ingest and banks
     wire                 ing_wr_valid;
@@ -443,9 +452,9 @@ module ldpc_dec
         .out_valid          (release_out_valid),
         .out_ready          (out_ready & east_ports_open),
         .out_data           (out_data),
-        .out_last           (out_last),
-        .out_tag            (out_tag),
-        .out_status         (out_status),
+        .out_last           (release_out_last),
+        .out_tag            (release_out_tag),
+        .out_status         (release_out_status),
         .err_descriptor     (err_descriptor),
         .cnt_codeword       (cnt_codeword),
         .cnt_failure        (cnt_failure),
