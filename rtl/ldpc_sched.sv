@@ -511,7 +511,8 @@ module ldpc_sched
 
     wire [QUEUE_ENTRY_BITS-1:0] queue_head;
     wire                        queue_empty;
-    wire                        write_back = post_out_valid[0];
+    // Writes that the slices hand back under a flush belong to a dropped codeword
+    wire                        write_back = post_out_valid[0] && !flush;
 
     ldpc_write_queue #(
         .DEPTH      (QUEUE_DEPTH),
