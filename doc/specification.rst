@@ -502,6 +502,9 @@ bist_write, bist_read, bist_address[8:0], bist_data, bist_clear). Each wrapper r
 only the addresses it has, and compares every read bit with bist_data two cycles later; a mismatch sets its sticky
 bist_fail. The controller walks addresses 0 to 511 up and down, so each macro sees its own March. The slices run the
 same test on their own three macros and a write and read pattern on their Q buffer latches, started by bist_start.
+A start raises the decoder's flush and holds it until the test is done. The slices clear their datapath only at
+their own bist_start, 128 cycles after the start, and hand back the layer in flight until then, so the held flush
+keeps the scheduler, ingest and release from taking any of it as live.
 
 Clocks, resets and modes
 ------------------------
