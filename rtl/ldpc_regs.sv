@@ -36,7 +36,7 @@ module ldpc_regs (
 );
 
     wire        loop_request;
-    wire        loop_acknowledge;
+    wire [1:0]  loop_acknowledge;
     wire        transfer_enable;
     wire [3:0]  transfer_max_iterations;
     wire [1:0]  transfer_beta;

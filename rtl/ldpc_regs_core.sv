@@ -1,11 +1,12 @@
 // Core end of the register loop: configuration copies, error flags, counters and the snapshot
 //
-// When the synchronized request differs from the acknowledge, the core loads its configuration from the host's
-// transfer register, applies the error clear and BIST start carried with it, takes a snapshot of its status and
-// copies the request into the acknowledge. Copying rather than toggling lets the loop restart by itself after a
-// reset of either end. A transfer that was pending across a core reset may already have been taken before it, so
-// the reload that the refilled synchronizer makes right after the reset takes the configuration and drops the BIST
-// start, which would otherwise run a second time.
+// When the synchronized request has no acknowledge, the core decides a load, and on the next cycle it takes its
+// configuration from the host's transfer register, applies the error clear and BIST start carried with it, takes a
+// snapshot of its status and acknowledges the request value on that value's own line. A core reset clears both
+// lines, which the host never reads as an acknowledge, so the loop restarts by itself and the host copies nothing
+// until the first load after the reset has rewritten the snapshot. That first load takes only the snapshot: its
+// transfer may have been taken before the reset, or never written since power-on, and a BIST start in it would run
+// a second time.
 `default_nettype none
 
 module ldpc_regs_core (
@@ -13,7 +14,7 @@ module ldpc_regs_core (
     input  wire        rst_n,
 
     input  wire        loop_request,
-    output reg         loop_acknowledge,
+    output reg  [1:0]  loop_acknowledge,
     input  wire        transfer_enable,
     input  wire [3:0]  transfer_max_iterations,
     input  wire [1:0]  transfer_beta,
@@ -44,7 +45,9 @@ module ldpc_regs_core (
 );
 
     wire        request_sync;
-    reg  [2:0]  primed;
+    reg  [1:0]  primed;
+    reg         take;
+    reg         resumed;
     reg  [3:0]  error_flags;
     reg  [31:0] codewords;
     reg  [31:0] failures;
@@ -56,9 +59,28 @@ module ldpc_regs_core (
         .data_out (request_sync)
     );
 
-    wire       reload      = (request_sync != loop_acknowledge);
+    // The synchronizer holds its reset value for two cycles after the release, so no load is decided from it then
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            primed <= 2'd0;
+        end else begin
+            primed <= {primed[0], 1'b1};
+        end
+    end
+
+    // Every load runs from the take register. A reset only clears it, so its assertion can never start a load.
+    wire reload = primed[1] & ~take & ~loop_acknowledge[request_sync];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take <= 1'b0;
+        end else begin
+            take <= reload;
+        end
+    end
+
     wire [3:0] error_event = {err_descriptor, err_length, err_open, err_tag};
-    wire [3:0] error_clear = reload ? transfer_error_clear : 4'd0;
+    wire [3:0] error_clear = (take & resumed) ? transfer_error_clear : 4'd0;
     wire [3:0] error_next  = (error_flags & ~error_clear) | error_event;
 
     // Error flags and counters
@@ -78,47 +100,37 @@ module ldpc_regs_core (
         end
     end
 
-    // Reload from the host side, with max_iterations outside 1 to 8 taken as 8
+    // Load from the host side, with max_iterations outside 1 to 8 taken as 8
     wire       iterations_legal = (transfer_max_iterations != 4'd0) && (transfer_max_iterations <= 4'd8);
     wire [3:0] iterations       = iterations_legal ? transfer_max_iterations : 4'd8;
 
-    // Reloads within three cycles of the reset's release come from a request that was set before it
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            primed <= 3'd0;
-        end else begin
-            primed <= {primed[1:0], 1'b1};
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            loop_acknowledge   <= 1'b0;
+            loop_acknowledge   <= 2'b00;
+            resumed            <= 1'b0;
             cfg_enable         <= 1'b1;
             cfg_max_iterations <= 4'd8;
             cfg_beta           <= 2'd1;
             bist_start         <= 1'b0;
         end else begin
             bist_start <= 1'b0;
-            if (reload) begin
-                loop_acknowledge   <= request_sync;
+            if (take) begin
+                loop_acknowledge <= request_sync ? 2'b10 : 2'b01;
+                resumed          <= 1'b1;
+            end
+            if (take && resumed) begin
                 cfg_enable         <= transfer_enable;
                 cfg_max_iterations <= iterations;
                 cfg_beta           <= transfer_beta;
-                bist_start         <= transfer_bist_start & primed[2];
+                bist_start         <= transfer_bist_start;
             end
         end
     end
 
-    // Snapshot, held from one acknowledge to the next while the host samples it
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            snapshot_status    <= 4'd0;
-            snapshot_error     <= 4'd0;
-            snapshot_codewords <= 32'd0;
-            snapshot_failures  <= 32'd0;
-            snapshot_bist_fail <= 30'd0;
-        end else if (reload) begin
+    // Snapshot. It has no reset, so a core reset never changes it while the host copies it. Only a load writes
+    // it, and the host copies it only after the acknowledge of that load, so it is always written before it is read.
+    always @(posedge clk) begin
+        if (take) begin
             snapshot_status    <= {bist_fail, bist_done, bist_running, core_busy};
             snapshot_error     <= error_next;
             snapshot_codewords <= codewords;

@@ -2,8 +2,9 @@
 //
 // The address phase is decoded into one-hot read and write selects. Writes take hwdata in the data phase, and reads
 // drive hrdata from a one-hot AND-OR of flops, so no wait state is needed. The loop to the core runs without a pause.
-// Whenever the returned acknowledge equals the request, the snapshot from the core is taken, CONTROL and the pending
-// commands are copied into the transfer register, and the request toggles.
+// Whenever the core's acknowledge line for the present request value has been seen on two hclk edges in a row, the
+// snapshot from the core is taken, CONTROL and the pending commands are copied into the transfer register, and the
+// request toggles.
 `default_nettype none
 
 module ldpc_regs_host (
@@ -26,7 +27,7 @@ module ldpc_regs_host (
     output reg         irq,
 
     output reg         loop_request,
-    input  wire        loop_acknowledge,
+    input  wire [1:0]  loop_acknowledge,
     output reg         transfer_enable,
     output reg  [3:0]  transfer_max_iterations,
     output reg  [1:0]  transfer_beta,
@@ -83,8 +84,8 @@ module ldpc_regs_host (
     reg  [31:0] failures_copy;
     reg  [29:0] bist_fail_copy;
 
-    reg         loop_active;
-    wire        acknowledge_sync;
+    wire [1:0]  acknowledge_sync;
+    reg  [1:0]  acknowledge_late;
 
     // Address phase
     wire transfer = hsel & hready & htrans[1];
@@ -151,24 +152,33 @@ module ldpc_regs_host (
     end
 
     // Register loop, requesting end
-    sync_2ff u_acknowledge_sync (
+    sync_2ff u_acknowledge_sync0 (
         .clk      (hclk),
         .rst_n    (hresetn),
-        .data_in  (loop_acknowledge),
-        .data_out (acknowledge_sync)
+        .data_in  (loop_acknowledge[0]),
+        .data_out (acknowledge_sync[0])
     );
 
-    wire loop_returned = loop_active & (acknowledge_sync == loop_request);
-    wire error_write   = write_select[WRITE_ERROR];
-    wire start_write   = write_select[WRITE_BIST_CONTROL] & hwdata[0];
+    sync_2ff u_acknowledge_sync1 (
+        .clk      (hclk),
+        .rst_n    (hresetn),
+        .data_in  (loop_acknowledge[1]),
+        .data_out (acknowledge_sync[1])
+    );
 
+    // A core reset asserted on the edge that sets an acknowledge can leave a runt pulse on it, over a snapshot that
+    // was only partly written. The pulse reaches the synchronizer's output for one cycle at most, so it is ignored.
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
-            loop_active <= 1'b0;
+            acknowledge_late <= 2'b00;
         end else begin
-            loop_active <= 1'b1;
+            acknowledge_late <= acknowledge_sync;
         end
     end
+
+    wire loop_returned = acknowledge_sync[loop_request] & acknowledge_late[loop_request];
+    wire error_write   = write_select[WRITE_ERROR];
+    wire start_write   = write_select[WRITE_BIST_CONTROL] & hwdata[0];
 
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
