@@ -2,9 +2,10 @@
 //
 // The controller, the instruction register and one shared data shift register run on tck; updates and TDO use the
 // falling edge. A BIST start is a level request that the core end copies into its acknowledge, and the start pulse
-// is made in the core domain on the rising request. The BIST status comes back through synchronizers, and the
-// per-memory results are taken into a tck-domain register once the synchronized done has risen, when they no
-// longer change. BIST_STATUS shows done one tck after that, and shows running until then.
+// is made in the core domain on the rising request. The BIST status comes back through synchronizers. The core end
+// keeps its own copy of the results, taken on the cycle after done rises, and the TAP takes that copy into its
+// result register once the synchronized done has been high on two tck edges in a row. BIST_STATUS shows done from
+// then on, and shows running until then.
 `default_nettype none
 
 module ldpc_tap (
@@ -61,8 +62,11 @@ module ldpc_tap (
     wire        running_sync;
     reg         running_late;
     wire        done_sync;
+    reg         done_late;
     reg         done_seen;
     reg  [30:0] result;
+    reg         core_done;
+    reg  [30:0] core_result;
     wire        status_running;
     wire        status_done;
 
@@ -183,18 +187,34 @@ module ldpc_tap (
         .data_out (done_sync)
     );
 
+    // Core copy of the results. Neither register has a reset, so a core reset or a start never changes the copy, and
+    // it is written only on the cycle after done rises, at least one BIST run after the last write. The TAP takes it
+    // only after done has been high for a whole tck cycle, so it was written then and cannot change while taken.
+    always @(posedge clk) begin
+        core_done <= bist_done;
+        if (bist_done && !core_done) begin
+            core_result <= {bist_fail_vector, bist_fail};
+        end
+    end
+
+    // A done cut short by a core reset, which may have met the copy's write, is shorter than a tck cycle and is
+    // never taken
+    wire done_stable = done_sync & done_late;
+
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             running_late <= 1'b0;
+            done_late    <= 1'b0;
             done_seen    <= 1'b0;
             result       <= 31'd0;
         end else begin
             running_late <= running_sync;
-            done_seen    <= done_sync;
-            if (!done_sync) begin
+            done_late    <= done_sync;
+            done_seen    <= done_stable;
+            if (!done_stable) begin
                 result <= 31'd0;
             end else if (!done_seen) begin
-                result <= {bist_fail_vector, bist_fail};
+                result <= core_result;
             end
         end
     end
