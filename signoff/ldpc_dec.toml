@@ -80,7 +80,7 @@ reason = "single-bit levels and toggles between the core, host and test clocks, 
 scheme = "qualified"
 from = ["u_regs.u_core.snapshot_status", "u_regs.u_core.snapshot_failures", "u_regs.u_core.snapshot_error", "u_regs.u_core.snapshot_codewords", "u_regs.u_core.snapshot_bist_fail"]
 to = ["u_regs.u_host.status_copy", "u_regs.u_host.failures_copy", "u_regs.u_host.error_copy", "u_regs.u_host.codewords_copy", "u_regs.u_host.bist_fail_copy"]
-reason = "the core's snapshot is held from its acknowledge until the host has seen the synchronized acknowledge and copied it"
+reason = "the snapshot has no reset and is written only by a core load, on the edge that raises that load's acknowledge line; the host copies it only after seeing that line high on two hclk edges in a row, so it is held while copied, and a core reset, which clears the lines, leaves it alone until the first load after the reset rewrites it"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,9 +90,9 @@ reason = "the host's transfer registers are held from the request until the core
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist.fail", "u_bist.fail_vector"]
+from = ["u_tap.core_result"]
 to = ["u_tap.result"]
-reason = "the BIST result is stable once done is set, and the TAP captures it only after the synchronized done"
+reason = "the TAP's core copy of the BIST result has no reset and is written only on the cycle after done rises; the TAP takes it only after the synchronized done has been high on two tck edges in a row, so the write met no core reset, and the next write is a whole BIST run away"
 
 [[crossing]]
 scheme = "static"
