@@ -47,7 +47,6 @@ module ldpc_regs_core (
     wire        request_sync;
     reg  [1:0]  primed;
     reg         take;
-    reg         resumed;
     reg  [3:0]  error_flags;
     reg  [31:0] codewords;
     reg  [31:0] failures;
@@ -79,6 +78,9 @@ module ldpc_regs_core (
         end
     end
 
+    // The first load after a reset finds both acknowledge lines low
+    wire resumed = |loop_acknowledge;
+
     wire [3:0] error_event = {err_descriptor, err_length, err_open, err_tag};
     wire [3:0] error_clear = (take & resumed) ? transfer_error_clear : 4'd0;
     wire [3:0] error_next  = (error_flags & ~error_clear) | error_event;
@@ -107,7 +109,6 @@ module ldpc_regs_core (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             loop_acknowledge   <= 2'b00;
-            resumed            <= 1'b0;
             cfg_enable         <= 1'b1;
             cfg_max_iterations <= 4'd8;
             cfg_beta           <= 2'd1;
@@ -116,7 +117,6 @@ module ldpc_regs_core (
             bist_start <= 1'b0;
             if (take) begin
                 loop_acknowledge <= request_sync ? 2'b10 : 2'b01;
-                resumed          <= 1'b1;
             end
             if (take && resumed) begin
                 cfg_enable         <= transfer_enable;
