@@ -4,9 +4,9 @@
 // configuration from the host's transfer register, applies the error clear and BIST start carried with it, takes a
 // snapshot of its status and acknowledges the request value on that value's own line. A core reset clears both
 // lines, which the host never reads as an acknowledge, so the loop restarts by itself and the host copies nothing
-// until the first load after the reset has rewritten the snapshot. That first load takes only the snapshot: its
-// transfer may have been taken before the reset, or never written since power-on, and a BIST start in it would run
-// a second time.
+// until the first load after the reset has rewritten the snapshot. That first load takes only the snapshot, because
+// its transfer may already have been taken before the reset, when a BIST start in it would run a second time, or may
+// never have been written since power-on.
 `default_nettype none
 
 module ldpc_regs_core (

@@ -187,9 +187,10 @@ module ldpc_tap (
         .data_out (done_sync)
     );
 
-    // Core copy of the results. Neither register has a reset, so a core reset or a start never changes the copy, and
-    // it is written only on the cycle after done rises, at least one BIST run after the last write. The TAP takes it
-    // only after done has been high for a whole tck cycle, so it was written then and cannot change while taken.
+    // Core copy of the results, written on the cycle after done rises. Neither register has a reset, so the assertion
+    // of a core reset can only lower the write enable, and neither a reset nor a start changes the copy. The next
+    // write is a whole BIST run later, and the TAP takes the copy only after done has been high for a whole tck
+    // cycle, so the copy was written cleanly and holds while it is taken.
     always @(posedge clk) begin
         core_done <= bist_done;
         if (bist_done && !core_done) begin
