@@ -409,6 +409,9 @@ The registers live in the hclk domain and reach the core domain through a reques
 continuously. A write to CONTROL or ERROR takes effect in the core within 24 hclk cycles of the transfer's data phase.
 A read of STATUS, ERROR, CODEWORDS, FAILURES and BIST_FAIL returns a snapshot taken in the core at most 24 hclk cycles
 before the transfer's data phase. So a bit of ERROR that is cleared may read as 1 for up to 24 hclk cycles after the clear.
+Such a read always returns the values of one whole snapshot, never a mix of two. While rst_core_n is asserted, and
+until the first snapshot after its release reaches the hclk side (within 24 hclk cycles of the release), these
+registers read the last snapshot taken before the reset.
 
 Test access port
 ----------------
@@ -444,7 +447,9 @@ BIST_STATUS reaches the tck domain through synchronizers. It reads running 0 and
 after a core reset. A start from the TAP shows as running within six tck cycles of its Update-DR, which is sooner
 than BIST_STATUS can be selected and captured, and a start from AHB within 24 hclk and six tck cycles of the write's
 data phase. From then on every capture has exactly one of running and done set, until the next start or a core
-reset. Running stays set until done is shown, and a capture that shows done also holds the final fail bits. So
+reset. Running stays set until done is shown, and a capture that shows done also holds the final fail bits. Done
+is shown once the core's done has been high at two rising tck edges in a row, with the fail bits of the run that set
+it; a done that a new start or a core reset ends within one tck cycle is not shown. So
 software can poll BIST_STATUS while running reads 1 and take the result from the first capture that shows done.
 
 Memory BIST
@@ -507,8 +512,9 @@ after trst_n rises (the fourth when the release meets a synchronizer edge).
 
 What a reset does to a BIST start is given with the memory BIST above. An ERROR clear acts in the core within
 24 hclk cycles of its data phase or, when rst_core_n is asserted in that time, within 24 hclk cycles of rst_core_n
-rising. It clears every flag set before it acts. A clear that a core reset meets in the loop may act after the
-reset's release or not at all, since the reset has cleared every flag set before it.
+rising. It clears every flag set before it acts. A clear that is on its way to the core when rst_core_n is
+asserted may be dropped, because the first load after the release takes only the snapshot; the reset has cleared
+every flag that it would have cleared.
 
 Test modes
 ----------

@@ -586,6 +586,17 @@ own domain (reset_sync), which test_mode bypasses so that scan controls the rese
 rst_n from the top's synchronized core reset. What each reset does alone, and its minimum length, is in the interface
 description.
 
+Two sets of registers are read from another clock domain and have no reset, so that a core reset never changes them
+while the other side copies them: the register snapshot in ldpc_regs_core (102 flops) and the TAP's copy of the BIST
+result in the core domain (core_result, 31 flops). Each is written only by a load that the reading side then waits
+for, so it is written before it is first read. The register loop acknowledges each request value on its own line
+(loop_acknowledge[1:0]), and the core reset clears both, so a reset never reads as an acknowledge. The core decides a
+load one cycle ahead into the register take, so the assertion of the reset cannot start one. The hclk side takes an
+acknowledge only when its synchronized line is high at two hclk edges in a row, which ignores a short pulse from a
+reset that meets a load, and the TAP treats the synchronized done the same way before it takes core_result, which is
+written in the cycle after done rises. The first load after a core reset takes only the snapshot, because its
+transfer may have been taken before the reset (a BIST start in it would run twice) or never written since power-on.
+
 The core reset reaches about a thousand register and block pins from its synchronizer. Left to the design repair as
 one net, it became a chain of buffers 40 deep, 5.3 ns from the synchronizer to the far slice (run r018a). The flow
 therefore splits its loads by a 540 um grid over the die ahead of the repair, one buffer to a region at the middle of
@@ -842,7 +853,7 @@ that commit the testbench reached 99.2% of the top's lines and 98.7% of its bran
 slice's (sign-off runs of run r010). From the freeze on, a change to rtl/ needs a reason from a report, a review
 finding or a failing test, and its commit names that reason.
 
-Four changes have been made since. First, the bench took about 205 s against the 40 s that the sign-off command allows
+Four changes were made before release 1.1 and five after it. First, the bench took about 205 s against the 40 s that the sign-off command allows
 for it, and nearly all of that went to the Q buffers' 3,740 latch cells per slice, which the simulator ran as one
 process each. Commit dceec5c writes each Q-buffer entry as one latch word (latch_word), which synthesis maps to the
 same sg13g2_dlhrq_1 cells, and adds an assertion that no entry is read at the edge that opens it. The bench now runs
@@ -871,3 +882,15 @@ BIST_STATUS at the end of the test read neither running nor done. Commit 885ac0f
 Together they add 4 registers and 33 cells to the top's synthesized netlist. Last, the four-state reset bench
 (reset_tb) found out_last and out_status unknown after a reset with the two-entry output buffer, whose entries are
 written only by a beat; out_last, out_tag and out_status now read 0 while out_valid is low.
+
+After release 1.1, five faults reported against the block changed the RTL. The medium code's block row 2 had three
+circulants one column early and one shift wrong, as in the transcription that the tables were typed from, so clean
+medium codewords failed; the model's table and the generated ROM now carry the standard's row. Every memory,
+counter and port is now sized from P, since the slice's record and sign addresses and the scheduler's layer and
+edge counters had kept their 15-row widths and decoded wrongly at 9 and 5 rows; the 15-row netlists did not change.
+A BIST start now holds the decoder's flush until the test is done, because the slices handed back the layer in
+flight after a one-cycle flush and the scheduler took it as live, which left the decoder hung after the test.
+out_last, out_tag and out_status are gated with the port's out_valid, which a BIST start closes a cycle before the
+release clears them. The register snapshot and the TAP's copy of the BIST result no longer have a reset, as described
+under clocks and resets, because a core reset that met the hclk side's copy could tear a read; this replaces the
+three-cycle guard of commit 0551531.
