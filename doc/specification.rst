@@ -876,21 +876,14 @@ codeword's beats later and the order of writes, dec_done, handover and flush is 
 
 The other two came from new benches. In the register loop case of the reset cases bench, a BIST start written
 over AHB ran a second time when a core reset met the loop after the core had taken the start and before the host
-had seen the acknowledge. Commit 0551531 drops the BIST start of a reload made in the first three clk_core cycles
-after a core reset, as the TAP's start handshake already did. In the TAP run of the memory BIST bench, a capture of
+had seen the acknowledge. Commit 0551531 dropped the BIST start of a reload made in the first three clk_core cycles
+after a core reset, a guard that the register loop's first load after a core reset, which takes only the snapshot,
+has since replaced. In the TAP run of the memory BIST bench, a capture of
 BIST_STATUS at the end of the test read neither running nor done. Commit 885ac0f keeps running shown until done is.
 Together they add 4 registers and 33 cells to the top's synthesized netlist. Last, the four-state reset bench
 (reset_tb) found out_last and out_status unknown after a reset with the two-entry output buffer, whose entries are
 written only by a beat; out_last, out_tag and out_status now read 0 while out_valid is low.
 
-After release 1.1, five faults reported against the block changed the RTL. The medium code's block row 2 had three
-circulants one column early and one shift wrong, as in the transcription that the tables were typed from, so clean
-medium codewords failed; the model's table and the generated ROM now carry the standard's row. Every memory,
-counter and port is now sized from P, since the slice's record and sign addresses and the scheduler's layer and
-edge counters had kept their 15-row widths and decoded wrongly at 9 and 5 rows; the 15-row netlists did not change.
-A BIST start now holds the decoder's flush until the test is done, because the slices handed back the layer in
-flight after a one-cycle flush and the scheduler took it as live, which left the decoder hung after the test.
-out_last, out_tag and out_status are gated with the port's out_valid, which a BIST start closes a cycle before the
-release clears them. The register snapshot and the TAP's copy of the BIST result no longer have a reset, as described
-under clocks and resets, because a core reset that met the hclk side's copy could tear a read; this replaces the
-three-cycle guard of commit 0551531.
+After release 1.1 the RTL changed for five reported faults: the medium code's block row 2, the sizes at 9 and 5
+rows, a BIST start amid traffic, the output fields at a BIST start, and the register snapshot and BIST result against
+a core reset. Their commits give the reasons, and the sections above describe the result.
