@@ -58,8 +58,8 @@ proc repair_capture {margin} {
     }
 }
 
-# Inputs that a net reaches, through the buffers that repairs put on it. A buffer that drives a port counts as a
-# load itself.
+# Inputs that a net reaches, through the buffers and hold delay cells that repairs put on it. A buffer that drives a
+# port counts as a load itself.
 proc net_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -68,7 +68,9 @@ proc net_loads {net} {
         }
         set cell [$iterm getInst]
         set output [$cell findITerm X]
-        if {[string match sg13g2_buf_* [[$cell getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+        set master [[$cell getMaster] getName]
+        if {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && $output ne "NULL"
+                && [$output getNet] ne "NULL"
                 && ![llength [[$output getNet] getBTerms]]} {
             lappend loads {*}[net_loads [$output getNet]]
         } else {
