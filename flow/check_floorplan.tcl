@@ -44,8 +44,9 @@ array set target {
     ldpc_dec,chains 8
     ldpc_dec,through_blocks {u_slice0 u_slice1 u_slice2 u_slice3}
 }
-# Units that must lie in given boxes: name pattern, boxes. The release's output buffer, whose read side takes
-# out_ready, lies in the east end of the spine or the east bay under the decoded-bit buffer, next to its pins.
+# Units that must lie in the union of given boxes: name pattern, boxes. The release's output buffer, whose read side
+# takes out_ready, lies in the east end of the spine or the east bay under the decoded-bit buffer, next to its pins;
+# the two boxes overlap, and a cell on their join is inside.
 set target(cn_slice,units) {}
 set target(ldpc_dec,units) {
     {{^u_release/u_output/out_} {{2100 812 2432 1370} {2428 962 3240 1040}}}
@@ -83,6 +84,45 @@ proc overlaps {box region} {
 proc within {box region} {
     lassign $region x1 y1 x2 y2
     return [expr {[$box xMin] >= [dbu $x1] && [$box xMax] <= [dbu $x2] && [$box yMin] >= [dbu $y1] && [$box yMax] <= [dbu $y2]}]
+}
+
+# A box lies in the union of overlapping regions when, between every pair of neighbouring region edges across its
+# width, the regions that span that strip cover its height
+proc within_union {box regions} {
+    set left [$box xMin]
+    set right [$box xMax]
+    set edges [list $left $right]
+    foreach region $regions {
+        foreach x [list [lindex $region 0] [lindex $region 2]] {
+            set x [dbu $x]
+            if {$x > $left && $x < $right} {
+                lappend edges $x
+            }
+        }
+    }
+    set edges [lsort -integer -unique $edges]
+    for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+        set x1 [lindex $edges $i]
+        set x2 [lindex $edges [expr {$i + 1}]]
+        set spans {}
+        foreach region $regions {
+            lassign [lmap value $region {dbu $value}] rx1 ry1 rx2 ry2
+            if {$rx1 <= $x1 && $rx2 >= $x2} {
+                lappend spans [list $ry1 $ry2]
+            }
+        }
+        set reach [$box yMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y1 y2
+            if {$y1 <= $reach && $y2 > $reach} {
+                set reach $y2
+            }
+        }
+        if {$reach < [$box yMax]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Standard cells over the rows
@@ -300,14 +340,7 @@ foreach unit $target($level,units) {
             continue
         }
         incr cells
-        set box [$inst getBBox]
-        set inside 0
-        foreach region $boxes {
-            if {[within $box $region]} {
-                set inside 1
-            }
-        }
-        if {!$inside} {
+        if {![within_union [$inst getBBox] $boxes]} {
             lappend outside [plain_name $inst]
         }
     }
