@@ -131,65 +131,65 @@ Lengths count scan flops, which is the number of shift cycles from scan input to
      - scan_out[12]
      - g0, shift_clk_g0
      - top (core)
-     - 732
-     - ``u_bist/fail_vector[15]$_DFFE_PN0P_``
-     - ``u_release/u_output/record_valid[0]$_DFFE_PN0P_``
+     - 736
+     - ``u_clock/u_reset_core/stage1$_DFF_PN0_``
+     - ``u_release/u_output/beat_tag[2]$_DFFE_PN0P_``
      - none
    * - scan_in[13]
      - scan_out[13]
      - g0, shift_clk_g0
      - top (core)
-     - 732
-     - ``u_release/u_output/record_valid[1]$_DFFE_PN0P_``
-     - ``u_ingest/meta_tag[4]$_DFFE_PP_``
+     - 736
+     - ``u_release/u_output/beat_tag[5]$_DFFE_PN0P_``
+     - ``u_release/u_bursts/burst_info[1][11]$_DFFE_PP_``
      - none
    * - scan_in[14]
      - scan_out[14]
      - g0, shift_clk_g0
      - top (core)
-     - 732
-     - ``u_ingest/meta_info_length[5]$_DFFE_PP_``
-     - ``u_banks/port_address[7][3]$_DFFE_PP_``
+     - 736
+     - ``u_ingest/in_data[5]$_DFFE_PP_``
+     - ``u_banks/g_port[7].data[44]$_DFFE_PP_``
      - none
    * - scan_in[15]
      - scan_out[15]
      - g0, shift_clk_g0
      - top (core)
-     - 732
-     - ``u_ingest/u_ring/slot[0][12][5]$_DFFE_PP_``
-     - ``u_banks/port_address[7][7]$_DFFE_PP_``
+     - 736
+     - ``u_ingest/u_ring/slot[1][1][1]$_DFFE_PP_``
+     - ``u_banks/g_port[7].data[48]$_DFFE_PP_``
      - none
    * - scan_in[16]
      - scan_out[16]
      - g0, shift_clk_g0
      - top (core)
-     - 732
-     - ``u_ingest/write_half$_DFFE_PP_``
-     - ``u_sched/u_queue/entries[23][15]$_DFFE_PP_``
+     - 736
+     - ``u_release/u_output/window_bits[117]$_DFFE_PP_``
+     - ``u_ingest/u_ring/slot[1][1][3]$_DFFE_PP_``
      - none
    * - scan_in[17]
      - scan_out[17]
      - g0, shift_clk_g0
      - top (core)
-     - 732
-     - ``u_sched/u_queue/entries[23][12]$_DFFE_PP_``
-     - ``u_banks/port_address[10][7]$_DFFE_PP_``
+     - 736
+     - ``u_release/u_output/window_bits[116]$_DFFE_PP_``
+     - ``u_sched/u_queue/entries[12][5]$_DFFE_PP_``
      - none
    * - scan_in[18]
      - scan_out[18]
      - g0, shift_clk_g0
      - top (core)
-     - 732
-     - ``u_release/u_output/record_length[0][1]$_DFFE_PP_``
-     - ``u_sched/u_queue/entries[14][16]$_DFFE_PP_``
+     - 736
+     - ``u_sched/table_column[3]$_DFFE_PP_``
+     - ``u_sched/u_queue/entries[12][6]$_DFFE_PP_``
      - none
    * - scan_in[19]
      - scan_out[19]
      - g0, shift_clk_g0
      - top (core, host)
-     - 728
-     - ``u_regs/u_host/codewords_copy[27]$_DFFE_PN0P_``
-     - ``u_banks/capture[359]$_DFFE_PP_``
+     - 736
+     - ``u_regs/u_host/u_acknowledge_sync1/stage1$_DFF_PN0_``
+     - ``u_sched/rd_short$_DFFE_PP_``
      - ``scan_lockup_0``
 
 Lockup latch instances
@@ -205,7 +205,7 @@ Lockup latch instances
      - gate (GATE_N)
    * - ``scan_lockup_0``
      - scan_in[19]
-     - 150
+     - 153
      - host tree to core tree
      - host tree of g0
 
