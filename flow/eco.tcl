@@ -392,13 +392,18 @@ puts "eco: [buffer_ports_one_by_one] more port buffers"
 # Sign-off's extraction can read the worst paths slower than this one, so setup keeps the level's extra margin
 # Sign-off's extraction read SRAM input slews up to 21% above this one (runs r010 and r012), so the design repair
 # keeps a margin on every slew limit. It runs again after each hold repair, because a hold cell can be left
-# driving a long wire (a buf_1 with 400 um to a sign macro's address pin in r012).
-repair_design -slew_margin $eco_slew_margin
+# driving a long wire (a buf_1 with 400 um to a sign macro's address pin in r012). It read one load 0.6% above this
+# one (run r038, a repair buffer at 301.7 fF against 300 fF), so a level may keep a margin on capacitance as well.
+set design_margins [list -slew_margin $eco_slew_margin]
+if {[info exists eco_cap_margin]} {
+    lappend design_margins -cap_margin $eco_cap_margin
+}
+repair_design {*}$design_margins
 puts "eco: [buffer_ports_one_by_one] more port buffers after the design repair"
 repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_extra}] -skip_last_gasp
 repair_capture [expr {$setup_margin + $eco_setup_extra}]
 repair_timing -hold -hold_margin $hold_margin
-repair_design -slew_margin $eco_slew_margin
+repair_design {*}$design_margins
 report_corner_slacks $repair_corners
 # After the repair, so that the swapped nets are routed with the repair's
 swap_first_stages [first_stage_swaps]
@@ -419,7 +424,7 @@ for {set round 2} {$round <= $eco_rounds && ([worst_setup] < $setup_margin + $ec
     repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_extra}] -skip_last_gasp
     repair_capture [expr {$setup_margin + $eco_setup_extra}]
     repair_timing -hold -hold_margin $hold_margin
-    repair_design -slew_margin $eco_slew_margin
+    repair_design {*}$design_margins
     report_corner_slacks $repair_corners
     detailed_placement
     route_changes $before [net_terminals]

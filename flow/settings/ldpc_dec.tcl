@@ -180,6 +180,7 @@ set setup_margin 0.05
 set hold_margin 0.05
 set sram_hold_margin 0.1
 set eco_slew_margin 20
+set eco_cap_margin 10
 # Delay cells ahead of each slice's scan input, for hold in shift (run r008: 1.56 ns short at the slow corner before
 # the first three, 0.084 ns at the fast corner after them)
 set block_scan_in_delay_cells 4
