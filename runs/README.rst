@@ -640,6 +640,48 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - none
      - 0 after detailed routing and after the ECO
      - see routed-gate.rst
+   * - r037
+     - 0addac9
+     - ldpc_dec
+     - routed, ECO clean (corrected medium-code ROM alone)
+     - +0.236
+     - 0
+     - +0.232 slow, +0.068 fast
+     - none
+     - 0
+     - slice as r036; see r037-fault-fixes.rst
+   * - r038
+     - 7bf88c6
+     - ldpc_dec
+     - routed, ECO clean with every RTL fix; after the ECO's delay-cell rule and the check's box union, both
+       floorplan checks and the routed gate pass
+     - +0.204
+     - 0
+     - +0.239 slow, +0.072 fast
+     - none
+     - 0
+     - 5,900,581 um2 design area; see r037-fault-fixes.rst
+   * - r038
+     - 8c69b26
+     - both
+     - clean make signoff stopped during the top's DRC: SIGNOFF PASS for cn_slice in both workloads; the top failed
+       electrical in every mode on one pin (rebuffer2431/X 301.7 fF against 300 fF)
+     - +0.204
+     - 0
+     - +0.072
+     - none
+     - 0
+     - same layout as r038 above (final.def identical); see r037-fault-fixes.rst
+   * - r039
+     - 06c86b1
+     - ldpc_dec
+     - routed, ECO clean with a 10% capacitance margin in the ECO's design repair
+     - +0.209
+     - 0
+     - +0.239 slow, +0.072 fast
+     - none
+     - 0
+     - 5,900,572 um2 design area; see r037-fault-fixes.rst
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -654,6 +696,7 @@ Records: r001-first-placement.rst, r003-placement-repair.rst, r004-first-full-pa
 r009-test-modes-and-ports.rst (with r009a to r009c and r010), r011-bench-speed-and-relayout.rst (r011 to r017),
 grid-redesign.rst (grid A to C and S), r018-closure-trials.rst (r018a to r018o), r019-closure.rst (r019 to r025),
 r026-release.rst (r026 and the clean sign-off runs), r027-relayout.rst (r027 to r035 and the clean sign-off run),
-routed-gate.rst (CI's gate on the routed levels and its trials on deliberate faults).
+routed-gate.rst (CI's gate on the routed levels and its trials on deliberate faults), r037-fault-fixes.rst (r037 to
+r039 and their clean sign-off runs).
 Sign-off excerpts: r005-signoff-excerpt.txt, r008-signoff-excerpt.txt, r010-signoff-excerpt.txt,
 r013-signoff-excerpt.txt, r024-signoff-excerpt.txt, r026-signoff-excerpt.txt, r036-signoff-excerpt.txt.
