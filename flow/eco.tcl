@@ -283,6 +283,7 @@ if {[info exists block_clock_masters] && [llength $blocks]} {
         }
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set balance_cells {}
     foreach inst [[block_of] getInsts] {
         if {[[$inst getMaster] getName] ni $blocks} {
             continue
@@ -302,20 +303,46 @@ if {[info exists block_clock_masters] && [llength $blocks]} {
                 puts "eco: $path has no balance cell of its own"
                 continue
             }
-            set best {}
+            set offsets {}
             foreach master $block_clock_masters {
                 replace_cell [get_cells [plain_name $driver]] $master
                 set slew [get_property [get_pins $path] slew_max_rise]
-                set offset [expr {[clock_arrival $path $corner] + [block_insertion_at [[$inst getMaster] getName] \
-                    $corner $slew] - $mean}]
-                if {$best eq {} || abs($offset) < abs([lindex $best 1])} {
-                    set best [list $master $offset]
-                }
+                lappend offsets $master [expr {[clock_arrival $path $corner] + [block_insertion_at \
+                    [[$inst getMaster] getName] $corner $slew] - $mean}]
             }
-            replace_cell [get_cells [plain_name $driver]] [lindex $best 0]
-            puts [format "eco: %s through %s, its registers %.3f ns from the top's mean %.3f ns" $path \
-                [lindex $best 0] [lindex $best 1] $mean]
+            lappend balance_cells [list $path [plain_name $driver] $offsets]
         }
+    }
+
+    # The masters are chosen together, for the least span of the blocks' offsets and the top's mean, and then the
+    # least total offset. Each block nearest the mean on its own left one slice 0.09 ns late and another 0.08 ns
+    # early (run r039), 0.803 ns of skew against 0.8 ns.
+    set choices {{}}
+    foreach cell $balance_cells {
+        set next {}
+        foreach choice $choices {
+            dict for {master offset} [lindex $cell 2] {
+                lappend next [concat $choice [list [list $master $offset]]]
+            }
+        }
+        set choices $next
+    }
+    set best {}
+    foreach choice $choices {
+        set offsets [lmap pick $choice {lindex $pick 1}]
+        set span [expr {[tcl::mathfunc::max 0.0 {*}$offsets] - [tcl::mathfunc::min 0.0 {*}$offsets]}]
+        set total [tcl::mathop::+ {*}[lmap offset $offsets {expr {abs($offset)}}]]
+        if {$best eq {} || $span < [lindex $best 0] - 1e-6 ||
+                (abs($span - [lindex $best 0]) <= 1e-6 && $total < [lindex $best 1])} {
+            set best [list $span $total $choice]
+        }
+    }
+    foreach cell $balance_cells pick [lindex $best 2] {
+        lassign $cell path driver
+        lassign $pick master offset
+        replace_cell [get_cells $driver] $master
+        puts [format "eco: %s through %s, its registers %.3f ns from the top's mean %.3f ns" $path $master $offset \
+            $mean]
     }
 }
 
