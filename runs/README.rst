@@ -682,6 +682,27 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - none
      - 0
      - 5,900,572 um2 design area; see r037-fault-fixes.rst
+   * - r039
+     - c444a7c
+     - both
+     - clean make signoff: SIGNOFF PASS at both levels in both workloads; own checks, hand-off views and IR maps pass
+       but the clock check (skew 0.803 ns at the slow corner against 0.8 ns)
+     - +0.140 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - none
+     - 0
+     - same layout as r039 above; see r037-fault-fixes.rst and r039-signoff-excerpt.txt
+   * - r040
+     - db0ab44
+     - ldpc_dec
+     - routed, ECO clean with the slices' clock cells sized together; clock check 0.783 ns skew at the slow corner
+     - +0.206
+     - 0
+     - +0.239 slow, +0.072 fast
+     - none
+     - 0
+     - r039's routed database; clean make signoff not run
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -697,6 +718,7 @@ r009-test-modes-and-ports.rst (with r009a to r009c and r010), r011-bench-speed-a
 grid-redesign.rst (grid A to C and S), r018-closure-trials.rst (r018a to r018o), r019-closure.rst (r019 to r025),
 r026-release.rst (r026 and the clean sign-off runs), r027-relayout.rst (r027 to r035 and the clean sign-off run),
 routed-gate.rst (CI's gate on the routed levels and its trials on deliberate faults), r037-fault-fixes.rst (r037 to
-r039 and their clean sign-off runs).
+r040 and the clean sign-off runs of r038 and r039).
 Sign-off excerpts: r005-signoff-excerpt.txt, r008-signoff-excerpt.txt, r010-signoff-excerpt.txt,
-r013-signoff-excerpt.txt, r024-signoff-excerpt.txt, r026-signoff-excerpt.txt, r036-signoff-excerpt.txt.
+r013-signoff-excerpt.txt, r024-signoff-excerpt.txt, r026-signoff-excerpt.txt, r036-signoff-excerpt.txt,
+r039-signoff-excerpt.txt.

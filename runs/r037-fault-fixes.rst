@@ -69,3 +69,64 @@ r038 laid out the top at commit 50272c3, with every RTL fix merged. Two stops ca
 
 The capture figure after detailed routing is the slice's reset bound under the capture constraints, which the ECO
 repairs as it did on r033 to r036 (capture setup +0.220 ns after its buffers, +0.204 ns after its route).
+
+The clean run of r038 and r039
+------------------------------
+
+``make signoff`` from a fresh clone of commit 8c69b26 rebuilt both levels to r038 exactly (the same final DEF at
+both levels). The slice gave SIGNOFF PASS in both workloads, with the figures of r036. The top failed electrical in
+all four modes on one pin::
+
+    FAIL  electrical   33 of 37 items passed, 740 s
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer2431/X 301.7 fF (at most 300)
+
+The flow's own report had that pin at its limit (0.30 pF, slack -0.00), and the ECO's design repair kept a margin on
+slew alone. It now keeps 10% on capacitance as well at the top (commit 06c86b1). On the same routed database the ECO
+of r039 ends with no pin over its limit, and sign-off's electrical and slack checks pass on it (37 of 37 and 87 of
+87, --only run). The clean run was stopped once the top's remaining checks had run, to start the clean run of r039.
+
+The clean run of r039 and the clock skew (r040)
+-----------------------------------------------
+
+``make signoff`` from a fresh clone of commit c444a7c took 1 hour 36 minutes and rebuilt both levels to r039. The
+sign-off command passed both levels in both workloads (cn_slice 29 items, ldpc_dec 30 items, top setup +0.140 ns
+and hold +0.072 ns). Every own check, the floorplan checks, the hand-off views and the IR maps passed, but the clock
+check, which missed the specification's skew by 3 ps::
+
+    clock insertion and skew (routed inputs): FAIL, insertion_ns 4.092 (slow), skew_ns 0.803 (slow), sinks 13133 (slow)
+
+    level       flops SRAMs early min  late min  late max    spread
+    ldpc_dec     5745    28     3.082     3.406     4.055     0.973
+    u_slice2     1830    10     3.134     3.464     4.092     0.958
+    u_slice3     1830    10     2.976     3.289     3.917     0.941
+
+The ECO sizes the delay cell ahead of each slice's clock pin once the wires are routed. It chose each cell on its own,
+nearest the top's register mean: u_slice2 took a buf_2 and ended 0.090 ns after the mean, u_slice3 a buf_4 and
+0.081 ns before it, and the skew runs from u_slice2's latest registers to u_slice3's SRAM clock pins, which are tapped
+0.5 ns early by design. A buf_4 at u_slice2 is 0.097 ns early, farther from the mean but close to u_slice3. The ECO
+now tries every combination of masters for the four cells and keeps the one whose offsets, with the mean, span least
+(commit db0ab44). On r039's routed database, run r040 takes the buf_4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - r039
+     - r040
+   * - u_slice2 offset from the top's mean
+     - +0.090 ns (buf_2)
+     - -0.097 ns (buf_4)
+   * - insertion, skew (make checks)
+     - 4.092 ns, 0.803 ns
+     - 4.054 ns, 0.783 ns
+   * - setup, hold slow, hold fast (flow)
+     - +0.209, +0.239, +0.072 ns
+     - +0.206, +0.239, +0.072 ns
+
+On r040 every own check passes (make -k checks scan-shift scan-capture reset-netlist bist-netlist and both floorplan
+checks, with the routed inputs), the scan tables are unchanged, and the sign-off command's slack, electrical, clocks
+and corners checks pass at the top (``signoff run signoff/ldpc_dec.toml --only slack,electrical,clocks,corners``:
+setup +0.203 ns, hold +0.072 ns). The rest of sign-off (DRC, LVS, antenna, grid and IR, power, gate-level
+simulation, mutants and the others) was not run on r040, and no clean ``make signoff`` of commit db0ab44 was run
+in this pass, so signoff/pending keeps the clock skew of r039.
+
