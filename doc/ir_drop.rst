@@ -51,7 +51,7 @@ load are the ones that the limit applies to.
    * - level
      - power (mW)
    * - top level alone
-     - 96.55
+     - 94.84
    * - u_slice0 (north-west)
      - 20.56
    * - u_slice1 (south-west)
@@ -61,7 +61,7 @@ load are the ones that the limit applies to.
    * - u_slice3 (south-east)
      - 20.56
    * - total
-     - 178.78
+     - 177.07
 
 .. list-table:: Tap currents, functional workload
    :header-rows: 1
@@ -74,62 +74,62 @@ load are the ones that the limit applies to.
    * - VDD
      - south
      - 836
-     - 35.92
+     - 35.55
      - 24
    * - VDD
      - south
      - 1660
-     - 23.27
+     - 22.96
      - 16
    * - VDD
      - south
      - 2392
-     - 33.62
-     - 23
+     - 33.19
+     - 22
    * - VDD
      - north
      - 836
-     - 29.54
+     - 29.33
      - 20
    * - VDD
      - north
      - 2392
-     - 26.64
+     - 26.52
      - 18
    * - VDD
      - all
      -
-     - 148.99
+     - 147.56
      - 100
    * - VSS
      - south
      - 819
-     - 35.77
+     - 35.51
      - 24
    * - VSS
      - south
      - 2421
-     - 34.20
+     - 33.54
      - 23
    * - VSS
      - north
      - 819
-     - 32.01
+     - 31.72
      - 21
    * - VSS
      - north
      - 1610
-     - 10.91
+     - 10.70
      - 7
    * - VSS
      - north
      - 2421
-     - 36.08
+     - 36.10
      - 24
    * - VSS
      - all
      -
-     - 148.97
+     - 147.56
      - 100
 
 .. list-table:: Worst static drop, functional workload
@@ -145,18 +145,18 @@ load are the ones that the limit applies to.
      - worst node (um)
    * - ldpc_dec
      - VDD
-     - 11.52
-     - 0.96
+     - 10.96
+     - 0.91
      - 1.2
      - met
-     - (2086, 2053) 4 um from u_banks/u_odd4/g_512x64.u_macro, 323 um from the nearest VDD tap
+     - (2086, 2090) 4 um from u_banks/u_odd4/g_512x64.u_macro, 313 um from the nearest VDD tap
    * - ldpc_dec
      - VSS
-     - 12.81
-     - 1.07
+     - 12.53
+     - 1.04
      - 1.2
      - met
-     - (1026, 2003) 5 um from u_banks/u_odd0/g_512x64.u_macro, 257 um from the nearest VSS tap
+     - (1137, 2109) 22 um from u_banks/u_odd1/g_512x64.u_macro, 321 um from the nearest VSS tap
    * - cn_slice
      - VDD
      - 3.38
@@ -183,29 +183,29 @@ load are the ones that the limit applies to.
      - limit (%)
      - result
    * - VDD
-     - 0.96
+     - 0.91
      - 0.28
-     - 1.24
-     - 1.55
+     - 1.20
+     - 1.49
      - 2
      - met
    * - VSS
-     - 1.07
+     - 1.04
      - 0.30
-     - 1.37
-     - 1.71
+     - 1.35
+     - 1.68
      - 2
      - met
 
 The top level meets its 1.2% share on both rails, and the sums at 1.25 times the load stay under the 2% limit, at
-1.55% on VDD and 1.71% on VSS. Each slice is fed from the taps at its own corner through the TopMetal1 straps beside
+1.49% on VDD and 1.68% on VSS. Each slice is fed from the taps at its own corner through the TopMetal1 straps beside
 the slices' inner edges, so the worst nodes of the top now lie in the central region, beside the odd bank's macros.
 
 .. figure:: images/ldpc_dec_ir_func.png
    :width: 640
 
    Static drop of the top level in the functional workload, VDD above and VSS below, from the sign-off run of layout
-   r036. Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the
+   r039. Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the
    run's voltage files.
 
 Shift workload
@@ -220,7 +220,7 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
    * - level
      - power (mW)
    * - top level alone
-     - 7.29
+     - 7.02
    * - u_slice0 (north-west)
      - 3.36
    * - u_slice1 (south-west)
@@ -230,7 +230,7 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
    * - u_slice3 (south-east)
      - 3.36
    * - total
-     - 20.72
+     - 20.45
 
 .. list-table:: Tap currents, shift workload
    :header-rows: 1
@@ -243,62 +243,62 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
    * - VDD
      - south
      - 836
-     - 4.38
+     - 4.29
      - 25
    * - VDD
      - south
      - 1660
-     - 2.03
-     - 12
+     - 1.94
+     - 11
    * - VDD
      - south
      - 2392
-     - 3.84
-     - 22
+     - 3.83
+     - 23
    * - VDD
      - north
      - 836
-     - 3.74
+     - 3.69
      - 22
    * - VDD
      - north
      - 2392
-     - 3.28
+     - 3.29
      - 19
    * - VDD
      - all
      -
-     - 17.27
+     - 17.04
      - 100
    * - VSS
      - south
      - 819
-     - 4.36
+     - 4.28
      - 25
    * - VSS
      - south
      - 2421
-     - 3.86
+     - 3.82
      - 22
    * - VSS
      - north
      - 819
-     - 4.03
+     - 3.97
      - 23
    * - VSS
      - north
      - 1610
-     - 0.87
+     - 0.81
      - 5
    * - VSS
      - north
      - 2421
-     - 4.15
+     - 4.16
      - 24
    * - VSS
      - all
      -
-     - 17.27
+     - 17.04
      - 100
 
 .. list-table:: Worst static drop, shift workload
@@ -314,18 +314,18 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
      - worst node (um)
    * - ldpc_dec
      - VDD
-     - 1.51
-     - 0.13
+     - 1.68
+     - 0.14
      - 1.2
      - met
-     - (1135, 677) 24 um from u_banks/u_even1/g_512x64.u_macro, 735 um from the nearest VDD tap
+     - (1132, 646) 27 um from u_banks/u_even1/g_512x64.u_macro, 706 um from the nearest VDD tap
    * - ldpc_dec
      - VSS
-     - 2.13
-     - 0.18
+     - 1.83
+     - 0.15
      - 1.2
      - met
-     - (1026, 318) 5 um from u_banks/u_even0/g_512x64.u_macro, 375 um from the nearest VSS tap
+     - (1026, 650) 5 um from u_banks/u_even0/g_512x64.u_macro, 678 um from the nearest VSS tap
    * - cn_slice
      - VDD
      - 0.55
@@ -352,17 +352,17 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
      - limit (%)
      - result
    * - VDD
-     - 0.13
+     - 0.14
      - 0.05
-     - 0.17
-     - 0.22
+     - 0.19
+     - 0.23
      - 2
      - met
    * - VSS
-     - 0.18
+     - 0.15
      - 0.05
-     - 0.23
-     - 0.28
+     - 0.20
+     - 0.25
      - 2
      - met
 
@@ -371,7 +371,7 @@ Both levels meet their shares, and the sums at 1.25 times the shift load are far
 .. figure:: images/ldpc_dec_ir_shift.png
    :width: 640
 
-   Static drop of the top level in the shift workload, VDD above and VSS below, from the sign-off run of layout r036.
+   Static drop of the top level in the shift workload, VDD above and VSS below, from the sign-off run of layout r039.
    Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the run's
    voltage files.
 
@@ -381,7 +381,7 @@ History
 On layout r013 the top's functional drop was 1.33% on VDD and 1.66% on VSS, over its share, and with the slice the
 rails reached 2.02% and 2.45% at 1.25 times the load. Its worst nodes were the slices' supply pins on their inner
 edges, which drew their current through a few Metal5 stripes from taps up to 500 um away. The grid was redesigned
-(the specification's section Power gives the derivation), and the figures above are those of layout r036.
+(the specification's section Power gives the derivation), and the figures above are those of layout r039.
 
 Left out
 --------
@@ -404,4 +404,4 @@ build/ir/ir_tables.rst. FOLDER is build/signoff by default, where ``make signoff
 signoff-NAME gives the run's name by itself. The shares come from the levels' limit files in signoff/. The target
 fails when a folder or file is missing or cannot be read. It also fails when a rail's sum at 1.25 times the load is
 over 2%, unless signoff/pending lists that miss under the key ir_levels. The tables above are its output for the
-sign-off runs of layout r036 from the clean ``make signoff`` of commit b224f3a, with the run's two PNG files.
+sign-off runs of layout r039 from the clean ``make signoff`` of commit c444a7c, with the run's two PNG files.

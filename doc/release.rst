@@ -40,7 +40,8 @@ pins, macro placements).
 Status
 ------
 
-The design and flow of release 1.1 are those of commit b224f3a; later commits change only records and documents.
+The design and flow of release 1.1 are those of commit b224f3a. The commits after it mend faults reported against
+release 1.1 and are not released; the README's section Status gives their state.
 One ``make signoff`` from a fresh clone of that commit rebuilt both levels to GDS (layout r036) and gave SIGNOFF PASS
 for cn_slice and ldpc_dec in the functional and the shift workload. The project's own checks, the floorplan checks of
 both levels, the hand-off views and the IR maps passed (runs/r027-relayout.rst, runs/r036-signoff-excerpt.txt). The

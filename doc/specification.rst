@@ -835,9 +835,9 @@ taps at their ends", variant B). The same solution of r013's own grid gives exac
      - 3.8 mV (0.32%)
      - 13.0 mV (1.08%), south, between the middle banks
 
-Sign-off measured the built grid on layout r036 at 0.96% (VDD, 11.52 mV) and 1.07% (VSS, 12.81 mV) in the functional
-workload and 0.13% and 0.18% in the shift workload, against the top's 1.2%; the slice's own run read 0.28% and 0.30%
-against its 0.4%, so the two levels together stay at 1.55% and 1.71% at 1.25 times the functional load, against 2%
+Sign-off measured the built grid on layout r039 at 0.91% (VDD, 11.0 mV) and 1.04% (VSS, 12.5 mV) in the functional
+workload and 0.14% and 0.15% in the shift workload, against the top's 1.2%; the slice's own run read 0.28% and 0.30%
+against its 0.4%, so the two levels together stay at 1.49% and 1.68% at 1.25 times the functional load, against 2%
 (the document Static IR drop gives the maps and the taps' currents).
 
 The central region now sets the drop. Sign-off still judges the slice as one node joined to all its pins, so a
