@@ -702,7 +702,18 @@ functional constraints; before the clock tree the clocks are ideal. Area is plac
      - +0.239 slow, +0.072 fast
      - none
      - 0
-     - r039's routed database; clean make signoff not run
+     - r039's routed database; see r037-fault-fixes.rst
+   * - r040
+     - 7c84b65
+     - both
+     - clean make signoff: SIGNOFF PASS at both levels in both workloads; every own check, the hand-off views and the
+       IR maps pass (skew 0.783 ns at the slow corner)
+     - +0.203 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - none
+     - 0
+     - same layout as r040 above, rebuilt from a fresh clone; see r037-fault-fixes.rst and r040-signoff-excerpt.txt
 
 r002 is a clean build by ``make ci`` from a fresh clone after the ingest and release were replaced (top 45,737
 cells); the slice is unchanged from r001. It took about 17 minutes on a machine shared with other runs, and every
@@ -718,7 +729,7 @@ r009-test-modes-and-ports.rst (with r009a to r009c and r010), r011-bench-speed-a
 grid-redesign.rst (grid A to C and S), r018-closure-trials.rst (r018a to r018o), r019-closure.rst (r019 to r025),
 r026-release.rst (r026 and the clean sign-off runs), r027-relayout.rst (r027 to r035 and the clean sign-off run),
 routed-gate.rst (CI's gate on the routed levels and its trials on deliberate faults), r037-fault-fixes.rst (r037 to
-r040 and the clean sign-off runs of r038 and r039).
+r040 and the clean sign-off runs of r038, r039 and r040).
 Sign-off excerpts: r005-signoff-excerpt.txt, r008-signoff-excerpt.txt, r010-signoff-excerpt.txt,
 r013-signoff-excerpt.txt, r024-signoff-excerpt.txt, r026-signoff-excerpt.txt, r036-signoff-excerpt.txt,
-r039-signoff-excerpt.txt.
+r039-signoff-excerpt.txt, r040-signoff-excerpt.txt.

@@ -127,6 +127,44 @@ On r040 every own check passes (make -k checks scan-shift scan-capture reset-net
 checks, with the routed inputs), the scan tables are unchanged, and the sign-off command's slack, electrical, clocks
 and corners checks pass at the top (``signoff run signoff/ldpc_dec.toml --only slack,electrical,clocks,corners``:
 setup +0.203 ns, hold +0.072 ns). The rest of sign-off (DRC, LVS, antenna, grid and IR, power, gate-level
-simulation, mutants and the others) was not run on r040, and no clean ``make signoff`` of commit db0ab44 was run
-in this pass, so signoff/pending keeps the clock skew of r039.
+simulation, mutants and the others) was not run on r040 in that pass, and signoff/pending kept the clock skew of
+r039 until the clean run below.
 
+The clean run of r040
+---------------------
+
+``make signoff`` from a fresh clone of commit 7c84b65 took 1 hour 43 minutes and rebuilt both levels to r040 (the
+final DEF of each level is the same file as that of run r040). The sign-off command passed both levels in both
+workloads, and every own check passed, the clock check among them::
+
+    SIGNOFF PASS cn_slice-func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cn_slice-shift: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldpc_dec-func: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS ldpc_dec-shift: 30 passed; not applicable: frozen, rebuilt, faults, record
+    clock insertion and skew (routed inputs): PASS, insertion_ns 4.054 (slow), skew_ns 0.783 (slow), sinks 13133 (slow)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r039 (clean run of c444a7c)
+     - r040 (clean run of 7c84b65)
+   * - top setup, hold (sign-off)
+     - +0.140 ns, +0.072 ns
+     - +0.203 ns, +0.072 ns
+   * - insertion, skew at the slow corner (make checks)
+     - 4.092 ns, 0.803 ns
+     - 4.054 ns, 0.783 ns
+   * - insertion, skew at the fast corner (make checks)
+     - 1.677 ns, 0.306 ns
+     - 1.677 ns, 0.319 ns
+   * - top static IR drop, functional (VDD, VSS)
+     - 0.91%, 1.04%
+     - 0.91%, 1.05%
+   * - power at the top, functional and shift
+     - 177.07 mW, 20.45 mW
+     - 177.11 mW, 20.45 mW
+
+The mutant survivors are those of r039 (top 13, 26, 103 and 109, slice 9, 10, 92, 102 and 107), since the RTL and
+the benches did not change. The IR maps, the integration figures and the scan tables were written again from this
+run (the scan tables did not change), and signoff/pending lists no open item. Excerpts: r040-signoff-excerpt.txt.
