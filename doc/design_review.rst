@@ -83,8 +83,8 @@ First review
        wires (skew 0.906 ns on r013, 1.010 ns on r019 before that step). Run r026: the same hold shares, skew
        0.723 ns at the slow corner and 0.285 ns at the fast corner. Run r036: hold cells 0.84% of the top's cell
        area and 0.32% of the slice's, skew 0.674 ns slow and 0.276 ns fast. Run r039: hold cells 1.39% and 0.32%, skew
-       0.803 ns slow (3 ps over the target) and 0.306 ns fast; the ECO now sizes the four slice clock cells
-       together, and run r040 gives 0.783 ns slow in the project's clock check.
+       0.803 ns slow (3 ps over the target) and 0.306 ns fast. Run r040, whose ECO sizes the four slice clock
+       cells together: hold cells 1.39% and 0.32%, skew 0.783 ns slow and 0.319 ns fast.
    * - R11
      - Tap landings over the slices would put top-level Metal5 inside a slice.
      - medium
@@ -102,7 +102,8 @@ First review
        levels together 1.77% at 1.25 times the functional load, against 2%. Layout r036: top 0.96% VDD, 1.07%
        VSS functional, 0.13% VDD, 0.18% VSS shift; both levels 1.55% VDD, 1.71% VSS functional; 0.22% and 0.28%
        shift. Layout r039: top 0.91% VDD, 1.04% VSS functional, 0.14% and 0.15% shift; both levels 1.49% VDD,
-       1.68% VSS functional; 0.23% and 0.25% shift.
+       1.68% VSS functional; 0.23% and 0.25% shift. Layout r040: top 0.91% VDD, 1.05% VSS functional, the other
+       figures as r039.
 
 Second review
 -------------
@@ -226,8 +227,8 @@ Reset cases
 Each case that the requirements name for the resets was run on the RTL and on the routed netlists of layout r013
 (make reset-rtl reset-netlist CHECK_INPUTS=routed SCAN_STAGE=final, at commit ed8c641), and again, after the fix
 below, on the RTL and the routed netlists of layout r024, where every case passed, and once more in the clean
-``make signoff`` of commit c5a5f3d on layout r026, of commit b224f3a on layout r036 and of commit c444a7c on layout
-r039, where every case passed
+``make signoff`` of commit c5a5f3d on layout r026, of commit b224f3a on layout r036, of commit c444a7c on layout
+r039 and of commit 7c84b65 on layout r040, where every case passed
 too. The runs are cases of the
 reset cases bench (tests/reset), whose logs go to build/reset/cases_rtl_CASE.log and
 build/reset/cases_netlist_final_CASE.log. Before it, the bench run resets covered the mid-traffic cases and a sweep of

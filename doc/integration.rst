@@ -7,7 +7,7 @@ in the interface description, and the floorplan and clocking in the specificatio
 
 The figures in the tables below come from one layout run, named in each table. They are written by
 ``make handoff-figures`` into integration_figures.inc, which this page includes, so that a later layout only needs
-that command again (see Updating the figures). They come from run r039, the layout of commit c444a7c.
+that command again (see Updating the figures). They come from run r040, the layout of commit 7c84b65.
 
 .. include:: integration_figures.inc
 
@@ -37,10 +37,10 @@ it, and cn_slice is the slice as the top level sees it.
    * - views.txt
      - result of the view check
 
-The views of run r039 are those of a layout that meets setup and hold in every mode at the three corners (worst
-setup slack +0.140 ns, worst hold slack +0.072 ns in sign-off), and that the sign-off command passes at both levels in
-both workloads. Its clock skew over both levels, 0.803 ns at the slow corner, is 3 ps over the specification's
-0.8 ns (the README's status gives the fix, run r040).
+The views of run r040 are those of a layout that meets setup and hold in every mode at the three corners (worst
+setup slack +0.203 ns, worst hold slack +0.072 ns in sign-off), that the sign-off command passes at both levels in
+both workloads, and whose clock insertion and skew over both levels (4.054 ns and 0.783 ns at the slow corner) meet
+the specification's 5.1 ns and 0.8 ns.
 
 Each timing model is written in a session with its own corner loaded alone, so the fast model carries the fast
 clock-to-output times. The models are written from the functional constraints without their driving cells, because
@@ -86,7 +86,7 @@ The block is |outline|. It is filled to its edges by the slices at the corners a
 them, and its abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip can route across the block on
 TopMetal2 only, which is left to the chip's power straps.
 
-Every drawn shape lies inside the outline at both levels (view check of run r039). The top's rows start one row up
+Every drawn shape lies inside the outline at both levels (view check of run r040). The top's rows start one row up
 from the south edge and the slices' rows one site in from their west edge, because a row on the die edge draws half
 its rail, and its cells their N-well, past the outline. The chip needs no keep-out beyond the kit's spacing to the
 block's edge.
@@ -212,7 +212,7 @@ facing edges.
 Updating the figures
 --------------------
 
-The tables at the top of this page come from run r039. For a later layout, build its views and run::
+The tables at the top of this page come from run r040. For a later layout, build its views and run::
 
     make handoff-figures HANDOFF_RUN=rNNN HANDOFF_IR_DIR=PATH/ldpc_dec-func/ir
 

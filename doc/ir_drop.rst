@@ -51,7 +51,7 @@ load are the ones that the limit applies to.
    * - level
      - power (mW)
    * - top level alone
-     - 94.84
+     - 94.88
    * - u_slice0 (north-west)
      - 20.56
    * - u_slice1 (south-west)
@@ -61,7 +61,7 @@ load are the ones that the limit applies to.
    * - u_slice3 (south-east)
      - 20.56
    * - total
-     - 177.07
+     - 177.11
 
 .. list-table:: Tap currents, functional workload
    :header-rows: 1
@@ -74,17 +74,17 @@ load are the ones that the limit applies to.
    * - VDD
      - south
      - 836
-     - 35.55
+     - 35.56
      - 24
    * - VDD
      - south
      - 1660
-     - 22.96
+     - 22.97
      - 16
    * - VDD
      - south
      - 2392
-     - 33.19
+     - 33.20
      - 22
    * - VDD
      - north
@@ -99,7 +99,7 @@ load are the ones that the limit applies to.
    * - VDD
      - all
      -
-     - 147.56
+     - 147.58
      - 100
    * - VSS
      - south
@@ -109,12 +109,12 @@ load are the ones that the limit applies to.
    * - VSS
      - south
      - 2421
-     - 33.54
+     - 33.55
      - 23
    * - VSS
      - north
      - 819
-     - 31.72
+     - 31.73
      - 21
    * - VSS
      - north
@@ -124,12 +124,12 @@ load are the ones that the limit applies to.
    * - VSS
      - north
      - 2421
-     - 36.10
+     - 36.11
      - 24
    * - VSS
      - all
      -
-     - 147.56
+     - 147.60
      - 100
 
 .. list-table:: Worst static drop, functional workload
@@ -145,15 +145,15 @@ load are the ones that the limit applies to.
      - worst node (um)
    * - ldpc_dec
      - VDD
-     - 10.96
+     - 10.97
      - 0.91
      - 1.2
      - met
      - (2086, 2090) 4 um from u_banks/u_odd4/g_512x64.u_macro, 313 um from the nearest VDD tap
    * - ldpc_dec
      - VSS
-     - 12.53
-     - 1.04
+     - 12.54
+     - 1.05
      - 1.2
      - met
      - (1137, 2109) 22 um from u_banks/u_odd1/g_512x64.u_macro, 321 um from the nearest VSS tap
@@ -190,7 +190,7 @@ load are the ones that the limit applies to.
      - 2
      - met
    * - VSS
-     - 1.04
+     - 1.05
      - 0.30
      - 1.35
      - 1.68
@@ -205,7 +205,7 @@ the slices' inner edges, so the worst nodes of the top now lie in the central re
    :width: 640
 
    Static drop of the top level in the functional workload, VDD above and VSS below, from the sign-off run of layout
-   r039. Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the
+   r040. Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the
    run's voltage files.
 
 Shift workload
@@ -314,11 +314,11 @@ mode over the whole run (bench run shift_workload, seed 2). Its power is about a
      - worst node (um)
    * - ldpc_dec
      - VDD
-     - 1.68
+     - 1.67
      - 0.14
      - 1.2
      - met
-     - (1132, 646) 27 um from u_banks/u_even1/g_512x64.u_macro, 706 um from the nearest VDD tap
+     - (1127, 646) 32 um from u_banks/u_even1/g_512x64.u_macro, 704 um from the nearest VDD tap
    * - ldpc_dec
      - VSS
      - 1.83
@@ -371,7 +371,7 @@ Both levels meet their shares, and the sums at 1.25 times the shift load are far
 .. figure:: images/ldpc_dec_ir_shift.png
    :width: 640
 
-   Static drop of the top level in the shift workload, VDD above and VSS below, from the sign-off run of layout r039.
+   Static drop of the top level in the shift workload, VDD above and VSS below, from the sign-off run of layout r040.
    Each slice is labelled with the top's drop at its pins. Drawn by flow/ir_map.py (make ir-maps) from the run's
    voltage files.
 
@@ -381,7 +381,7 @@ History
 On layout r013 the top's functional drop was 1.33% on VDD and 1.66% on VSS, over its share, and with the slice the
 rails reached 2.02% and 2.45% at 1.25 times the load. Its worst nodes were the slices' supply pins on their inner
 edges, which drew their current through a few Metal5 stripes from taps up to 500 um away. The grid was redesigned
-(the specification's section Power gives the derivation), and the figures above are those of layout r039.
+(the specification's section Power gives the derivation), and the figures above are those of layout r040.
 
 Left out
 --------
@@ -404,4 +404,4 @@ build/ir/ir_tables.rst. FOLDER is build/signoff by default, where ``make signoff
 signoff-NAME gives the run's name by itself. The shares come from the levels' limit files in signoff/. The target
 fails when a folder or file is missing or cannot be read. It also fails when a rail's sum at 1.25 times the load is
 over 2%, unless signoff/pending lists that miss under the key ir_levels. The tables above are its output for the
-sign-off runs of layout r039 from the clean ``make signoff`` of commit c444a7c, with the run's two PNG files.
+sign-off runs of layout r040 from the clean ``make signoff`` of commit 7c84b65, with the run's two PNG files.

@@ -835,7 +835,7 @@ taps at their ends", variant B). The same solution of r013's own grid gives exac
      - 3.8 mV (0.32%)
      - 13.0 mV (1.08%), south, between the middle banks
 
-Sign-off measured the built grid on layout r039 at 0.91% (VDD, 11.0 mV) and 1.04% (VSS, 12.5 mV) in the functional
+Sign-off measured the built grid on layout r040 at 0.91% (VDD, 11.0 mV) and 1.05% (VSS, 12.5 mV) in the functional
 workload and 0.14% and 0.15% in the shift workload, against the top's 1.2%; the slice's own run read 0.28% and 0.30%
 against its 0.4%, so the two levels together stay at 1.49% and 1.68% at 1.25 times the functional load, against 2%
 (the document Static IR drop gives the maps and the taps' currents).
